@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each row gives the failing case, how
+severe it was, what changed in the plan, and the test or run that covers
+it. Rows 10 to 14 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A 3000 x 2140 um outline leaves 2.99 mm2 outside the macros and
+       halos, so 1.2 mm2 of cells is 40% and not 55%.
+     - high
+     - Outline derived from the 55% rule, about 2810 x 2010 um for six
+       lanes, band about 580 um, tiers of five. Seven lanes or more, or
+       four or fewer, need a new floorplan.
+     - utilization check on the placed layout; floorplan note
+   * - 2
+     - With the lanes in the west of the band the MAC landed under the
+       east tier, and about 280 nets read every cycle crossed the lanes.
+     - medium
+     - Delay-line and coefficient memories in the middle slots over the
+       channelizer, range buffers outside with a shared write bus.
+     - placement picture and congestion map in runs/
+   * - 3
+     - A branch 1.0 ns early at ss is about 0.6 ns early at tt and 0.4 ns
+       at ff, so a check of every corner against 1.0 ns fails at ff.
+     - medium
+     - Every offset has a planned value at each corner, from its
+       branch's cells.
+     - skew-schedule script at ss, tt and ff (not built yet)
+   * - 4
+     - Rotated macros' met4 supply stripes run east to west, parallel to
+       met5, so straps over their interior meet no pin and narrow edge
+       straps drop about 83 mV.
+     - medium
+     - met5 straps along each tier's stripe rows, a pair for the 256x32
+       far edge, every macro supply connection checked by query.
+     - power-grid script's connection check; sign-off grid and IR
+   * - 5
+     - The range FFT streamed a lane at one bin per cycle into a 32-word
+       FIFO drained at 62.5 Mword/s, so about 430 bins per lane were
+       lost.
+     - medium
+     - Range-buffer reads and the FFT advance only when the FIFO has room
+       for a whole column.
+     - bench run ``workload`` checks every bin of every lane
+   * - 6
+     - With every slot starting together and the host at 15.6 Mword/s,
+       lanes 3 to 5 were overwritten before they were read, and a long
+       hold-off had no defined loss point.
+     - medium
+     - Each dwell is written where the previous readout freed places, in
+       the order freed, and readouts are served two columns a turn. A
+       readout that would be overwritten is abandoned, its last word
+       flagged, the loss counted. The lowest safe rate is one word in 16
+       ``clk_fab`` cycles.
+     - bench runs ``rate_min`` and ``holdoff``
+   * - 7
+     - 256 coefficient writes while six lanes run compete with the MAC for
+       the coefficient SRAM's single port, and the ring has no
+       back-pressure.
+     - medium
+     - Ring writes take port 0 ahead of the MAC, which waits one cycle.
+       The handshake's round trip (6 ``clk_ring`` cycles) is shorter than
+       the shortest packet (8).
+     - bench run ``workload`` rewrites every coefficient while all lanes
+       run
+   * - 8
+     - A ``clk_smp`` reset alone zeroed the FIFO's write pointer while the
+       read side went on, so the host received 19 stale words. A
+       ``clk_ring`` reset alone flipped a toggle request and wrote 0 to
+       address 0.
+     - high
+     - Either reset clears both FIFO sides through the other side's
+       synchroniser, with ``rng_valid`` low until both are out of reset.
+       Four-phase ring handshake, its receiver cleared from the sender's
+       reset.
+     - bench runs ``reset_smp``, ``reset_fab``, ``reset_ring``,
+       ``resets_all``
+   * - 9
+     - A ``clk_smp`` reset 0.2 s after a PPS restarted the count, and the
+       re-armed slot started 0.2 s late. Without PPS the count wrapped
+       every 1.31 s.
+     - high
+     - Time-valid flag set by an accepted PPS, cleared by reset or a
+       missing PPS; no start while it is clear; pulses outside the window
+       ignored and counted.
+     - bench run ``pps``
+   * - 10
+     - SRAM clocks 1.0 ns early: the macro's model makes ``dout`` unknown
+       1 ns after its rising edge, which then falls at the capture edge,
+       while timing analysis sees the next change half a cycle later.
+     - high
+     - The capture registers take the macro's own early clock branch, so
+       both edges move together, and a hold check on ``dout`` against the
+       macro's next rising edge is added at every corner.
+     - clock-tree script and skew-schedule check (not built yet)
+   * - 11
+     - A reset of one domain changed the other domain's handshake state
+       and ``rng_valid`` at an arbitrary time against that domain's
+       clock.
+     - high
+     - A reset entering another domain passes that domain's synchroniser
+       on both edges, and the sender's payload and pointers hold until
+       the receiver has stopped. The minimum reset lengths include it.
+     - bench runs ``reset_smp``, ``reset_fab``, ``reset_ring``; crossings
+       check in sign-off
+   * - 12
+     - Coefficient writes sent while ``clk_smp`` is in reset, or while the
+       settings reload, collided in the handshake and were lost without
+       notice.
+     - high
+     - Such writes are returned with the rejected bit set and change
+       nothing, so the host repeats them. ``WRITES_REJECTED`` counts them.
+     - bench run ``reset_smp``
+   * - 13
+     - A new sweep was filtered with the previous sweep's samples still in
+       the delay line, and the sub-band averages started from old or
+       random values.
+     - medium
+     - Delay-line samples from before the sweep's first block read as
+       zero, and the first frame of a sweep loads each average from its
+       own power.
+     - bench run ``resweep``; gate-level runs from random memory
+   * - 14
+     - An abandoned readout whose last delivered word was already in the
+       FIFO could not be flagged, so the host saw one readout of 544
+       words.
+     - medium
+     - The newest bin is held in ``clk_smp`` until the next bin or an
+       abandonment settles its ``rng_last``.
+     - bench run ``holdoff``

@@ -1,0 +1,127 @@
+Buea-CRX interface
+==================
+
+Buea-CRX sits between the ADC front end on the west edge, the GPS timing
+unit on the north edge, and the host fabric and register ring on the east
+edge. This note gives what is seen at the ports and registers, which is
+what the testbench checks. The arithmetic behind the output words is in the
+specification, and the ring's packets and registers in the register map.
+
+Ports
+-----
+
+============================ ==== ========= ========== ==========================================
+port                         dir  clock     budget     function
+============================ ==== ========= ========== ==========================================
+clk_smp                      in             9.765625   sample clock from the ADC front end
+rst_smp_n                    in   async                sample-domain reset, active low
+adc_data[13:0]               in   clk_smp   6.35 ns    ADC sample, two's complement
+adc_ovr                      in   clk_smp   6.35 ns    ADC overrange
+adc_atten[4:0]               out  clk_smp   6.35 ns    attenuator step
+adc_blank                    out  clk_smp   6.35 ns    high in the cycle the attenuation changes
+pps_in                       in   async                GPS pulse per second
+clk_fab                      in             16 ns      host fabric clock
+rst_fab_n                    in   async                fabric-domain reset, active low
+rng_data[31:0]               out  clk_fab   7.2 ns     range bin ``{I16, Q16}``
+rng_lane[2:0]                out  clk_fab   7.2 ns     lane of the bin
+rng_last                     out  clk_fab   7.2 ns     last bin of a lane's readout
+rng_valid                    out  clk_fab   7.2 ns     word available
+rng_ready                    in   clk_fab   7.2 ns     host takes the word
+clk_ring                     in             50 ns      register ring clock
+rst_ring_n                   in   async                ring-domain reset, active low
+ring_in_data[7:0]            in   clk_ring  20 ns      ring bytes in
+ring_in_valid                in   clk_ring  20 ns      ring byte valid
+ring_out_data[7:0]           out  clk_ring  20 ns      ring bytes out
+ring_out_valid               out  clk_ring  20 ns      ring byte valid
+scan_en                      in   any                  scan shift enable, 0 in operation
+test_mode                    in   any                  test mode, 0 in operation
+scan_in[15:0]                in   shift                scan chain inputs
+scan_out[15:0]               out  shift                scan chain outputs
+============================ ==== ========= ========== ==========================================
+
+Budgets are the outside delays, counted from the mean clock arrival at the
+block's registers. Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and
+every output sees 20 fF. In scan shift all clocks run at 25 MHz and every
+port has 16 ns outside.
+
+ADC port
+--------
+
+The sample on ``adc_data`` is taken at every ``clk_smp`` edge while the
+block is out of reset. ``adc_ovr`` is sampled the same way. A change of
+``adc_atten`` leaves the block two edges after the edge that sampled
+``adc_ovr`` high (the requirement allows four), and ``adc_blank`` is high
+for that one cycle. During ``rst_smp_n`` and in the two cycles after its
+release both outputs are 0 and the samples are ignored.
+
+Range output
+------------
+
+A word moves on a ``clk_fab`` edge at which ``rng_valid`` and ``rng_ready``
+are both high. While ``rng_valid`` is high and ``rng_ready`` low, the word
+and its tags hold. The host may hold ``rng_ready`` low at any time.
+
+A lane's readout gives its 512 bins column by column, each column of 16
+in FFT output order, and the last word carries ``rng_last``. Readouts of
+several lanes interleave in turns of 32 words. The host sorts words by
+``rng_lane``.
+
+Nothing is lost while the host takes at least one word in every 16
+``clk_fab`` cycles on average. Below that, a lane whose next dwell reaches
+unread words loses the rest of its readout. Its last delivered word then
+carries ``rng_last``, and ``BINS_DROPPED`` counts the bins that were not
+delivered.
+
+Register ring
+-------------
+
+Packets, latency and the registers are in the register map. The ring port
+takes no byte while ``rst_ring_n`` is low and in the two ``clk_ring`` cycles
+after its release, and nothing is forwarded then.
+
+Requests that meet
+------------------
+
+============================================ ==========================================================
+case                                         outcome
+============================================ ==========================================================
+coefficient write while the MAC reads        the write goes first and the MAC waits one cycle, so a
+the coefficient SRAM                         block in flight uses the old or new tap depending only on
+                                             the cycle of the write
+ring write to a setting that ``clk_smp`` is  the handshake holds the address and data until
+copying                                      acknowledged, so the working copy takes either the old
+                                             or the new value whole
+second ring write while the first write's    the second is rejected (bit 5) and changes nothing;
+handshake is open                            legal packet spacing never causes this
+ring write while ``clk_smp`` is in reset or  rejected, nothing changes, the host repeats it after
+reloading settings                           ``STATUS`` bit 1 is set
+slot start while the lane is still sweeping  the start is skipped; the lane finishes its sweep
+new dwell against an unfinished readout      the readout is abandoned at the first write that would
+                                             reach an unread word (see Range output)
+blocks of every lane ending in one cycle     taken in lane order; each is cleared within 512 cycles of
+                                             being taken
+readouts of several lanes pending            served round-robin, two columns a turn
+PPS during a sweep                           the count restarts, the sweep goes on
+``rst_smp_n`` alone                          sample side cleared, output FIFO cleared on both sides,
+                                             ``rng_valid`` low until both sides are out of reset,
+                                             settings reloaded from the ring map, no start until a
+                                             new PPS
+``rst_fab_n`` alone                          output FIFO cleared on both sides, readouts in progress
+                                             abandoned and counted, output restarts at a readout's
+                                             start
+``rst_ring_n`` alone                         ring map to defaults, pending request withdrawn,
+                                             processing and working settings unchanged
+============================================ ==========================================================
+
+Reset lengths
+-------------
+
+============ ======== ==========================================
+reset        minimum  first access after release
+============ ======== ==========================================
+rst_smp_n    200 ns   ADC sample at the third ``clk_smp`` edge
+rst_fab_n    64 ns    ``rng_valid`` may rise from the third
+                      ``clk_fab`` edge, once the other side is out
+                      of reset too
+rst_ring_n   200 ns   ring byte at the third ``clk_ring`` edge
+============ ======== ==========================================
