@@ -139,3 +139,21 @@ it. Rows 10 to 14 come from a second reading of the plan.
      - The newest bin is held in ``clk_smp`` until the next bin or an
        abandonment settles its ``rng_last``.
      - bench run ``holdoff``
+   * - 15
+     - Loaded from block 0 of a sweep, whose filter history is masked to
+       one block, the sub-band averages started near zero, and frames 3 to
+       7 of every sweep blanked 17 to 30 of their 32 bins.
+     - medium
+     - The average is loaded for blocks 0 to 6 and averaged from block 7,
+       the first with a full history.
+     - bench runs ``workload`` and ``resweep`` against the model
+   * - 16
+     - With the power taken as ``(I*I + Q*Q) >> 12``, noise that fills the
+       ADC gave bin powers of a few LSB. The noise floor's step
+       ``dc >> 3`` is then 0, so the floor could fall but never rise within
+       a frame, and most bins were blanked.
+     - medium
+     - The power is taken as ``>> 6`` and saturated at 24 bits. A floor
+       below 8 still cannot rise within a frame, but it restarts at every
+       frame from the long-term power.
+     - bench run ``workload``; model's blanking count per case

@@ -70,9 +70,9 @@ accepted pulse's ``E_p`` to this one satisfies
 ``PPS_PERIOD - PPS_TOL <= n <= PPS_PERIOD + PPS_TOL``. Any other pulse is
 ignored and counted in ``PPS_IGNORED``.
 
-An accepted pulse sets the time-valid flag and restarts the 27-bit time
-count. The count is 0 at edge ``E_p + 3`` and rises by one at every edge
-after that. If ``PPS_PERIOD + PPS_TOL + 1`` edges pass after an accepted
+An accepted pulse restarts the 27-bit time count and sets the time-valid
+flag. The count is 0 at edge ``E_p + 3``, the flag is set from that edge,
+and the count rises by one at every edge after that. If ``PPS_PERIOD + PPS_TOL + 1`` edges pass after an accepted
 ``E_p`` with no accepted pulse, the time-valid flag is cleared at that edge
 and ``PPS_MISSED`` counts one. The count keeps running and wraps at 2**27.
 A ``clk_smp`` reset clears the flag.
@@ -85,7 +85,8 @@ Slot starts
 Slot ``s`` (0 to ``LANES - 1``) feeds lane ``s``. The slot starts a sweep at
 the edge ``E`` at which the time count equals ``START_COUNT[s]``, if at that
 edge the time-valid flag is set, ``SLOT_CTRL[s].armed`` is 1,
-``SLOT_CTRL[s].length`` is not 0 and the lane is not already sweeping. The
+``SLOT_CTRL[s].length`` is not 0 and the lane is not busy (sweeping, or
+holding samples that the channelizer has not yet taken). The
 sample taken at edge ``E`` is sample 0 of the sweep. A sweep lasts
 ``length`` dwells, that is ``length * 131072`` samples, and the lane is then
 idle until its next start. The lane takes ``START_FREQ``, ``RATE`` and
@@ -176,6 +177,10 @@ sweep, branch ``p`` (0 to 31) is::
 on I and Q separately. The delay line in SRAM keeps the lane's last 256
 samples, and samples written before the current sweep started read as 0.
 
+The formula pairs the newest block with ``t = 0``. A low-pass prototype
+``g[n]`` in time order is therefore loaded as ``h[32*t + p] = g[32*t + 31 - p]``,
+which for a symmetric ``g`` is the same as ``g[32*(7 - t) + p]``.
+
 32-point FFT
 ~~~~~~~~~~~~
 
@@ -188,10 +193,13 @@ Stage ``g`` (0 to 4) has span ``d = 16 >> g``. For every index ``i`` with
 
     x[i]   = (rnd(ar + br, 1), rnd(ai + bi, 1))
     e      = a - b                        (19-bit)
-    k = 0:      x[i+d] = (rnd(er, 1), rnd(ei, 1))
-    k = N/4:    x[i+d] = (rnd(ei, 1), rnd(-er, 1))
+    k = 0:      x[i+d] = (sat(rnd(er, 1), 18), sat(rnd(ei, 1), 18))
+    k = N/4:    x[i+d] = (sat(rnd(ei, 1), 18), sat(rnd(-er, 1), 18))
     otherwise:  x[i+d] = (sat(rnd(er*Wr - ei*Wi, 16), 18),
                           sat(rnd(er*Wi + ei*Wr, 16), 18))
+
+The trivial twiddles are exact, but ``rnd(e, 1)`` can still reach
+``2**17``, so every difference output saturates.
 
 After the last stage, array index ``j`` holds bin ``k = bitrev5(j)``. The
 bins leave in output positions ``j = 0..31``, so in bit-reversed order.
@@ -202,11 +210,16 @@ Excision
 Bins are processed in FFT output order, one per cycle. For the bin at
 position ``j`` (sub-band ``k = bitrev5(j)``) of lane ``l``:
 
-* Power: ``p = (I*I + Q*Q) >> 12``, 24 bits.
+* Power: ``p = min((I*I + Q*Q) >> 6, 2**24 - 1)``, 24 bits.
 * Long-term power, 32 bits with 8 fraction bits, in the power SRAM at
-  address ``{l[2:0], k[4:0]}``. For block 0 of a sweep, ``A' = p * 256``.
-  Otherwise ``A' = A + ((p * 256 - A) >> ASHIFT)`` with an arithmetic shift
-  on the signed 33-bit difference. ``L = A' >> 8``.
+  address ``{l[2:0], k[4:0]}``. For blocks 0 to 6 of a sweep (tag bits 7:5
+  below 7), ``A' = p * 256``. Otherwise ``A' = A + ((p * 256 - A) >> ASHIFT)``
+  with an arithmetic shift on the signed 33-bit difference. ``L = A' >> 8``.
+
+  The average is loaded rather than updated while the filter's history is
+  still partly masked, because those frames carry only part of the window
+  and would start the average far too low. Block 7 is the first with a full
+  history, and it averages into the value of block 6.
 * Noise floor: ``nf`` starts each frame at ``L`` of position 0. For each
   position, the bin is blanked when ``BLANK_EN`` is 1 and
   ``p > nf * 2**TH`` (``nf`` before its update at this position). Then::

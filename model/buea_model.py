@@ -1,0 +1,569 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+
+# CONSTANTS
+CIC_RATE = 256
+CIC_BITS = 46
+BLOCK_SIZE = 32
+FRAMES_PER_DWELL = 16
+BLOCK_SAMPLES = CIC_RATE * BLOCK_SIZE
+DWELL_SAMPLES = BLOCK_SAMPLES * FRAMES_PER_DWELL
+TAPS = 256
+TAPS_PER_BRANCH = TAPS // BLOCK_SIZE
+RANGE_WORDS = BLOCK_SIZE * FRAMES_PER_DWELL
+COUNT_BITS = 27
+COUNT_DELAY = 3  # the time count is 0 at edge E_p + 3
+
+PPS_PERIOD_DEFAULT = 102400000
+PPS_TOLERANCE_DEFAULT = 256
+EXCISION_DEFAULT = 0x144
+
+# Results of the k = 0 and k = N/4 butterflies are saturated like the
+# twiddle products, because only a = max, b = min can overflow them.
+fft_overflows = {"fft32": 0, "fft16": 0}
+
+
+# ARITHMETIC
+def rnd(x, s):
+    return (x + (1 << (s - 1))) >> s
+
+
+POWER_SHIFT = 6
+POWER_MAX = (1 << 24) - 1
+LOAD_BLOCKS = 7
+
+
+def sat(x, w):
+    high = (1 << (w - 1)) - 1
+    low = -(1 << (w - 1))
+    return high if x > high else low if x < low else x
+
+
+def wrap(x, w):
+    x &= (1 << w) - 1
+    return x - (1 << w) if x >> (w - 1) else x
+
+
+def bitrev(j, bits):
+    result = 0
+    for _ in range(bits):
+        result = (result << 1) | (j & 1)
+        j >>= 1
+    return result
+
+
+def bitrev5(j):
+    return bitrev(j, 5)
+
+
+def bitrev4(j):
+    return bitrev(j, 4)
+
+
+def rotl9(a, r):
+    r %= 9
+    return ((a << r) | (a >> (9 - r))) & 0x1FF
+
+
+def signed32(value):
+    value &= 0xFFFFFFFF
+    return value - (1 << 32) if value >> 31 else value
+
+
+def pack_word(i_value, q_value):
+    return ((i_value & 0xFFFF) << 16) | (q_value & 0xFFFF)
+
+
+def unpack_word(word):
+    i_value = (word >> 16) & 0xFFFF
+    q_value = word & 0xFFFF
+    return (i_value - 0x10000 if i_value >> 15 else i_value,
+            q_value - 0x10000 if q_value >> 15 else q_value)
+
+
+def as_pairs(samples):
+    pairs = []
+    for sample in samples:
+        if isinstance(sample, complex):
+            pairs.append((int(sample.real), int(sample.imag)))
+        else:
+            pairs.append((int(sample[0]), int(sample[1])))
+    return pairs
+
+
+# CHIRP NCO
+SINE_TABLE = [math.floor(8191 * math.sin(2 * math.pi * (i + 0.5) / 1024) + 0.5)
+              for i in range(256)]
+_SINE_TABLE_ARRAY = np.array(SINE_TABLE, dtype=np.int64)
+
+
+def sinv(theta):
+    quadrant = (theta >> 8) & 3
+    index = theta & 0xFF
+    value = SINE_TABLE[255 - index if quadrant & 1 else index]
+    return -value if quadrant & 2 else value
+
+
+def cosv(theta):
+    return sinv((theta + 256) & 0x3FF)
+
+
+def sine_array(theta):
+    theta = np.asarray(theta, dtype=np.int64)
+    quadrant = (theta >> 8) & 3
+    index = theta & 0xFF
+    value = _SINE_TABLE_ARRAY[np.where(quadrant & 1, 255 - index, index)]
+    return np.where(quadrant & 2, -value, value)
+
+
+def cosine_array(theta):
+    return sine_array((np.asarray(theta, dtype=np.int64) + 256) & 0x3FF)
+
+
+def nco_state(start_freq, rate, count):
+    """Frequency F and phase P for samples 0 .. count-1 of a sweep."""
+    n = np.arange(count, dtype=np.int64)
+    frequency = np.mod((start_freq & 0xFFFFFFFF) * (1 << 16) + n * signed32(rate), 1 << 48)
+    phase = np.zeros(count, dtype=np.int64)
+    if count > 1:
+        phase[1:] = np.cumsum(frequency[:-1] >> 16) & 0xFFFFFFFF
+    return frequency, phase
+
+
+def nco(start_freq, rate, count):
+    """Table index theta (10 bits) for samples 0 .. count-1 of a sweep."""
+    return nco_state(start_freq, rate, count)[1] >> 22
+
+
+def nco_reference(start_freq, rate, count):
+    frequency = (start_freq & 0xFFFFFFFF) << 16
+    phase = 0
+    states = []
+    for _ in range(count):
+        states.append((frequency, phase))
+        phase = (phase + (frequency >> 16)) & 0xFFFFFFFF
+        frequency = (frequency + signed32(rate)) & ((1 << 48) - 1)
+    return states
+
+
+# MIXER
+def mixer(samples, theta):
+    """14-bit samples and table indices to 14-bit (I, Q) arrays."""
+    x = np.asarray(samples, dtype=np.int64)
+    i_values = np.clip((x * cosine_array(theta) + 4096) >> 13, -8192, 8191)
+    q_values = np.clip((-(x * sine_array(theta)) + 4096) >> 13, -8192, 8191)
+    return i_values, q_values
+
+
+# CIC DECIMATOR
+def _sign_extend(values, bits):
+    masked = values & np.uint64((1 << bits) - 1)
+    signed = masked.astype(np.int64)
+    return np.where(signed >= (1 << (bits - 1)), signed - (1 << bits), signed)
+
+
+def cic(samples):
+    """One component (I or Q) of mixer output to 16-bit CIC outputs z[m]."""
+    x = np.asarray(samples, dtype=np.int64)
+    outputs = len(x) // CIC_RATE
+    x = x[:outputs * CIC_RATE]
+
+    # Integrators and combs run modulo 2**64, which is exact modulo 2**46.
+    value = x.view(np.uint64)
+    for _ in range(4):
+        value = np.cumsum(value, dtype=np.uint64)
+    value = value[CIC_RATE - 1::CIC_RATE]
+    for _ in range(4):
+        value = np.diff(value, prepend=np.uint64(0))
+
+    comb = _sign_extend(value, CIC_BITS)
+    return np.clip((comb + (1 << 29)) >> 30, -32768, 32767)
+
+
+def cic_reference(samples):
+    a1 = a2 = a3 = a4 = 0
+    previous = [0, 0, 0, 0]
+    outputs = []
+    for n, x in enumerate(samples):
+        a1 = wrap(a1 + int(x), CIC_BITS)
+        a2 = wrap(a2 + a1, CIC_BITS)
+        a3 = wrap(a3 + a2, CIC_BITS)
+        a4 = wrap(a4 + a3, CIC_BITS)
+        if n % CIC_RATE == CIC_RATE - 1:
+            value = a4
+            for stage in range(4):
+                difference = wrap(value - previous[stage], CIC_BITS)
+                previous[stage] = value
+                value = difference
+            outputs.append(sat(rnd(value, 30), 16))
+    return outputs
+
+
+# DECHIRP LANE
+def dechirp_lane(samples, start_freq, rate):
+    """Sweep samples to the lane's complex CIC outputs as (I, Q) arrays."""
+    theta = nco(start_freq, rate, len(samples))
+    i_values, q_values = mixer(samples, theta)
+    return cic(i_values), cic(q_values)
+
+
+def blocks_from_cic(i_values, q_values):
+    count = len(i_values) // BLOCK_SIZE
+    return [[(int(i_values[BLOCK_SIZE * b + n]), int(q_values[BLOCK_SIZE * b + n]))
+             for n in range(BLOCK_SIZE)] for b in range(count)]
+
+
+# POLYPHASE FILTER
+def polyphase(coef, blocks):
+    """Branch outputs v[p] (18-bit pairs) of one block.
+
+    blocks[t] holds block b - t as 32 (I, Q) pairs, t = 0 .. 7. A missing
+    entry or None stands for a block before the start of the sweep.
+    """
+    outputs = []
+    for p in range(BLOCK_SIZE):
+        acc_i = 0
+        acc_q = 0
+        for t in range(TAPS_PER_BRANCH):
+            if t >= len(blocks) or blocks[t] is None:
+                continue
+            tap = coef[BLOCK_SIZE * t + p]
+            sample_i, sample_q = blocks[t][p]
+            acc_i += tap * sample_i
+            acc_q += tap * sample_q
+        outputs.append((sat(rnd(acc_i, 16), 18), sat(rnd(acc_q, 16), 18)))
+    return outputs
+
+
+# FFT
+def _twiddles(size):
+    return [(math.floor(32767 * math.cos(2 * math.pi * k / size) + 0.5),
+             math.floor(-32767 * math.sin(2 * math.pi * k / size) + 0.5))
+            for k in range(size // 2)]
+
+
+_TWIDDLES = {32: _twiddles(32), 16: _twiddles(16)}
+
+
+def fft_dif(samples, size, width, name):
+    data = as_pairs(samples)
+    if len(data) != size:
+        raise ValueError(f"{name} takes {size} samples, got {len(data)}")
+    limit = 1 << (width - 1)
+    for i_value, q_value in data:
+        if not (-limit <= i_value < limit and -limit <= q_value < limit):
+            raise ValueError(f"{name} input ({i_value}, {q_value}) exceeds {width} bits")
+
+    twiddles = _TWIDDLES[size]
+    stages = size.bit_length() - 1
+    for g in range(stages):
+        span = (size // 2) >> g
+        for i in range(size):
+            offset = i % (2 * span)
+            if offset >= span:
+                continue
+            a_i, a_q = data[i]
+            b_i, b_q = data[i + span]
+            k = offset << g
+            data[i] = (rnd(a_i + b_i, 1), rnd(a_q + b_q, 1))
+            e_i = a_i - b_i
+            e_q = a_q - b_q
+            if k == 0:
+                result = (rnd(e_i, 1), rnd(e_q, 1))
+            elif k == size // 4:
+                result = (rnd(e_q, 1), rnd(-e_i, 1))
+            else:
+                w_i, w_q = twiddles[k]
+                result = (rnd(e_i * w_i - e_q * w_q, 16), rnd(e_i * w_q + e_q * w_i, 16))
+            clamped = (sat(result[0], width), sat(result[1], width))
+            if clamped != result and k in (0, size // 4):
+                fft_overflows[name] += 1
+            data[i + span] = clamped
+    return data
+
+
+def fft32(samples):
+    """32 complex 18-bit inputs in natural order to bins in output order (position j holds bin bitrev5(j))."""
+    return fft_dif(samples, 32, 18, "fft32")
+
+
+def fft16(samples):
+    """16 complex 16-bit inputs in natural order to bins in output order (position j holds bin bitrev4(j))."""
+    return fft_dif(samples, 16, 16, "fft16")
+
+
+# EXCISION
+@dataclass
+class ExcisionSettings:
+    ashift: int = 4
+    threshold: int = 4
+    blank_enable: int = 1
+
+    @classmethod
+    def from_register(cls, value):
+        return cls(value & 0xF, (value >> 4) & 0xF, (value >> 8) & 1)
+
+
+def excision_frame(bins, lane, load_block, power, settings=None):
+    """One frame of 32 FFT bins in position order to 32 words {I16, Q16}.
+
+    power is the power SRAM as a list of 256 values, updated in place.
+    Returns the words and the blanked flags, both in position order.
+    """
+    settings = settings or ExcisionSettings()
+    words = []
+    blanked = []
+    noise_floor = 0
+    for j, (i_value, q_value) in enumerate(as_pairs(bins)):
+        subband = bitrev5(j)
+        address = ((lane & 7) << 5) | subband
+
+        # Power and long-term power
+        p = min((i_value * i_value + q_value * q_value) >> POWER_SHIFT, POWER_MAX)
+        if load_block:
+            average = p << 8
+        else:
+            average = power[address] + (((p << 8) - power[address]) >> settings.ashift)
+        power[address] = average
+        level = average >> 8
+
+        # Noise floor
+        if j == 0:
+            noise_floor = level
+        blank = bool(settings.blank_enable) and p > (noise_floor << settings.threshold)
+        difference = level - noise_floor
+        clipped = noise_floor if difference > noise_floor else difference
+        noise_floor += clipped >> 3
+
+        if blank:
+            i_value = 0
+            q_value = 0
+        words.append(pack_word(sat(rnd(i_value, 2), 16), sat(rnd(q_value, 2), 16)))
+        blanked.append(blank)
+    return words, blanked
+
+
+# RANGE COMPRESSION
+class RangeBuffer:
+    """One lane's 512 x 32 corner-turn buffer with the rotating address map."""
+
+    def __init__(self):
+        self.memory = [0] * RANGE_WORDS
+        self.rotation = 0
+
+    def write(self, frame, subband, word):
+        self.memory[rotl9(BLOCK_SIZE * frame + subband, self.rotation)] = word
+
+    def read_dwell(self):
+        rotation = (self.rotation + 5) % 9
+        words = [self.memory[rotl9(r, rotation)] for r in range(RANGE_WORDS)]
+        self.rotation = rotation
+        return words
+
+
+def range_readout(column_words):
+    """512 words in column order (r = 16k + f) to the 512 output words {I16, Q16}."""
+    output = []
+    for k in range(BLOCK_SIZE):
+        column = [unpack_word(word) for word in column_words[16 * k:16 * k + 16]]
+        output.extend(pack_word(i_value, q_value) for i_value, q_value in fft16(column))
+    return output
+
+
+# SCHEDULE
+@dataclass
+class Slot:
+    ctrl: int = 0
+    start: int = 0
+    freq: int = 0
+    rate: int = 0
+
+    @property
+    def armed(self):
+        return self.ctrl & 1
+
+    @property
+    def length(self):
+        return (self.ctrl >> 8) & 0xFF
+
+
+@dataclass
+class Settings:
+    coef: list
+    slots: list
+    pps_period: int = PPS_PERIOD_DEFAULT
+    pps_tolerance: int = PPS_TOLERANCE_DEFAULT
+    excision: int = EXCISION_DEFAULT
+
+
+@dataclass
+class Sweep:
+    lane: int
+    start_edge: int
+    length: int
+    freq: int
+    rate: int
+
+
+def accepted_pulses(pps_edges, settings):
+    accepted = []
+    for edge in sorted(pps_edges):
+        if not accepted:
+            accepted.append(edge)
+            continue
+        distance = edge - accepted[-1]
+        valid = distance <= settings.pps_period + settings.pps_tolerance
+        if not valid or distance >= settings.pps_period - settings.pps_tolerance:
+            accepted.append(edge)
+    return accepted
+
+
+def sweep_schedule(pps_edges, settings, last_edge):
+    """Sweeps started up to last_edge, with edges counted from the first pulse's E_p."""
+    pulses = accepted_pulses(pps_edges, settings)
+    sweeps = []
+    for lane, slot in enumerate(settings.slots):
+        if not slot.armed or slot.length == 0:
+            continue
+        busy_until = -1
+        for index, pulse in enumerate(pulses):
+            epoch_end = settings.pps_period + settings.pps_tolerance + 1 + pulse
+            if index + 1 < len(pulses):
+                epoch_end = min(epoch_end, pulses[index + 1] + COUNT_DELAY)
+            edge = pulse + COUNT_DELAY + (slot.start & ((1 << COUNT_BITS) - 1))
+            while edge < epoch_end and edge <= last_edge:
+                if edge >= busy_until:
+                    sweeps.append(Sweep(lane, edge, slot.length, slot.freq, slot.rate))
+                    busy_until = edge + slot.length * DWELL_SAMPLES
+                edge += 1 << COUNT_BITS
+    return sweeps
+
+
+# WHOLE CHAIN
+@dataclass
+class LaneResult:
+    words: list = field(default_factory=list)
+    blanked: list = field(default_factory=list)  # per block: number of blanked bins
+    trace: list = field(default_factory=list)
+
+
+def run_chain(adc, pps_edges, settings, lanes, keep_trace=False):
+    """Model the chain on ADC samples indexed by edge from the first pulse's E_p.
+
+    Returns one LaneResult per lane. Words carry the last flag in bit 32.
+    """
+    adc = np.asarray(adc, dtype=np.int64)
+    excision = ExcisionSettings.from_register(settings.excision)
+    coef = [wrap(c, 18) for c in settings.coef]
+    power = [0] * 256
+    results = [LaneResult() for _ in range(lanes)]
+    buffers = [RangeBuffer() for _ in range(lanes)]
+
+    # Sweeps and their blocks, oldest block first and lanes in order on a tie
+    sweeps = sweep_schedule(pps_edges, settings, len(adc) - 1)
+    queue = []
+    for sweep in sweeps:
+        count = sweep.length * DWELL_SAMPLES
+        samples = np.zeros(count, dtype=np.int64)
+        available = adc[sweep.start_edge:sweep.start_edge + count]
+        samples[:len(available)] = available
+        i_values, q_values = dechirp_lane(samples, sweep.freq, sweep.rate)
+        blocks = blocks_from_cic(i_values, q_values)
+        for b in range(len(blocks)):
+            finish = sweep.start_edge + (b + 1) * BLOCK_SAMPLES - 1
+            queue.append((finish, sweep.lane, b, blocks))
+    queue.sort(key=lambda entry: (entry[0], entry[1]))
+
+    for finish, lane, b, blocks in queue:
+        history = [blocks[b - t] if b - t >= 0 else None for t in range(TAPS_PER_BRANCH)]
+        branches = polyphase(coef, history)
+        bins = fft32(branches)
+        words, blanked = excision_frame(bins, lane, b < LOAD_BLOCKS, power, excision)
+        frame = b % FRAMES_PER_DWELL
+        for j, word in enumerate(words):
+            buffers[lane].write(frame, bitrev5(j), word)
+        results[lane].blanked.append(sum(blanked))
+        if keep_trace:
+            results[lane].trace.append({"block": b, "edge": finish, "input": blocks[b],
+                                        "branches": branches, "bins": bins,
+                                        "words": words, "blanked": blanked})
+        if frame == FRAMES_PER_DWELL - 1:
+            output = range_readout(buffers[lane].read_dwell())
+            output[-1] |= 1 << 32
+            results[lane].words.extend(output)
+    return results
+
+
+# SELF-TEST
+def selftest(seed=1):
+    rng = np.random.default_rng(seed)
+    passed = 0
+    failed = 0
+
+    def check(name, good, detail=""):
+        nonlocal passed, failed
+        if good:
+            passed += 1
+        else:
+            failed += 1
+            print(f"FAIL {name} {detail}")
+
+    # FFTs against numpy
+    for size, width, function in ((32, 18, fft32), (16, 16, fft16)):
+        positions = [bitrev(j, size.bit_length() - 1) for j in range(size)]
+        for trial in range(200):
+            scale = 1 << (width - 2)
+            data = rng.integers(-scale, scale, size=(size, 2))
+            result = np.array(function([tuple(row) for row in data]), dtype=np.float64)
+            reference = np.fft.fft(data[:, 0] + 1j * data[:, 1]) / size
+            expected = reference[positions]
+            error = max(np.max(np.abs(result[:, 0] - expected.real)),
+                        np.max(np.abs(result[:, 1] - expected.imag)))
+            check(f"fft{size} trial {trial}", error <= 4.0, f"error {error:.2f}")
+
+    # CIC against a direct boxcar convolution
+    kernel = np.ones(1, dtype=np.int64)
+    for _ in range(4):
+        kernel = np.convolve(kernel, np.ones(CIC_RATE, dtype=np.int64))
+    for trial in range(4):
+        count = CIC_RATE * 40
+        if trial == 0:
+            x = np.full(count, 8191, dtype=np.int64)
+        elif trial == 1:
+            x = np.full(count, -8192, dtype=np.int64)
+        else:
+            x = rng.integers(-8192, 8192, size=count)
+        direct = np.convolve(x, kernel)[CIC_RATE - 1:count:CIC_RATE]
+        expected = np.clip((direct + (1 << 29)) >> 30, -32768, 32767)
+        check(f"cic boxcar {trial}", np.array_equal(cic(x), expected))
+        if trial >= 2:
+            check(f"cic recursion {trial}", list(cic(x)) == cic_reference(x))
+
+    # NCO against the recursion
+    for start_freq, rate in ((0x12345678, 0x0001F00D), (0xFFFF0000, 0xFFF00001)):
+        states = nco_reference(start_freq, rate, 3000)
+        frequency, phase = nco_state(start_freq, rate, 3000)
+        check(f"nco {start_freq:08x}", [(int(f), int(p)) for f, p in zip(frequency, phase)] == states)
+
+    print(f"selftest: {passed} passed, {failed} failed")
+    return failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Buea-CRX reference model")
+    parser.add_argument("--selftest", action="store_true", help="check the FFTs, CIC and NCO")
+    arguments = parser.parse_args()
+    if arguments.selftest:
+        return 0 if selftest() else 1
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
