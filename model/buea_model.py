@@ -433,8 +433,12 @@ def sweep_schedule(pps_edges, settings, last_edge):
             continue
         busy_until = -1
         for index, pulse in enumerate(pulses):
+            # the flag clears at E_p + period + tolerance + 1 unless a pulse is accepted first,
+            # and an accepted pulse restarts the count only three edges after its own E_p
             epoch_end = settings.pps_period + settings.pps_tolerance + 1 + pulse
-            if index + 1 < len(pulses):
+            if index + 1 < len(pulses) and pulses[index + 1] < epoch_end:
+                epoch_end = pulses[index + 1] + COUNT_DELAY
+            elif index + 1 < len(pulses):
                 epoch_end = min(epoch_end, pulses[index + 1] + COUNT_DELAY)
             edge = pulse + COUNT_DELAY + (slot.start & ((1 << COUNT_BITS) - 1))
             while edge < epoch_end and edge <= last_edge:

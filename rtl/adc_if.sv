@@ -1,0 +1,127 @@
+// ADC port registers, sample fan-out to the lanes and the attenuator gain loop.
+module adc_if #(
+  parameter int LANES = 6
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [13:0]             adc_data,
+  input  logic                    adc_ovr,
+  input  logic [7:0]              gain_hold,
+  input  logic [4:0]              gain_decay,
+  input  logic                    gain_enable,
+  output logic [4:0]              adc_atten,
+  output logic                    adc_blank,
+  output logic [LANES-1:0][13:0]  lane_sample,
+  output logic                    overrange_seen
+);
+
+  localparam int PAIRS = (LANES + 1) / 2;
+
+  logic [13:0]            data_port;
+  logic                   ovr_port;
+  logic [PAIRS-1:0][13:0] pair_sample;
+
+  // PORT REGISTERS
+
+  // nothing may sit between the pins and these registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_port <= '0;
+      ovr_port <= 1'b0;
+    end else begin
+      data_port <= adc_data;
+      ovr_port <= adc_ovr;
+    end
+  end
+
+  assign overrange_seen = ovr_port;
+
+  // SAMPLE FAN-OUT
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_sample <= '0;
+    end else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        pair_sample[p] <= data_port;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_sample <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_sample[l] <= pair_sample[l / 2];
+      end
+    end
+  end
+
+  // GAIN LOOP
+
+  logic [4:0]  atten_state;
+  logic [4:0]  atten_next;
+  logic        atten_changed;
+  logic [7:0]  hold_count;
+  logic [30:0] quiet_count;
+  logic [30:0] quiet_limit;
+  logic        step_up;
+  logic        step_down;
+
+  assign quiet_limit = 31'((32'd1 << gain_decay) - 32'd1);
+  assign step_up = ovr_port && atten_state != 5'd31 && hold_count == 8'd0;
+  assign step_down = !ovr_port && quiet_count >= quiet_limit && atten_state != 5'd0;
+
+  always_comb begin
+    atten_next = atten_state;
+    if (!gain_enable) begin
+      atten_next = 5'd0;
+    end else if (step_up) begin
+      atten_next = atten_state + 5'd1;
+    end else if (step_down) begin
+      atten_next = atten_state - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      atten_state <= 5'd0;
+      atten_changed <= 1'b0;
+      hold_count <= 8'd0;
+      quiet_count <= 31'd0;
+    end else begin
+      atten_state <= atten_next;
+      atten_changed <= atten_next != atten_state;
+
+      // step up at most once in gain_hold cycles
+      if (!gain_enable) begin
+        hold_count <= 8'd0;
+      end else if (step_up && gain_hold != 8'd0) begin
+        hold_count <= gain_hold - 8'd1;
+      end else if (hold_count != 8'd0) begin
+        hold_count <= hold_count - 8'd1;
+      end
+
+      // cycles without overrange since the last overrange or step down
+      if (!gain_enable || ovr_port || quiet_count >= quiet_limit) begin
+        quiet_count <= 31'd0;
+      end else begin
+        quiet_count <= quiet_count + 31'd1;
+      end
+    end
+  end
+
+  // OUTPUT PORT REGISTERS
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_atten <= 5'd0;
+      adc_blank <= 1'b0;
+    end else begin
+      adc_atten <= atten_state;
+      adc_blank <= atten_changed;
+    end
+  end
+
+endmodule
