@@ -13,7 +13,7 @@ register ring in ``clk_ring``. The block is one flat sky130hd level,
 
 This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench. The port-level behaviour is in the interface
-description and the register ring in the register map; both are part of this
+description and the register ring in the register map. Both are part of this
 specification.
 
 Notation
@@ -50,11 +50,28 @@ work runs on clock enables, so no path is multicycle.
 Rates
 -----
 
-A lane's CIC decimates by 256, so a lane gives 400 kS/s complex. A block of
-32 CIC outputs, and so one frame of 32 bins, comes from each lane every
-8192 cycles. A dwell is 16 frames, 131,072 cycles or 1.28 ms, and gives
-512 range bins per lane. Six lanes give 3072 bins per 1.28 ms, 2.4 Mword/s,
-against 62.5 Mword/s that the output port can take.
+A lane's CIC decimates by 256, and every later stage keeps the number of
+words. A block of 32 CIC outputs becomes one frame of 32 bins, and 16
+frames become the 512 range bins of a dwell. A lane's output rate is
+therefore its CIC rate.
+
+============================== ============================ =========================
+quantity                       derivation                   value
+============================== ============================ =========================
+lane rate                      102.4 MHz / 256              400 kS/s complex
+block, one frame per lane      32 x 256 cycles              8192 cycles (80 us)
+dwell                          16 x 8192 cycles             131,072 cycles (1.28 ms)
+range bins per lane and dwell  16 x 32                      512
+output of one lane             512 bins / 1.28 ms           0.4 Mword/s
+output of six lanes            3072 bins / 1.28 ms          2.4 Mword/s
+output port                    one word per ``clk_fab``     62.5 Mword/s
+============================== ============================ =========================
+
+Six lanes use 3.84% of what the port can take. At the full port rate a
+lane's 512 words leave in 8.19 us (839 ``clk_smp`` cycles) and six lanes'
+words in 49.2 us (5033 cycles), well inside the 8192 cycles between frames.
+The host may take words more slowly. The lowest rate at which nothing is
+lost is derived with the range readout.
 
 Time base and sweep schedule
 ----------------------------
@@ -72,12 +89,39 @@ ignored and counted in ``PPS_IGNORED``.
 
 An accepted pulse restarts the 27-bit time count and sets the time-valid
 flag. The count is 0 at edge ``E_p + 3``, the flag is set from that edge,
-and the count rises by one at every edge after that. If ``PPS_PERIOD + PPS_TOL + 1`` edges pass after an accepted
-``E_p`` with no accepted pulse, the time-valid flag is cleared at that edge
-and ``PPS_MISSED`` counts one. The count keeps running and wraps at 2**27.
-A ``clk_smp`` reset clears the flag.
+and the count rises by one at every edge after that. If
+``PPS_PERIOD + PPS_TOL + 1`` edges pass after an accepted ``E_p`` with no
+accepted pulse, the time-valid flag is cleared at that edge and
+``PPS_MISSED`` counts one. The count keeps running and wraps at 2**27. A
+``clk_smp`` reset clears the flag.
 
-``PPS_PERIOD`` defaults to 102,400,000 and ``PPS_TOL`` to 256 cycles.
+``PPS_PERIOD`` defaults to 102,400,000 and ``PPS_TOL`` to 256 cycles. With
+these values the window is 2.5 us either side of one second, so pulses are
+accepted as long as ``clk_smp`` stays within 2.5 ppm of GPS time. The count
+wraps after 134,217,728 cycles (1.31 s), later than the missing-pulse edge.
+
+The rules give the cases below, with ``P`` for ``PPS_PERIOD``, ``T`` for
+``PPS_TOL`` and ``n`` as above.
+
+=========== ============================== ==================================================
+case        condition                      result
+=========== ============================== ==================================================
+first pulse flag clear                     accepted, count 0 at ``E_p + 3``, flag set
+in window   flag set, ``P - T <= n``       accepted, count restarts, flag stays set
+            and ``n <= P + T``
+early       flag set, ``n < P - T``        ignored, ``PPS_IGNORED`` counts one, count and
+                                           flag go on
+missing     no accepted pulse by           flag cleared at that edge, ``PPS_MISSED`` counts
+            ``n = P + T + 1``              one, count goes on, running sweeps go on
+late        ``n > P + T``                  the missing rule has already cleared the flag,
+                                           so the pulse is accepted as a first pulse
+reset       ``rst_smp_n``                  flag clear, count and counters 0, the next
+                                           pulse is a first pulse
+=========== ============================== ==================================================
+
+Note the two boundaries. A pulse at ``n = P + T`` is accepted and no miss is
+counted. A pulse at ``n = P + T + 1`` is counted as missed and accepted as a
+first pulse.
 
 Slot starts
 ~~~~~~~~~~~
@@ -86,11 +130,11 @@ Slot ``s`` (0 to ``LANES - 1``) feeds lane ``s``. The slot starts a sweep at
 the edge ``E`` at which the time count equals ``START_COUNT[s]``, if at that
 edge the time-valid flag is set, ``SLOT_CTRL[s].armed`` is 1,
 ``SLOT_CTRL[s].length`` is not 0 and the lane is not busy (sweeping, or
-holding samples that the channelizer has not yet taken). The
-sample taken at edge ``E`` is sample 0 of the sweep. A sweep lasts
-``length`` dwells, that is ``length * 131072`` samples, and the lane is then
-idle until its next start. The lane takes ``START_FREQ``, ``RATE`` and
-``length`` at the start; later writes apply to the next sweep.
+holding samples that the channelizer has not yet taken). The sample taken
+at edge ``E`` is sample 0 of the sweep. A sweep lasts ``length`` dwells,
+that is ``length * 131072`` samples, and the lane is then idle until its
+next start. The lane takes ``START_FREQ``, ``RATE`` and ``length`` at the
+start, and later writes apply to the next sweep.
 
 Since the count restarts at each accepted pulse, an armed slot starts once
 a second. A sweep that is running when the flag clears runs to its end.
@@ -130,8 +174,10 @@ Mixer
 CIC decimator
 ~~~~~~~~~~~~~
 
-Fourth order, R = 256, M = 1, 46-bit integrators and combs, on I and Q
-alike. All state is zero before sample 0. With ``x`` standing for I or Q::
+The decimator is fourth order with R = 256 and M = 1, and I and Q each have
+their own. Integrators and combs are 46 bits wide, which is the 14-bit input
+plus 4 x 8 bits of gain, so the wrapped sums give the exact result. All
+state is zero before sample 0. With ``x`` standing for I or Q::
 
     a1[n] = wrap(a1[n-1] + x[n], 46)
     a2[n] = wrap(a2[n-1] + a1[n], 46)
@@ -153,13 +199,13 @@ Block ``b`` of a sweep is ``z[32b]`` to ``z[32b + 31]`` as ``{I16, Q16}``
 words. Its frame number is ``b mod 16`` and its dwell ``b div 16``. A sweep
 of ``length`` dwells gives ``16 * length`` blocks. The lane's staging holds
 a finished block and the samples that arrive while it waits for the back
-end (see the cycle budget).
+end. Its depth is derived with the cycle budget.
 
 Channelizer
 -----------
 
 The channelizer serves the lanes' finished blocks one at a time, oldest
-first; blocks that finish in the same cycle are taken in lane order. For
+first. Blocks that finish in the same cycle are taken in lane order. For
 each block it writes the 32 new samples into the lane's delay line, runs the
 polyphase filter and a 32-point FFT.
 
@@ -184,8 +230,8 @@ which for a symmetric ``g`` is the same as ``g[32*(7 - t) + p]``.
 32-point FFT
 ~~~~~~~~~~~~
 
-Radix-2 decimation in frequency, five stages, 18-bit data. Twiddles are
-``Wr(k) = floor(32767 * cos(2*pi*k/N) + 0.5)`` and
+The FFT is radix-2 decimation in frequency with five stages and 18-bit
+data. Twiddles are ``Wr(k) = floor(32767 * cos(2*pi*k/N) + 0.5)`` and
 ``Wi(k) = floor(-32767 * sin(2*pi*k/N) + 0.5)`` for ``N = 32``.
 Stage ``g`` (0 to 4) has span ``d = 16 >> g``. For every index ``i`` with
 ``(i mod 2d) < d``, with ``a = x[i]``, ``b = x[i+d]`` and
@@ -199,10 +245,10 @@ Stage ``g`` (0 to 4) has span ``d = 16 >> g``. For every index ``i`` with
                           sat(rnd(er*Wi + ei*Wr, 16), 18))
 
 The trivial twiddles are exact, but ``rnd(e, 1)`` can still reach
-``2**17``, so every difference output saturates.
+``2**17``. Every difference output therefore saturates.
 
 After the last stage, array index ``j`` holds bin ``k = bitrev5(j)``. The
-bins leave in output positions ``j = 0..31``, so in bit-reversed order.
+bins leave in output positions ``j = 0..31``, that is in bit-reversed order.
 
 Excision
 --------
@@ -250,6 +296,32 @@ physical address ``rotl9(r, (rot + 5) mod 9)``. The next dwell uses
 ``rot' = (rot + 5) mod 9`` and so writes each word into the place that the
 readout freed at the same position. ``rot`` is 0 after reset.
 
+Address rotation
+~~~~~~~~~~~~~~~~
+
+We need the rotation because a 16 x 32 array read by columns does not map
+onto itself. As 9-bit values the two orders are ``w = {f[3:0], k[4:0]}`` and
+``r = {k[4:0], f[3:0]}``, so ``r = rotl9(w, 4)`` and ``w = rotl9(r, 5)``.
+With a fixed map, frame 0 of the next dwell would land on positions 0, 16,
+32 and so on up to 496, one word in every column. The whole readout would
+then have to finish before the next dwell's first frame arrives.
+
+With the rotation, the dwell written with ``rot`` holds position ``r`` at
+``rotl9(rotl9(r, 5), rot) = rotl9(r, rot + 5)``. The next dwell writes
+logical index ``w`` at ``rotl9(w, rot + 5)``. For ``w = r`` the two
+addresses are the same, so the next dwell fills the places in exactly the
+order in which the readout frees them. Frame ``f`` of the next dwell covers
+``w = 32*f`` to ``32*f + 31``, which are the positions of columns ``2f`` and
+``2f + 1``. The readout therefore has to stay only one frame ahead of the
+writes.
+
+A rotation by 9 leaves a 9-bit value unchanged, so ``rot`` is taken modulo
+9. Stepping by 5 gives the sequence 0, 5, 1, 6, 2, 7, 3, 8, 4. Because 5 and
+9 are coprime, the sequence visits every rotation and repeats every nine
+dwells. For each of the nine rotations a readout visits all 512 addresses,
+and each write of the next dwell lands on the address freed at its own
+position.
+
 Readout
 ~~~~~~~
 
@@ -266,24 +338,72 @@ column's words ``y[f]``, ``f = 0..15``. Position ``j`` holds range bin
 each column in FFT output order, tagged with ``rng_lane``, and the last
 word of the lane's readout carries ``rng_last``.
 
+Output FIFO
+~~~~~~~~~~~
+
+The FIFO holds 32 words of 36 bits (``{lane[2:0], last, data[31:0]}``) and
+passes Gray-coded pointers through two-stage synchronisers. ``rng_valid``
+and ``rng_data`` follow valid/ready, and a word moves on a ``clk_fab`` edge
+where both are high.
+
+Lowest output rate
+~~~~~~~~~~~~~~~~~~
+
+The interface states that nothing is lost while the host takes at least
+one word in every 16 ``clk_fab`` cycles. We derive it from the one deadline
+that the readout has. Columns ``2f`` and ``2f + 1`` of a lane must be issued
+before the first write of frame ``f`` of its next dwell.
+
+The tightest case is frame 0. A lane's blocks finish every 8192 cycles, and
+the back end may take any one of them up to ``5 * 512 = 2560`` cycles late
+(see the cycle budget). If frame 15 is taken that late and the next frame 0
+at once, the time from the last write of frame 15, when the readout becomes
+pending, to the first write of frame 0 is ``8192 - 2560 - 31 = 5601``
+``clk_smp`` cycles. That is 54.7 us, or 3418 ``clk_fab`` cycles. The 31
+cycles are the spread of a frame's 32 writes. Both blocks take the same
+path through the back end, so no other latency enters apart from up to 13
+coefficient stalls, which the margin covers.
+
+Round-robin lets every other lane take at most one turn of 32 words before
+the new readout's first turn. With all six lanes pending, the last lane's
+columns 0 and 1 therefore come within the first ``6 * 32 = 192`` words,
+its own included. We count all 192 as delivered, which is conservative because
+a column is issued once the FIFO has room for it, not once it has left. To
+that we add the latency of the first column. We allow 64 ``clk_smp`` cycles
+(39 ``clk_fab`` cycles) for the arbitration, the two-cycle SRAM read, the
+16-point FFT pipeline, the FIFO write and the write pointer's synchroniser.
+
+================================================ =====================
+item                                             ``clk_fab`` cycles
+================================================ =====================
+shortest time from pending to frame 0's write    3418
+192 words at one word in 16 cycles               3072
+latency of the first column                      39
+margin                                           307 (9%, 4.9 us)
+================================================ =====================
+
+After the first column the port never waits on the buffer. A new column is
+issued when 16 words or fewer are queued, and those take 256 ``clk_fab``
+cycles to leave at this rate, far longer than the column's latency. The
+later frames are easier. Each frame period of 8192 cycles (5000 ``clk_fab``
+cycles) lets 312 words pass at this rate, against 192 that six lanes need
+for their next two columns.
+
+The conservative count still holds at one word in 17 cycles
+(``192 * 17 + 39 = 3303``) and fails at one in 18. We state one in 16 to
+keep a round figure and the margin above.
+
 Abandoned readout
 ~~~~~~~~~~~~~~~~~
 
 Frame ``f`` of the next dwell needs positions ``32*f`` to ``32*f + 31``
 (columns ``2f`` and ``2f+1``) read. If the first write of that frame comes
-before both columns' reads have been issued, the readout is abandoned: no
+before both columns' reads have been issued, the readout is abandoned. No
 further column is read, the columns already issued are delivered, the last
 word delivered carries ``rng_last``, and the bins not delivered are added to
 ``BINS_DROPPED``. The newest bin is held in ``clk_smp`` until the next bin
 or an abandonment settles its ``rng_last``. A new readout of that lane then
 starts when the new dwell is complete.
-
-Output FIFO
-~~~~~~~~~~~
-
-32 words of 36 bits (``{lane[2:0], last, data[31:0]}``), Gray-coded
-pointers through two-stage synchronisers. ``rng_valid`` and ``rng_data``
-follow valid/ready: a word moves on a ``clk_fab`` edge where both are high.
 
 Cycle budget
 ------------
@@ -292,6 +412,12 @@ The back end must clear one block in at most 512 cycles, counted from the
 cycle the channelizer takes the lane's block to the cycle the last bin is
 written into the range buffer. The figure ``block_cycles`` is the worst of
 a run.
+
+The work per block is set by the polyphase filter. Its 32 branches of 8
+taps make 256 products of a coefficient and a complex sample, and the
+shared MAC does one per cycle. The 32-point FFT streams one bin per cycle,
+so its latency is about its length plus its pipeline registers. Excision
+takes the 32 bins one per cycle, plus the power SRAM's read-modify-write.
 
 ========================================== ========
 step                                       cycles
@@ -303,10 +429,29 @@ excision of 32 bins and its latency        about 40
 total                                      about 380
 ========================================== ========
 
-Blocks of every lane can finish in the same cycle, so the last lane waits
-up to ``5 * 512`` cycles before it is taken. In that time its CIC gives at
-most ``2560 / 256 = 10`` more samples, so the staging holds the finished
-block and at least 16 more samples.
+Coefficient writes stall the MAC one cycle each. A ring write packet takes
+at least 8 ``clk_ring`` cycles (400 ns, 41 ``clk_smp`` cycles), so at most
+13 stalls fall into one block, and the total stays under 400 cycles. That
+leaves about 110 cycles of the 512 for deeper pipelines in the RTL.
+
+The 512-cycle limit also bounds how busy the back end is. Six lanes need at
+most ``6 * 512 = 3072`` of the 8192 cycles between a lane's blocks, and
+eight lanes 4096.
+
+Staging depth
+~~~~~~~~~~~~~
+
+Blocks of every lane can finish in the same cycle, and at most one block of
+each other lane is ever ahead of a lane's block. The last lane therefore
+waits up to ``5 * 512 = 2560`` cycles before it is taken. Its CIC gives one
+sample every 256 cycles, so at most ``2560 / 256 = 10`` more samples arrive
+in that time. None arrives during the 32 cycles in which the channelizer
+takes the block, since ``2560 + 32`` is less than ``11 * 256``.
+
+The staging holds the finished block and at least 16 more samples, 48 words
+in all, against the 42 that six lanes need. Eight lanes wait up to
+``7 * 512 = 3584`` cycles and need ``32 + 14 = 46`` words, so the same depth
+covers the whole accepted range of ``LANES``.
 
 Register ring and settings
 --------------------------
@@ -314,25 +459,49 @@ Register ring and settings
 The ring, its packets and the registers are in the register map. The
 ring-side map holds every setting. Writes reach ``clk_smp`` through a
 four-phase request and acknowledge handshake whose data is held until
-acknowledged; the ``clk_smp`` side keeps the working copies.
+acknowledged. The ``clk_smp`` side keeps the working copies.
 
 Handshake round trip
 ~~~~~~~~~~~~~~~~~~~~
 
 The request is raised at the ``clk_ring`` edge that takes a write packet's
 last byte. Through two-stage synchronisers each way, the request is seen in
-``clk_smp`` within 3 cycles (29.3 ns), acknowledged one cycle later, and the
-acknowledge is seen in ``clk_ring`` at the second edge after it; the return
-to zero takes the same again. The round trip is at most 6 ``clk_ring``
-cycles (300 ns), against 8 cycles (7 bytes and one idle cycle) for the
-shortest packet, so no write waits on another.
+``clk_smp`` within 3 cycles (29.3 ns) and acknowledged one cycle later. The
+acknowledge is seen in ``clk_ring`` at the second edge after it, and the
+return to zero takes the same again. The round trip is at most 6
+``clk_ring`` cycles (300 ns), against 8 cycles (7 bytes and one idle cycle)
+for the shortest packet, so no write waits on another.
+
+We count the edges from ``R0``, the ``clk_ring`` edge that takes the last
+byte. The three ``clk_smp`` cycles to "seen" cover the crossing path, which
+is bounded to 9.77 ns, the first stage and the second stage. The
+acknowledge therefore reaches the first ``clk_ring`` stage at most
+39.1 + 9.77 = 48.8 ns after ``R0``, ahead of ``R1``.
+
+========= =============== =========================================================
+edge      time after R0   event
+========= =============== =========================================================
+R0        0               last byte taken, request raised
+clk_smp   up to 29.3 ns   request out of the ``clk_smp`` synchroniser
+clk_smp   up to 39.1 ns   working copy takes address and data, acknowledge raised
+R1        50 ns           acknowledge in the first ``clk_ring`` stage
+R2        100 ns          acknowledge out of the second stage
+R3        150 ns          request lowered
+clk_smp   up to 189.1 ns  low request seen in ``clk_smp``, acknowledge lowered
+R4        200 ns          low acknowledge in the first stage
+R5        250 ns          low acknowledge out of the second stage
+R6        300 ns          handshake idle, the next request can be raised
+========= =============== =========================================================
+
+The next packet's last byte comes at ``R8`` at the earliest, so the
+handshake is idle two ``clk_ring`` cycles (100 ns) before it is needed.
 
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
 A coefficient write takes the coefficient SRAM's port 0 in the cycle after
 the ``clk_smp`` side takes it, ahead of the MAC, which stalls that cycle. A
-block in progress may use the old or the new value of that tap; which one
+block in progress may use the old or the new value of that tap. Which one
 depends only on the cycle of the write.
 
 Resets
@@ -347,9 +516,9 @@ the synchronisers are bypassed.
 ========== =========== =====================================================
 reset      minimum     what it does alone
 ========== =========== =====================================================
-rst_smp_n  200 ns      Clears all ``clk_smp`` state: lanes stop, time-valid
-                       clears, readouts and counts are cleared, ``rot`` is
-                       0. Both sides of the output FIFO are cleared and
+rst_smp_n  200 ns      Clears all ``clk_smp`` state. Lanes stop, time-valid
+                       clears, readouts and counts are cleared, and ``rot``
+                       is 0. Both sides of the output FIFO are cleared and
                        ``rng_valid`` is low until both sides are out of
                        reset. The ring rejects writes from the assertion
                        until the working settings are reloaded from the
@@ -357,7 +526,7 @@ rst_smp_n  200 ns      Clears all ``clk_smp`` state: lanes stop, time-valid
                        accepted.
 rst_fab_n  64 ns       Clears both sides of the output FIFO. Every readout
                        in progress is abandoned and its remaining bins are
-                       counted as dropped; output restarts at the start of
+                       counted as dropped. Output restarts at the start of
                        the next readout.
 rst_ring_n 200 ns      Returns the ring-side map to its defaults, withdraws
                        any pending request and clears the ``clk_smp`` side
@@ -368,6 +537,26 @@ rst_ring_n 200 ns      Returns the ring-side map to its defaults, withdraws
 The minimum lengths cover four cycles of the slowest clock whose
 synchroniser the reset must pass (``clk_ring`` at 50 ns for ``rst_smp_n``
 and ``rst_ring_n``, ``clk_fab`` at 16 ns for ``rst_fab_n``).
+
+In its own domain a reset acts at once, because it asserts asynchronously.
+The length matters in the other domains, where the reset is the data input
+of a two-stage synchroniser. One edge may fall in the first stage's setup
+and hold window and resolve to the old value, so only a pulse longer than
+two periods is sure to be taken by a clean edge. We double that, so that at
+the minimum length the receiving side holds the reset for at least two of
+its own edges whatever the phase of the clocks.
+
+========== ======================================== =============== =========
+reset      synchronisers it passes                  slowest clock   4 periods
+========== ======================================== =============== =========
+rst_smp_n  ``clk_smp`` (own), ``clk_fab`` (FIFO     ``clk_ring``    200 ns
+           read side), ``clk_ring`` (handshake and  50 ns
+           write rejection)
+rst_fab_n  ``clk_fab`` (own), ``clk_smp`` (FIFO     ``clk_fab``     64 ns
+           write side)                              16 ns
+rst_ring_n ``clk_ring`` (own), ``clk_smp``          ``clk_ring``    200 ns
+           (handshake receiver)                     50 ns
+========== ======================================== =============== =========
 
 Gain loop and blanking strobe
 -----------------------------
@@ -380,6 +569,25 @@ two edges after the edge that samples ``adc_ovr`` high, within the
 requirement of four cycles. ``adc_blank`` is high in the cycle in which
 ``adc_atten`` changes. During ``rst_smp_n`` both outputs are 0.
 
+The two edges come from the port registers at both ends of the loop. Every
+west-edge port keeps 6.35 ns of its 9.77 ns period outside the block, which
+leaves 3.4 ns inside, so nothing but the port registers may sit next to the
+pins.
+
+====== ==============================================================
+edge   event
+====== ==============================================================
+E0     the input port register takes ``adc_ovr``
+E1     the attenuation register steps and the blanking flag is set
+E2     the output port registers drive ``adc_atten`` and ``adc_blank``
+====== ==============================================================
+
+Counted at the pins, ``adc_ovr`` is valid 3.4 ns before ``E0`` and the new
+``adc_atten`` leaves within 3.4 ns after ``E2``. That is at most
+``3.4 + 2 * 9.77 + 3.4 = 26.4`` ns, 2.7 cycles against the 4 allowed. Note
+that the front end's own registers see four cycles, from the edge ``E0 - 1``
+that launches ``adc_ovr`` to the edge ``E2 + 1`` that captures the step.
+
 Clock gating and scan
 ---------------------
 
@@ -388,3 +596,47 @@ Every lane, the channelizer, the excision and the range FFT sit behind a
 Scan has 16 chains: 14 on ``clk_smp``, one on ``clk_fab`` and one on
 ``clk_ring``. ``scan_out`` is tied low in the RTL and rewired when the
 chains are stitched.
+
+Floorplan outline
+-----------------
+
+We define utilization as the standard-cell area over the part of the core
+that the macros and their 20 um halos leave free::
+
+    U      = A_cells / (A_core - A_blocked)
+    A_core = A_blocked + A_cells / 0.55       (U = 55%)
+
+Counting the macros in instead, 1.2 mm2 of cells at 55% would need 7.53 mm2,
+more than the 7 mm2 allowed for the whole block.
+
+================================== ============== ===== ========== ===============
+macro                              size (um)      count area (mm2) with halos (mm2)
+================================== ============== ===== ========== ===============
+sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.5  9     2.561      2.971
+sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5  2     0.381      0.455
+total                                             11    2.942      3.426
+================================== ============== ===== ========== ===============
+
+The halos add 0.484 mm2. The channels between neighbouring macros are 60 um
+wide, so no two halos overlap, and ``A_blocked`` is 3.43 mm2 when every halo
+lies inside the core.
+
+The first outline rests on an estimate of 1.2 mm2 of cells (about 90,000).
+At 55% they need 2.18 mm2, so ``A_core`` is 5.61 mm2, or 2802 x 2001 um at
+1.40:1. We round this to a die of 2810 x 2010 um (5.65 mm2), well inside
+7 mm2. Its core is inset by five rows (13.6 um) and is 2782.8 x 1982.8 um
+(5.52 mm2). The tiers stand against the north, south and east core edges,
+so about 0.11 mm2 of their halos falls outside the core. The free area is
+then 2.21 mm2, and 1.2 mm2 of cells gives 54% (55% at 1.21 mm2).
+
+The ten port-0 macros stand rotated 90 degrees in two tiers of five, so each
+tier is 683.1 um deep. The band between the tiers is the core height less
+two tiers and their inner halos, ``1982.8 - 2 * (683.1 + 20) = 576.6`` um
+(616.6 um between the macros themselves). Each tier stands a micron or two
+inside the core edge, which leaves about 575 um in the first floorplan.
+
+The outline is re-derived from the first synthesis and fixed at RTL freeze.
+The same steps apply with the measured ``A_cells`` in place of 1.2 mm2 and
+with the macro count of the chosen ``LANES`` (``LANES + ceil(LANES/2)``
+macros of 512 x 32 and two of 256 x 32). At six lanes a 7 mm2 die of
+1.40:1 holds up to about 1.95 mm2 of cells at 55%.
