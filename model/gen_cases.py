@@ -86,9 +86,13 @@ ECHOES = [
 ]
 
 
+# the design's LANES
+LANES = 4
+
+
 def workload_case():
     sweeps_hz = [(9.3e6, 0.9e9), (11.6e6, -0.7e9), (9.1e6, 0.6e9),
-                 (11.9e6, -0.9e9), (9.6e6, 0.8e9), (11.2e6, -0.5e9)]
+                 (11.9e6, -0.9e9), (9.6e6, 0.8e9), (11.2e6, -0.5e9)][:LANES]
     slots = [slot_from_hertz(start, rate, 64, 2) for start, rate in sweeps_hz]
     settings = model.Settings(coef=prototype_filter(), slots=slots)
     pulses = [0]
@@ -99,8 +103,8 @@ def workload_case():
 def resweep_case():
     period = 140000
     sweeps_hz = [(10.0e6, 0.9e9), (10.9e6, -0.7e9), (9.8e6, 0.6e9),
-                 (11.0e6, -0.9e9), (9.5e6, 0.8e9), (10.7e6, -0.5e9)]
-    starts = [64, 1000, 2000, 3000, 4000, 5000]
+                 (11.0e6, -0.9e9), (9.5e6, 0.8e9), (10.7e6, -0.5e9)][:LANES]
+    starts = [64, 1000, 2000, 3000, 4000, 5000][:LANES]
     slots = [slot_from_hertz(start, rate, count, 1)
              for (start, rate), count in zip(sweeps_hz, starts)]
     settings = model.Settings(coef=prototype_filter(), slots=slots, pps_period=period,
