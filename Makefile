@@ -1,0 +1,126 @@
+# SETTINGS
+THREADS ?= 8
+LANES ?=
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+TOP := buea_crx
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+FILE_LIST := rtl/files.f
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+FLOW_SETTINGS := flow/settings.tcl
+
+RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_LIST)))
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn place picture check-floorplan bench early ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# CONTENT STAMPS
+# Each stage depends on a stamp of the hashes of its inputs, which is
+# rewritten only when they change. A stage is therefore run again when the
+# content of an input changes, not its date. Inputs that other stages make
+# are order-only prerequisites, so that only their stamped content counts.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@printf '%s\n' $(2) >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC),'LANES=$(LANES)' '$(TOOL_VERSIONS)')
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+synth: $(NETLIST)
+
+# LAYOUT
+# Floorplan, power grid, scan swap, global placement, scan stitch and
+# detailed placement, each saved as build/pnr/N_name.odb. The floorplan and
+# the placed design are also written as DEF for the checks.
+GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
+SCAN_STITCH_SCRIPT ?= flow/scan_stitch.tcl
+DETAIL_PLACE_SCRIPT ?= flow/detail_place.tcl
+
+# $(call layout_stage,STAGE,SCRIPT,INPUT,DEF): INPUT is the previous
+# database, or the netlist for the floorplan.
+define layout_stage
+$(PNR_DIR)/$(1).sha256: FORCE | $(3)
+	$$(call stamp,$(2) $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(3),'$$(TOOL_VERSIONS)')
+
+$(PNR_DIR)/$(1).odb $(if $(4),$(PNR_DIR)/$(1).def) &: $(PNR_DIR)/$(1).sha256 | $(3)
+	$$(call run_layout,$(2),$(PNR_DIR)/$(1).log,$(if $(filter %.odb,$(3)),ODB_IN=$(3)) ODB_OUT=$(PNR_DIR)/$(1).odb $(if $(4),DEF_OUT=$(PNR_DIR)/$(1).def))
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),def))
+$(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(PNR_DIR)/1_floorplan.odb,))
+$(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_pdn.odb,))
+$(eval $(call layout_stage,4_global_place,$(GLOBAL_PLACE_SCRIPT),$(PNR_DIR)/3_scan_swap.odb,))
+$(eval $(call layout_stage,5_scan_stitch,$(SCAN_STITCH_SCRIPT),$(PNR_DIR)/4_global_place.odb,))
+$(eval $(call layout_stage,6_detail_place,$(DETAIL_PLACE_SCRIPT),$(PNR_DIR)/5_scan_stitch.odb,def))
+
+PLACED_DEF := $(PNR_DIR)/6_detail_place.def
+
+# The last stage, in order, whose script is written. CI runs the layout that
+# far, and judges the placed design once there is one, else the netlist.
+LAYOUT_STAGES := 1_floorplan:flow/floorplan.tcl 2_pdn:flow/pdn.tcl 3_scan_swap:flow/scan_swap.tcl \
+  4_global_place:$(GLOBAL_PLACE_SCRIPT) 5_scan_stitch:$(SCAN_STITCH_SCRIPT) 6_detail_place:$(DETAIL_PLACE_SCRIPT)
+LAYOUT_REACH := $(shell for stage in $(LAYOUT_STAGES); do [ -f "$$(echo $$stage | cut -d: -f2)" ] || break; echo $$stage | cut -d: -f1; done | tail -n 1)
+PLACED := $(filter 6_detail_place,$(LAYOUT_REACH))
+EARLY_INPUT := $(if $(PLACED),$(PLACED_DEF),$(NETLIST))
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+place: $(PNR_DIR)/6_detail_place.odb
+
+# The final layout comes from clock tree synthesis and routing, which the
+# flow does not run yet.
+$(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds:
+	@echo "$@: the flow ends at detailed placement ($(PLACED_DEF)); clock tree and routing are not in it yet"; exit 1
+
+# CHECKS
+check-floorplan: $(PNR_DIR)/6_detail_place.odb
+ifneq ($(wildcard scripts/check_floorplan.py),)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+else
+	$(call run_layout,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log,ODB_IN=$(PNR_DIR)/6_detail_place.odb DEF_IN=$(PLACED_DEF))
+endif
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+ci: bench synth $(if $(LAYOUT_REACH),$(PNR_DIR)/$(LAYOUT_REACH).odb) early $(if $(PLACED),check-floorplan)
+
+signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG)
+
+# PICTURE
+PICTURE := $(BUILD)/$(TOP).png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(PNR_DIR)/6_detail_place.odb
+	@{ echo 'read_lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef'; \
+	   echo 'read_lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef'; \
+	   for lef in $(PNR_DIR)/macro/*.lef; do echo "read_lef $$lef"; done; \
+	   echo 'read_def $(PLACED_DEF)'; \
+	   echo 'save_image -resolution 2.0 $@'; } > $(PNR_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PNR_DIR)/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/signoff_bench $(PICTURE)

@@ -1,0 +1,103 @@
+include = "signoff/buea_crx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/buea_crx.v"
+def = "build/pnr/buea_crx.def"
+gds = "build/pnr/buea_crx.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 16 chains after global placement, which rewires scan_in and scan_out"
+
+# MACROS
+# The layout reads a run-time copy of each SRAM's LEF with an antenna gate
+# area on every input, which the kit's LEF lacks.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pnr/macro/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/pnr/macro/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# PORTS
+# The locked limits budget the scan ports in shift mode only. Nothing samples
+# them in functional mode, where they keep the shift rule of 40% of their
+# chain's clock period so that every port is timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "u_exc.u_power.u_macro/addr1"]
+reason = "the SRAM Liberty sets a 0.04 ns slew limit on address pins that no cell of the kit can drive; they are held to the SDC's 0.75 ns design limit, and the macros' setup and hold tables do not depend on that slew"
+
+# CROSSINGS
+# Test mode passes the reset pins straight to the registers, so shift has an
+# entry of its own ahead of the functional ones.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_smp_n", "rst_fab_n", "rst_ring_n"]
+reason = "test mode bypasses the reset synchronisers, so each reset pin reaches the clear pins of its domain and the other domains' synchronisers directly; the tester changes the resets only while the shift clocks are stopped"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_smp_n", "rst_fab_n", "rst_ring_n"]
+reason = "each reset pin asserts asynchronously and is released through the two-stage reset synchroniser of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_smp.stage2", "u_rst_fab.stage2", "u_rst_ring.stage2"]
+reason = "a domain's synchronised reset reaches the other side of the output FIFO and of the ring handshakes only through that side's two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps_in"]
+reason = "the pulse per second is asynchronous and passes a two-stage synchroniser ahead of its edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "the output FIFO's pointers are Gray-coded, so one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.smp_running", "u_fifo.fab_running"]
+reason = "each side of the output FIFO tells the other by a level flag that it runs, which changes only on a reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_map.settings_request", "u_cfg.settings_acknowledge", "u_cfg.status_request", "u_map.status_acknowledge"]
+reason = "the settings and status handshakes are four-phase, with level requests and acknowledges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.words"]
+reason = "a FIFO word is read only once the synchronised write pointer has passed it, and written again only once the synchronised read pointer has"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_map.settings_address", "u_map.settings_data"]
+reason = "the ring side holds the address and data of a write from its request until the acknowledge returns, and clk_smp takes them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.status_flags", "u_cfg.status_pps_ignored", "u_cfg.status_pps_missed", "u_cfg.status_bins_dropped", "u_cfg.status_adc_overrange", "u_cfg.status_block_cycles"]
+reason = "the sample side holds the status words from its request until the acknowledge returns, and clk_ring copies them on the synchronised request"
