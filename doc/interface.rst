@@ -91,8 +91,9 @@ the coefficient SRAM                         block in flight uses the old or new
 ring write to a setting that ``clk_smp`` is  the handshake holds the address and data until
 copying                                      acknowledged, so the working copy takes either the old
                                              or the new value whole
-second ring write while the first write's    the second is rejected (bit 5) and changes nothing;
-handshake is open                            legal packet spacing never causes this
+second ring write while the first write's    the second waits in a one-word queue and is
+handshake is open                            completed; a third that finds the queue full is
+                                             rejected (bit 5); legal packet spacing never fills it
 ring write while ``clk_smp`` is in reset or  rejected, nothing changes, the host repeats it after
 reloading settings                           ``STATUS`` bit 1 is set
 slot start while the lane is still sweeping  the start is skipped; the lane finishes its sweep

@@ -36,10 +36,15 @@ A write takes effect when its seventh byte arrives. A valid run of fewer
 than 7 bytes performs nothing. Bytes after the seventh of a run are
 forwarded unchanged and start no packet.
 
-A write is rejected, with bit 5 set and nothing changed, while the
-``clk_smp`` side is in reset or is reloading the working settings, or while
-the previous write's handshake is still open. The host can repeat a
-rejected write. ``WRITES_REJECTED`` counts them. Writes to read-only or
+The decision to reject is taken when byte 0 arrives. A write is rejected,
+with bit 5 set and nothing changed, while the ``clk_smp`` side is in reset
+(as seen through the ring side's synchroniser) or is reloading the working
+settings, or while an earlier write still waits in the one-word queue. An
+accepted write that finds the previous write's handshake still open at its
+seventh byte waits in that queue. At legal packet spacing the handshake is
+always closed by then, so the queue is used only when ``rst_smp_n`` asserts
+within about three ``clk_ring`` cycles of a packet, and the queued write is
+completed after the release. The host can repeat a rejected write. ``WRITES_REJECTED`` counts them. Writes to read-only or
 unmapped addresses are served and do nothing. Reads of unmapped addresses
 and of ``COEF`` return 0.
 

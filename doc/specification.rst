@@ -520,9 +520,11 @@ rst_smp_n  200 ns      Clears all ``clk_smp`` state. Lanes stop, time-valid
                        clears, readouts and counts are cleared, and ``rot``
                        is 0. Both sides of the output FIFO are cleared and
                        ``rng_valid`` is low until both sides are out of
-                       reset. The ring rejects writes from the assertion
-                       until the working settings are reloaded from the
-                       ring-side map. No slot starts until a new PPS is
+                       reset. The ring rejects writes from the third
+                       ``clk_ring`` edge after the assertion until the
+                       working settings are reloaded from the ring-side
+                       map. A write accepted just before is completed
+                       after the release. No slot starts until a new PPS is
                        accepted.
 rst_fab_n  64 ns       Clears both sides of the output FIFO. Every readout
                        in progress is abandoned and its remaining bins are
