@@ -19,7 +19,7 @@ RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_L
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place picture check-floorplan bench early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place picture check-floorplan bench reset-x early ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -97,13 +97,27 @@ else
 	$(call run_layout,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log,ODB_IN=$(PNR_DIR)/6_detail_place.odb DEF_IN=$(PLACED_DEF))
 endif
 
+# Four-state reset check on the RTL, with the kit's SRAM models and the
+# clock gate's behavioural model.
+SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+RESET_X_DIR := $(BUILD)/reset_x
+
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@{ printf '%s\n' $(RTL_FILES); \
+	   echo $(SRAM_MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v; \
+	   echo $(SRAM_MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v; \
+	   echo tb/cells/sky130_fd_sc_hd__sdlclkp_2.v; \
+	   echo tests/reset_x/reset_x_tb.sv; } > $(RESET_X_DIR)/files.f
+	$(call run_reset_x,$(RESET_X_DIR)/files.f,$(RESET_X_DIR)/reset_x.log)
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-ci: bench synth $(if $(LAYOUT_REACH),$(PNR_DIR)/$(LAYOUT_REACH).odb) early $(if $(PLACED),check-floorplan)
+ci: bench reset-x synth $(if $(LAYOUT_REACH),$(PNR_DIR)/$(LAYOUT_REACH).odb) early $(if $(PLACED),check-floorplan)
 
 signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG)
