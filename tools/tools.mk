@@ -27,3 +27,13 @@ define run_layout
 	  $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null \
 	  || { tail -n 40 $(2); exit 1; }
 endef
+
+# FOUR-STATE RESET CHECK
+# $(call run_reset_x,FILE_LIST,LOG): the simulator runs the check bench in
+# four states, and exits 1 on an unknown control output.
+define run_reset_x
+	@mkdir -p $(dir $(2))
+	$(POPPY) sim -f $(1) --top reset_x_tb --seed 1 > $(2) 2>&1 || { grep -E 'RESETX|FATAL|error' $(2) | tail -n 20; exit 1; }
+	@grep -q 'RESETX PASS' $(2) || { echo "reset check: no verdict in $(2)"; exit 1; }
+	@grep 'RESETX PASS' $(2)
+endef
