@@ -1573,6 +1573,16 @@ module buea_crx_tb;
     end
     host.write_accepted(ADDR_PPS_TOL, 32'd99);
     host.expect_register(ADDR_PPS_TOL, 32'd99, "PPS_TOL after STATUS bit 1");
+
+    // test mode passes the reset pins straight through
+    test_mode = 1'b1;
+    #200ns;
+    host.expect_register(ADDR_ID, ID_VALUE, "ID in test mode");
+    host.write_accepted(ADDR_PPS_TOL, 32'd55);
+    host.expect_register(ADDR_PPS_TOL, 32'd55, "PPS_TOL in test mode");
+    test_mode = 1'b0;
+    #200ns;
+    host.expect_register(ADDR_PPS_TOL, 32'd55, "PPS_TOL after test mode");
   endtask
 
   task automatic random_inputs(realtime duration);
