@@ -248,7 +248,7 @@ module fft32 (
     end
   end
 
-  port_a_shared : assert property (@(posedge clk) (load_valid && valid_1) !== 1'b1);
+  port_a_shared : assert property (@(posedge clk) disable iff (!rst_n) (load_valid && valid_1) !== 1'b1);
 
   // BIN STREAM
   always_ff @(posedge clk or negedge rst_n) begin
