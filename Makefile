@@ -49,10 +49,6 @@ synth: $(NETLIST)
 # Floorplan, power grid, scan swap, global placement, scan stitch and
 # detailed placement, each saved as build/pnr/N_name.odb. The floorplan and
 # the placed design are also written as DEF for the checks.
-GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
-SCAN_STITCH_SCRIPT ?= flow/scan_stitch.tcl
-DETAIL_PLACE_SCRIPT ?= flow/detail_place.tcl
-
 # $(call layout_stage,STAGE,SCRIPT,INPUT,DEF): INPUT is the previous
 # database, or the netlist for the floorplan.
 define layout_stage
@@ -66,23 +62,15 @@ endef
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),def))
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(PNR_DIR)/1_floorplan.odb,))
 $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_pdn.odb,))
-$(eval $(call layout_stage,4_global_place,$(GLOBAL_PLACE_SCRIPT),$(PNR_DIR)/3_scan_swap.odb,))
-$(eval $(call layout_stage,5_scan_stitch,$(SCAN_STITCH_SCRIPT),$(PNR_DIR)/4_global_place.odb,))
-$(eval $(call layout_stage,6_detail_place,$(DETAIL_PLACE_SCRIPT),$(PNR_DIR)/5_scan_stitch.odb,def))
+$(eval $(call layout_stage,4_place,flow/place.tcl,$(PNR_DIR)/3_scan_swap.odb,def))
 
-PLACED_DEF := $(PNR_DIR)/6_detail_place.def
-
-# The last stage, in order, whose script is written. CI runs the layout that
-# far, and judges the placed design once there is one, else the netlist.
-LAYOUT_STAGES := 1_floorplan:flow/floorplan.tcl 2_pdn:flow/pdn.tcl 3_scan_swap:flow/scan_swap.tcl \
-  4_global_place:$(GLOBAL_PLACE_SCRIPT) 5_scan_stitch:$(SCAN_STITCH_SCRIPT) 6_detail_place:$(DETAIL_PLACE_SCRIPT)
-LAYOUT_REACH := $(shell for stage in $(LAYOUT_STAGES); do [ -f "$$(echo $$stage | cut -d: -f2)" ] || break; echo $$stage | cut -d: -f1; done | tail -n 1)
-PLACED := $(filter 6_detail_place,$(LAYOUT_REACH))
-EARLY_INPUT := $(if $(PLACED),$(PLACED_DEF),$(NETLIST))
+PLACED_DEF := $(PNR_DIR)/4_place.def
+PLACED_ODB := $(PNR_DIR)/4_place.odb
+EARLY_INPUT := $(PLACED_DEF)
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
-place: $(PNR_DIR)/6_detail_place.odb
+place: $(PLACED_ODB)
 
 # The final layout comes from clock tree synthesis and routing, which the
 # flow does not run yet.
@@ -90,11 +78,11 @@ $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds:
 	@echo "$@: the flow ends at detailed placement ($(PLACED_DEF)); clock tree and routing are not in it yet"; exit 1
 
 # CHECKS
-check-floorplan: $(PNR_DIR)/6_detail_place.odb
+check-floorplan: $(PLACED_ODB)
 ifneq ($(wildcard scripts/check_floorplan.py),)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 else
-	$(call run_layout,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log,ODB_IN=$(PNR_DIR)/6_detail_place.odb DEF_IN=$(PLACED_DEF))
+	$(call run_layout,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log,ODB_IN=$(PLACED_ODB) DEF_IN=$(PLACED_DEF))
 endif
 
 # Four-state reset check on the RTL, with the kit's SRAM models and the
@@ -117,7 +105,7 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-ci: bench reset-x synth $(if $(LAYOUT_REACH),$(PNR_DIR)/$(LAYOUT_REACH).odb) early $(if $(PLACED),check-floorplan)
+ci: bench reset-x synth place early check-floorplan
 
 signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG)
@@ -127,13 +115,9 @@ PICTURE := $(BUILD)/$(TOP).png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(PNR_DIR)/6_detail_place.odb
-	@{ echo 'read_lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef'; \
-	   echo 'read_lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef'; \
-	   for lef in $(PNR_DIR)/macro/*.lef; do echo "read_lef $$lef"; done; \
-	   echo 'read_def $(PLACED_DEF)'; \
-	   echo 'save_image -resolution 2.0 $@'; } > $(PNR_DIR)/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(PNR_DIR)/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+$(PICTURE): $(PLACED_ODB)
+	BUILD_DIR=$(PNR_DIR) DEF_IN=$(PLACED_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
 clean:

@@ -1,0 +1,216 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# DESIGN
+read_views
+read_verilog $::env(NETLIST)
+link_design buea_crx
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# OUTLINE
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+make_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f %.2f %.2f %.2f" \
+  $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
+
+# MEMORIES BY KIND
+proc memories {kind} {
+  lassign [dict get $::memory_kinds $kind] pattern master
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set found {}
+  foreach name [lsort -dictionary $names] { lappend found [$::block findInst $name] }
+  return $found
+}
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+proc pin_side {inst pin} {
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set distance [dict create \
+    W [expr {$x - [$box xMin]}] E [expr {[$box xMax] - $x}] \
+    S [expr {$y - [$box yMin]}] N [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distance] 0]
+}
+
+# Try the four turned orientations and keep the one whose port-0 control
+# pins face the band and whose port-0 data pins face west.
+proc turn {inst control_side} {
+  $inst setLocation 0 0
+  $inst setPlacementStatus PLACED
+  foreach orient {R90 R270 MXR90 MYR90} {
+    $inst setOrient $orient
+    if {[pin_side $inst csb0] eq $control_side && [pin_side $inst {din0[0]}] eq "W"} {
+      return $orient
+    }
+  }
+  error "floorplan: no turned orientation of [$inst getName] puts its control pins $control_side"
+}
+
+proc place {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: %-40s %-6s x %8.2f..%8.2f y %8.2f..%8.2f" [$inst getName] $orient \
+    [expr {[$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}] \
+    [expr {[$box yMin] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+}
+
+set pools [dict create]
+foreach kind [dict keys $memory_kinds] { dict set pools $kind [memories $kind] }
+proc take {kind} {
+  set pool [dict get $::pools $kind]
+  if {[llength $pool] == 0} { error "floorplan: no $kind memory left for a slot" }
+  dict set ::pools $kind [lrange $pool 1 end]
+  return [lindex $pool 0]
+}
+
+# TIERS
+# Slot edges follow the south tier, whose five macros are all 512 x 32, so the
+# channels of both tiers line up and the 256 x 32 macro keeps a wider gap east.
+set long_master [[lindex [memories range] 0] getMaster]
+set slot_width [expr {[$long_master getHeight] / double($dbu)}]
+set tier_depth [expr {[$long_master getWidth] / double($dbu)}]
+set slot_x {}
+set x [expr {$core_x1 - $slot_width}]
+foreach slot $south_slots {
+  set slot_x [linsert $slot_x 0 $x]
+  set x [expr {$x - $data_channel - $slot_width}]
+}
+
+# Rows snap the core to 2.72 um, so a tier can't be flush with the core and
+# have its top edges 0.8 um above a multiple of 6.9 um. Each tier moves
+# inward to the next such edge, less than 6.9 um, which its halo keeps free
+# of rows.
+set south_y [expr {ceil(($core_y0 - $edge_offset) / $edge_grid - 1e-6) * $edge_grid + $edge_offset}]
+set north_top [expr {floor(($core_y1 - $edge_offset) / $edge_grid + 1e-6) * $edge_grid + $edge_offset}]
+set tiers [dict create south {} north {}]
+foreach kind $south_slots x $slot_x {
+  set inst [take $kind]
+  place $inst $x $south_y [turn $inst N]
+  dict lappend tiers south $inst
+}
+foreach kind $north_slots x $slot_x {
+  set inst [take $kind]
+  set depth [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  place $inst $x [expr {$north_top - $depth}] [turn $inst S]
+  dict lappend tiers north $inst
+}
+set band_y0 [expr {$south_y + $tier_depth}]
+set band_y1 [expr {$north_top - $tier_depth}]
+puts [format "floorplan: band y %.2f..%.2f (%.2f um between tiers), tiers from x %.2f" \
+  $band_y0 $band_y1 [expr {$band_y1 - $band_y0}] [lindex $slot_x 0]]
+
+# POWER SRAM
+# It stands unturned in the band, with both ports' data pins facing the band
+# above and below, and its top edge on the same 6.9 um rule.
+set inst [take power]
+set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+set top [expr {($band_y0 + $band_y1 + $height) / 2}]
+set top [expr {round(($top - $edge_offset) / $edge_grid) * $edge_grid + $edge_offset}]
+place $inst [lindex $slot_x $exc_sram_slot] [expr {$top - $height}] R0
+
+dict for {kind pool} $pools {
+  if {[llength $pool] > 0} { error "floorplan: $kind memories without a slot: [llength $pool]" }
+}
+
+# ROWS, HALOS AND TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+  -halo_width_x $halo -halo_width_y $halo
+
+# CHANNEL MOUTHS
+# Soft blockages keep global placement out of the stretch between the last
+# data pin and the band, where every route out of the channel meets.
+set mouths {}
+dict for {tier row} $tiers {
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    set edge [expr {$tier eq "south" ? [[$east getBBox] yMax] : [[$east getBBox] yMin]}]
+    set pin_ys {}
+    foreach iterm [$east getITerms] {
+      if {[regexp {^d(in|out)0\[} [[$iterm getMTerm] getName]]} {
+        set pin_box [$iterm getBBox]
+        lappend pin_ys [$pin_box yMin] [$pin_box yMax]
+      }
+    }
+    set pin_ys [lsort -integer $pin_ys]
+    if {$tier eq "south"} {
+      set y0 [lindex $pin_ys end]
+      set y1 [expr {$edge + [um $halo]}]
+    } else {
+      set y0 [expr {$edge - [um $halo]}]
+      set y1 [lindex $pin_ys 0]
+    }
+    set x0 [[$west getBBox] xMax]
+    set x1 [[$east getBBox] xMin]
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    lappend mouths [list $tier $x0 $x1]
+    puts [format "floorplan: mouth %s x %.2f..%.2f y %.2f..%.2f" $tier \
+      [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
+      [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  }
+}
+
+# PINS
+# Scan pins share the four south mouths, chains 0 to 3 in the west one and so
+# on, so that each chain's ends stay near its stretch of flops.
+proc mouth_region {side index} {
+  set found [lsearch -all -inline -index 0 $::mouths [expr {$side eq "bottom" ? "south" : "north"}]]
+  lassign [lindex $found $index] tier x0 x1
+  return [format "%s:%.2f-%.2f" $side [expr {$x0 / double($::dbu) + 5}] [expr {$x1 / double($::dbu) - 5}]]
+}
+
+set middle [expr {$die_height / 2}]
+place_pin -pin_name clk_smp -layer met3 -location [list 0 $middle] -force_to_die_boundary
+set_io_pin_constraint -pin_names {rst_smp_n adc_data* adc_ovr adc_atten* adc_blank} \
+  -region [format "left:%.2f-%.2f" [expr {$middle - 150}] [expr {$middle + 150}]]
+set_io_pin_constraint -pin_names {pps_in} -region [mouth_region top 0]
+set_io_pin_constraint -pin_names {clk_fab rst_fab_n rng_* clk_ring rst_ring_n ring_*} \
+  -region [format "right:%.2f-%.2f" [expr {$band_y0 + $halo}] [expr {$band_y1 - $halo}]]
+for {set mouth 0} {$mouth < 4} {incr mouth} {
+  set names {}
+  for {set chain [expr {$mouth * 4}]} {$chain < $mouth * 4 + 4} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  if {$mouth == 0} { lappend names scan_en test_mode }
+  set_io_pin_constraint -pin_names $names -region [mouth_region bottom $mouth]
+}
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+
+# AREA
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match *tapvpwrvgnd* [$master getName]]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+puts [format "floorplan: netlist cell area %.0f um2" [expr {$cell_area / $dbu / $dbu}]]
+
+write_db $::env(ODB_OUT)
+if {[info exists ::env(DEF_OUT)]} { write_def $::env(DEF_OUT) }

@@ -1,0 +1,213 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_views
+read_db $::env(ODB_IN)
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $threads
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+file mkdir $reports
+
+proc stage_time {label start} {
+  puts [format "place: %-28s %6.0f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# GLOBAL PLACEMENT
+set start [clock milliseconds]
+global_placement -density $place_density -routability_driven
+stage_time "global placement" $start
+
+# SCAN DOMAINS
+# A flop's domain is the clock port reached by walking back from its clock
+# pin through buffers, inverters and clock gates.
+proc clock_source {net} {
+  if {[info exists ::source_of($net)]} { return $::source_of($net) }
+  set found ""
+  foreach bterm [$net getBTerms] { set found [$bterm getName] }
+  if {$found eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { error "place: clock net [$net getName] has no driver" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(sdlclkp|dlclkp)_} $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|bufinv|clkdlybuf4s[0-9]+)_} $master]} {
+      set input [$inst findITerm A]
+    } else {
+      error "place: clock net [$net getName] is driven by $master ([$inst getName])"
+    }
+    set found [clock_source [$input getNet]]
+  }
+  set ::source_of($net) $found
+  return $found
+}
+
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} { continue }
+  dict lappend flops [clock_source [[$inst findITerm CLK] getNet]] $inst
+}
+dict for {domain members} $flops {
+  if {![dict exists $scan_domains $domain]} { error "place: [llength $members] scan flops on $domain, which has no chains" }
+}
+
+# SCAN STITCH
+# Flops are ordered along a serpentine of vertical strips and the order is cut
+# into equal chains, so each chain keeps to its own stretch of the die. Chains
+# are numbered from the west, and each starts at the end nearer its scan_in.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The tie that held a scan_out low goes with the buffers that drove only it.
+proc prune {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { return }
+      set driver [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} { return }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] eq "NULL"} { continue }
+      if {[$iterm isOutputSignal]} { return }
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+}
+
+proc port_net {name} {
+  return [[$::block findBTerm $name] getNet]
+}
+
+set strip_width [expr {50 * $dbu}]
+set first_chain 0
+set chain_report {}
+dict for {domain chains} $scan_domains {
+  set keyed {}
+  foreach inst [dict get $flops $domain] {
+    lassign [centre $inst] x y
+    set strip [expr {$x / $strip_width}]
+    set rank [expr {$strip % 2 ? -$y : $y}]
+    lappend keyed [list $strip $rank $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set total [llength $ordered]
+
+  for {set index 0} {$index < $chains} {incr index} {
+    set chain [expr {$first_chain + $index}]
+    set from [expr {$index * $total / $chains}]
+    set to [expr {($index + 1) * $total / $chains - 1}]
+    set members [lrange $ordered $from $to]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set pin_box [$scan_in getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [$pin_box yMin]
+    lassign [centre [lindex $members 0]] head_x head_y
+    lassign [centre [lindex $members end]] tail_x tail_y
+    if {hypot($tail_x - $pin_x, $tail_y - $pin_y) < hypot($head_x - $pin_x, $head_y - $pin_y)} {
+      set members [lreverse $members]
+    }
+
+    # A chain must not end on a synchroniser's first stage, since shift would
+    # then hand a metastable value straight to the tester.
+    set last [expr {[llength $members] - 1}]
+    set move $last
+    while {$move > 0 && [regexp $sync_first_stage [[lindex $members $move] getName]]} { incr move -1 }
+    if {$move != $last} {
+      set members [concat [lreplace $members $move $move] [list [lindex $members $move]]]
+    }
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $members {
+      [$inst findITerm SCD] connect $previous
+      set output [$inst findITerm Q]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$inst getId]"]
+        $output connect $previous
+      }
+    }
+
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    prune $old
+    lappend chain_report [format "place: chain %2d %-8s %5d flops, ends on %s" \
+      $chain $domain [llength $members] [[lindex $members end] getName]]
+  }
+  incr first_chain $chains
+}
+if {$first_chain != $scan_chains} { error "place: $first_chain chains stitched, $scan_chains planned" }
+foreach line $chain_report { puts $line }
+global_connect
+
+set start [clock milliseconds]
+global_placement -incremental -density $place_density -routability_driven -timing_driven
+stage_time "incremental placement" $start
+
+# REPAIR
+set start [clock milliseconds]
+estimate_parasitics -placement
+repair_design
+stage_time "repair_design" $start
+
+# DETAILED PLACEMENT
+set start [clock milliseconds]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+stage_time "detailed placement" $start
+
+# Every pin, the turned macros' among them, must have a way in for the router.
+pin_access
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# PLACED TIMING
+# Ideal clocks at the slow corner, with the SDC's derates and uncertainty.
+# Endpoints are grouped by the unit that holds them.
+estimate_parasitics -placement
+set units {}
+foreach inst [$block getInsts] {
+  if {[regexp {^([A-Za-z_]+)(\\\[[0-9]+\\\])?\.} [$inst getName] -> unit]} { dict set units $unit 1 }
+}
+foreach unit [dict keys $units] {
+  set pins [get_pins -quiet "${unit}*/D ${unit}*/SCD ${unit}*/DE ${unit}*/RESET_B ${unit}*/SET_B"]
+  set macro_pins [get_pins -quiet "${unit}*/din0* ${unit}*/addr* ${unit}*/csb* ${unit}*/web* ${unit}*/wmask*"]
+  set ends [concat $pins $macro_pins]
+  if {[llength $ends] > 0} { group_path -name $unit -to $ends }
+}
+group_path -name ports -to [all_outputs]
+
+report_wns -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 1 -format end > $reports/placed_groups.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} \
+  -digits 3 > $reports/placed_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
+puts [read [set handle [open $reports/placed_groups.rpt]]]
+close $handle
+
+write_db $::env(ODB_OUT)
+if {[info exists ::env(DEF_OUT)]} { write_def $::env(DEF_OUT) }
+
+# CONGESTION
+# A global route of the placed design only measures overflow. It is not saved.
+set start [clock milliseconds]
+global_route -allow_congestion -verbose -congestion_report_file $reports/placed_congestion.rpt
+stage_time "global route (congestion)" $start

@@ -1,0 +1,85 @@
+# KIT AND VIEWS
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set build_dir $::env(BUILD_DIR)
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+# The kit's SRAM views are copied at run time. The LEF gets an antenna gate
+# area on every input, which it lacks, so that the router protects the pins.
+# The Liberty loses its 0.04 ns slew limit on address and mask pins, which no
+# cell meets and which stops repair_design; the SDC sets the limit instead.
+file mkdir $build_dir/macro
+set sram_lefs {}
+set sram_libs {}
+foreach master $sram_masters {
+  set lef_copy $build_dir/macro/$master.lef
+  set lib_copy $build_dir/macro/$master.lib
+  if {![file exists $lef_copy]} {
+    set text [read [set handle [open $sram_dir/lef/$master.lef]]]
+    close $handle
+    regsub -all {DIRECTION INPUT ;} $text "DIRECTION INPUT ;\n      ANTENNAGATEAREA 0.06 ;" text
+    set handle [open $lef_copy w]
+    puts -nonewline $handle $text
+    close $handle
+  }
+  if {![file exists $lib_copy]} {
+    set text [read [set handle [open $sram_dir/lib/${master}_TT_1p8V_25C.lib]]]
+    close $handle
+    regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text
+    set handle [open $lib_copy w]
+    puts -nonewline $handle $text
+    close $handle
+  }
+  lappend sram_lefs $lef_copy
+  lappend sram_libs $lib_copy
+}
+
+proc read_views {} {
+  foreach lef [concat $::tech_lef $::cell_lef $::sram_lefs] { read_lef $lef }
+  foreach lib [concat $::slow_lib $::sram_libs] { read_liberty $lib }
+}
+
+# FLOORPLAN
+# The die and the lane count are fixed together at RTL freeze (doc/floorplan.rst).
+set die_width 2910.0
+set die_height 2078.1                     ;# 754 rows, north tier 0.58 um under the core top
+set core_margin 13.6                      ;# 5 rows, 1.0 um under the first SRAM edge
+set halo 20.0
+set data_channel 60.1                     ;# with the macro, twelve met4 strap pitches
+set edge_grid 6.9                         ;# SRAM top edges sit 0.8 above a multiple
+set edge_offset 0.8
+set exc_sram_slot 3                       ;# power SRAM aligned with the fourth slot
+
+# Memories by instance path and master, and the tier slots from west to east.
+set memory_kinds {
+  range {u_range.* sky130_sram_2kbyte_1rw1r_32x512_8}
+  delay {u_chan.*  sky130_sram_2kbyte_1rw1r_32x512_8}
+  coef  {u_chan.*  sky130_sram_1kbyte_1rw1r_32x256_8}
+  power {u_exc.*   sky130_sram_1kbyte_1rw1r_32x256_8}
+}
+set south_slots {range delay delay range range}
+set north_slots {range delay coef range range}
+
+# PLACEMENT AND ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+set place_density 0.62
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# SCAN
+set scan_chains 16
+set scan_domains {clk_smp 14 clk_fab 1 clk_ring 1}
+set scan_twins {
+  dfxtp sdfxtp dfrtp sdfrtp dfstp sdfstp dfrbp sdfrbp dfsbp sdfsbp
+  dfxbp sdfxbp dfrtn sdfrtn dfbbp sdfbbp dfbbn sdfbbn edfxtp sedfxtp edfxbp sedfxbp
+}
+set sync_first_stage {\.stage1(\[|\$|$)}      ;# first flop of sync_2ff and reset_sync

@@ -1,0 +1,577 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Utilization bounds in percent, by stage. The final layout is held to 55%,
+# and the placed design must leave room for the clock tree, timing repair and
+# hold buffers, which add 3 to 6 points.
+UTILIZATION = {"placed": (47.0, 53.0), "final": (52.0, 58.0)}
+
+EXPECTED_CHAINS = {"clk_smp": 14, "clk_fab": 1, "clk_ring": 1}
+PIN_SIDES = [
+    (r"^(clk_smp|rst_smp_n|adc_.*)$", "W"),
+    (r"^pps_in$", "N"),
+    (r"^(clk_fab|rst_fab_n|rng_.*|clk_ring|rst_ring_n|ring_.*)$", "E"),
+    (r"^(scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$", "S"),
+]
+SRAM_MASTERS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
+TURNED = {"E", "W", "FE", "FW"}
+SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__(sdf|sedf)")
+PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(df|edf)")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|inv|clkinv|clkinvlp|bufinv)_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv|clkinvlp)_")
+CLOCK_PASS = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|inv|clkinv|clkinvlp|bufinv|dlclkp|sdlclkp)_\d+$")
+SITE = 0.46                             # rows are cut to whole sites
+SKIPPED_CELLS = re.compile(r"^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|fakediode)")
+
+
+class Failure(Exception):
+    pass
+
+
+# READERS
+
+def read_settings(path):
+    text = Path(path).read_text()
+    values = {}
+    for match in re.finditer(r"^set (\w+) ", text, re.M):
+        start = match.end()
+        if text[start] == "{":
+            depth, end = 0, start
+            while True:
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                end += 1
+                if depth == 0:
+                    break
+            values[match.group(1)] = text[start + 1:end - 1]
+        else:
+            values[match.group(1)] = re.match(r"[^\s;]+", text[start:]).group(0)
+    return values
+
+
+def read_lef(path, masters):
+    name = None
+    pin = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            name = words[1]
+            masters[name] = {"size": None, "class": None, "pins": {}}
+        elif name is None:
+            continue
+        elif words[0] == "CLASS" and masters[name]["class"] is None:
+            masters[name]["class"] = words[1]
+        elif words[0] == "SIZE":
+            masters[name]["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1]
+            masters[name]["pins"][pin] = {"direction": None, "shapes": []}
+        elif words[0] == "DIRECTION" and pin:
+            masters[name]["pins"][pin]["direction"] = words[1]
+        elif words[0] == "LAYER" and pin:
+            layer = words[1]
+        elif words[0] == "RECT" and pin:
+            masters[name]["pins"][pin]["shapes"].append((layer, tuple(float(v) for v in words[1:5])))
+        elif words[0] == "END" and len(words) > 1:
+            if words[1] == pin:
+                pin = None
+            elif words[1] == name:
+                name = None
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "routed_layers": set()}
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count, _, step, _ = row.groups()
+        design["rows"].append((int(x) / units, int(y) / units, (int(x) + int(count) * int(step)) / units))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for record in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", record, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        location = (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4)) if place else None
+        design["components"][unescape(name)] = {"master": master, "location": location}
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for record in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+ NET (\S+)", record)
+        if not match:
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", record)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", record)
+        direction = re.search(r"\+ DIRECTION (\S+)", record)
+        design["pins"].setdefault(unescape(match.group(1)), []).append({
+            "net": unescape(match.group(2)),
+            "direction": direction.group(1) if direction else None,
+            "layer": layer.group(1) if layer else None,
+            "location": (int(place.group(2)) / units, int(place.group(3)) / units) if place else None,
+            "special": bool(re.search(r"\+ SPECIAL|\+ USE (POWER|GROUND)", record)),
+        })
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for record in re.split(r";\s*\n", section):
+        match = re.search(r"-\s+(\S+)(.*)", record, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        body = rest.split("+")[0]
+        design["nets"][unescape(name)] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(met\d|li1)", rest):
+            design["routed_layers"].add(layer)
+
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if blockages:
+        for match in re.finditer(r"- PLACEMENT(.*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1)):
+            box = [int(v) / units for v in match.groups()[1:]]
+            design["blockages"].append(("SOFT" in match.group(1), box))
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# GEOMETRY
+
+ORIENT = {
+    "N": lambda x, y, w, h: (x, y),
+    "S": lambda x, y, w, h: (w - x, h - y),
+    "W": lambda x, y, w, h: (h - y, x),
+    "E": lambda x, y, w, h: (y, w - x),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "FW": lambda x, y, w, h: (y, x),
+    "FE": lambda x, y, w, h: (h - y, w - x),
+}
+
+
+def placed_box(component, masters):
+    x, y, orient = component["location"]
+    w, h = masters[component["master"]]["size"]
+    if orient in TURNED:
+        w, h = h, w
+    return (x, y, x + w, y + h)
+
+
+def pin_centre(component, masters, pin):
+    x, y, orient = component["location"]
+    w, h = masters[component["master"]]["size"]
+    layer, (x0, y0, x1, y1) = masters[component["master"]]["pins"][pin]["shapes"][0]
+    px, py = ORIENT[orient]((x0 + x1) / 2, (y0 + y1) / 2, w, h)
+    return x + px, y + py
+
+
+def side_of(box, point):
+    x, y = point
+    distance = {"W": x - box[0], "E": box[2] - x, "S": y - box[1], "N": box[3] - y}
+    return min(distance, key=distance.get)
+
+
+def union_area(boxes):
+    xs = sorted({b[0] for b in boxes} | {b[2] for b in boxes})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((b[1], b[3]) for b in boxes if b[0] <= left and b[2] >= right)
+        covered, top = 0.0, -math.inf
+        for y0, y1 in spans:
+            if y1 > top:
+                covered += y1 - max(y0, top)
+                top = y1
+        area += covered * (right - left)
+    return area
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+
+
+# CHECKS
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failed += 1
+
+
+def check(report, name, function):
+    try:
+        ok, detail = function()
+    except Failure as error:
+        ok, detail = False, f"cannot check: {error}"
+    except (KeyError, IndexError, ValueError, TypeError, ZeroDivisionError) as error:
+        ok, detail = False, f"cannot check: {type(error).__name__} {error}"
+    report.item(name, ok, detail)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed buea_crx DEF against the floorplan and scan plan.")
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default=str(ROOT / "flow" / "settings.tcl"))
+    parser.add_argument("--stage", choices=sorted(UTILIZATION), default="placed")
+    args = parser.parse_args()
+
+    try:
+        settings = read_settings(args.settings)
+        masters = {}
+        platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "sky130hd" / "lef"
+        read_lef(platform / "sky130_fd_sc_hd_merged.lef", masters)
+        macro_dir = Path(args.def_file).resolve().parent / "macro"
+        kit_dir = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A" / "libs.ref" / "sky130_sram_macros" / "lef"
+        for master in SRAM_MASTERS:
+            lef = macro_dir / f"{master}.lef"
+            read_lef(lef if lef.exists() else kit_dir / f"{master}.lef", masters)
+        design = read_def(args.def_file)
+    except (OSError, AttributeError, ValueError) as error:
+        print(f"FAIL inputs: cannot read ({error})")
+        return 2
+
+    halo = float(settings["halo"])
+    channel = float(settings["data_channel"])
+    grid = float(settings["edge_grid"])
+    offset = float(settings["edge_offset"])
+    die = design["die"]
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 2.72)
+    components = design["components"]
+    macros = {name: c for name, c in components.items() if c["master"] in SRAM_MASTERS}
+    boxes = {name: placed_box(c, masters) for name, c in macros.items()}
+    report = Report()
+
+    # OUTLINE AND UTILIZATION
+    def outline():
+        width, height = die[2] - die[0], die[3] - die[1]
+        ok = 1.38 <= width / height <= 1.42 and width * height <= 7.0e6
+        return ok, f"die {width:.2f} x {height:.2f} um, {width * height / 1e6:.3f} mm2, aspect {width / height:.3f}"
+    check(report, "outline", outline)
+
+    def utilization():
+        unplaced = [n for n, c in components.items() if c["location"] is None]
+        if unplaced:
+            raise Failure(f"{len(unplaced)} unplaced instances, such as {unplaced[0]}")
+        cells = 0.0
+        for c in components.values():
+            if c["master"] in SRAM_MASTERS or SKIPPED_CELLS.match(c["master"]):
+                continue
+            w, h = masters[c["master"]]["size"]
+            cells += w * h
+        kept = [(max(b[0] - halo, core[0]), max(b[1] - halo, core[1]),
+                 min(b[2] + halo, core[2]), min(b[3] + halo, core[3])) for b in boxes.values()]
+        free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(kept)
+        value = 100 * cells / free
+        low, high = UTILIZATION[args.stage]
+        return low <= value <= high, (f"{value:.1f}% ({cells / 1e6:.3f} mm2 of cells over {free / 1e6:.3f} mm2 "
+                                      f"outside macros and halos), {args.stage} window {low}..{high}%")
+    check(report, "utilization", utilization)
+
+    # MACROS
+    tiers = {"south": [], "north": []}
+    for name, box in boxes.items():
+        if macros[name]["location"][2] in TURNED:
+            tiers["south" if box[1] < (die[1] + die[3]) / 2 else "north"].append(name)
+    for tier in tiers.values():
+        tier.sort(key=lambda n: boxes[n][0])
+    standing = [n for n in macros if macros[n]["location"][2] not in TURNED]
+    kinds = {}
+    for line in settings["memory_kinds"].strip().splitlines():
+        kind, pattern, master = re.match(r"\s*(\w+)\s+\{(\S+)\s+(\S+)\}", line).groups()
+        kinds[kind] = (re.compile(pattern.replace(".", r"\.").replace("*", ".*")), master)
+
+    def kind_of(name):
+        found = [k for k, (pattern, master) in kinds.items() if pattern.match(name) and macros[name]["master"] == master]
+        return found[0] if found else "unknown"
+
+    def macro_count():
+        ok = len(macros) == 11 and len(tiers["south"]) == 5 and len(tiers["north"]) == 5 and len(standing) == 1
+        return ok, f"{len(macros)} macros, tiers of {len(tiers['south'])} and {len(tiers['north'])}, {len(standing)} in the band"
+    check(report, "macros", macro_count)
+
+    def slots():
+        found = {tier: [kind_of(n) for n in names] for tier, names in tiers.items()}
+        wanted = {"south": settings["south_slots"].split(), "north": settings["north_slots"].split()}
+        standing_kind = [kind_of(n) for n in standing]
+        ok = found == wanted and standing_kind == ["power"]
+        return ok, f"south {' '.join(found['south'])}, north {' '.join(found['north'])}, band {' '.join(standing_kind)}"
+    check(report, "macro slots", slots)
+
+    def orientation():
+        wrong = []
+        for tier, names in tiers.items():
+            band_side = "N" if tier == "south" else "S"
+            for name in names:
+                control = side_of(boxes[name], pin_centre(macros[name], masters, "csb0"))
+                data = side_of(boxes[name], pin_centre(macros[name], masters, "din0[0]"))
+                if control != band_side or data != "W":
+                    wrong.append(f"{name} control {control} data {data}")
+        return not wrong, "port-0 control pins face the band and data pins face west" if not wrong else "; ".join(wrong)
+    check(report, "macro orientation", orientation)
+
+    def edges():
+        wrong = []
+        for name, box in boxes.items():
+            remainder = (box[3] - offset) % grid
+            if min(remainder, grid - remainder) > 0.003:
+                wrong.append(f"{name} top {box[3]:.3f}")
+        for name in tiers["south"]:
+            if not 0 <= boxes[name][1] - core[1] < grid:
+                wrong.append(f"{name} {boxes[name][1] - core[1]:.2f} um off the core bottom")
+        for name in tiers["north"]:
+            if not 0 <= core[3] - boxes[name][3] < grid:
+                wrong.append(f"{name} {core[3] - boxes[name][3]:.2f} um off the core top")
+        east = max(boxes[n][2] for n in tiers["south"] + tiers["north"])
+        if abs(east - core[2]) > 0.5:
+            wrong.append(f"east tier edge {east:.2f} against core {core[2]:.2f}")
+        return not wrong, "top edges 0.8 um above a multiple of 6.9 um, tiers at the core edges" if not wrong else "; ".join(wrong)
+    check(report, "macro edges", edges)
+
+    def channels():
+        narrow = []
+        for names in tiers.values():
+            for west, east in zip(names, names[1:]):
+                gap = boxes[east][0] - boxes[west][2]
+                if gap < channel - 0.01:
+                    narrow.append(f"{west} to {east} {gap:.2f} um")
+        for name in standing:
+            for other, box in boxes.items():
+                if other == name:
+                    continue
+                gap = max(box[0] - boxes[name][2], boxes[name][0] - box[2], box[1] - boxes[name][3], boxes[name][1] - box[3])
+                if gap < 2 * halo:
+                    narrow.append(f"{name} to {other} {gap:.2f} um")
+        return not narrow, f"channels of {channel} um or more, power SRAM clear by {2 * halo} um" if not narrow else "; ".join(narrow)
+    check(report, "channels", channels)
+
+    def halos():
+        inside = []
+        kept = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+        for name, c in components.items():
+            if c["master"] in SRAM_MASTERS or c["location"] is None:
+                continue
+            box = placed_box(c, masters)
+            box = (box[0] + SITE, box[1], box[2] - SITE, box[3])
+            if any(overlaps(box, k) for k in kept):
+                inside.append(name)
+        return not inside, (f"no cell within {halo} um of a macro, to a site" if not inside
+                            else f"{len(inside)} cells in halos, such as {inside[0]}")
+    check(report, "halos", halos)
+
+    def mouths():
+        soft = [box for is_soft, box in design["blockages"] if is_soft]
+        missing = []
+        for names in tiers.values():
+            for west, east in zip(names, names[1:]):
+                gap = (boxes[west][2], boxes[east][0])
+                if not any(abs(b[0] - gap[0]) < 0.01 and abs(b[2] - gap[1]) < 0.01 for b in soft):
+                    missing.append(f"{west} to {east}")
+        return not missing, f"{len(soft)} soft blockages over channel mouths" if not missing else "none between " + "; ".join(missing)
+    check(report, "channel mouths", mouths)
+
+    # PINS
+    def pin_sides():
+        wrong = []
+        for name, shapes in design["pins"].items():
+            if shapes[0]["special"]:
+                continue
+            wanted = [side for pattern, side in PIN_SIDES if re.match(pattern, name)]
+            if not wanted or shapes[0]["location"] is None:
+                wrong.append(f"{name} unplaced or without a side")
+                continue
+            found = side_of(die, shapes[0]["location"])
+            if found != wanted[0]:
+                wrong.append(f"{name} on {found}")
+        return not wrong, "every port on its edge" if not wrong else f"{len(wrong)} misplaced: " + "; ".join(wrong[:5])
+    check(report, "pin sides", pin_sides)
+
+    def pin_places():
+        wrong = []
+        middle = (die[1] + die[3]) / 2
+        clock = design["pins"]["clk_smp"][0]["location"]
+        if abs(clock[1] - middle) > 10:
+            wrong.append(f"clk_smp at y {clock[1]:.1f}")
+        band = (max(boxes[n][3] for n in tiers["south"]), min(boxes[n][1] for n in tiers["north"]))
+        for name, shapes in design["pins"].items():
+            side = side_of(die, shapes[0]["location"]) if shapes[0]["location"] else None
+            if side in ("N", "S") and not shapes[0]["special"]:
+                names = tiers["north" if side == "N" else "south"]
+                x = shapes[0]["location"][0]
+                if not any(boxes[w][2] < x < boxes[e][0] for w, e in zip(names, names[1:])):
+                    wrong.append(f"{name} at x {x:.1f} outside the channel mouths")
+            if side == "E" and not shapes[0]["special"] and not band[0] < shapes[0]["location"][1] < band[1]:
+                wrong.append(f"{name} at y {shapes[0]['location'][1]:.1f} outside the band")
+        return not wrong, "clk_smp mid-west, north and south pins in channel mouths, east pins on the band" if not wrong else "; ".join(wrong[:5])
+    check(report, "pin places", pin_places)
+
+    # LAYERS
+    def layers():
+        wanted = settings["signal_layers"]
+        pins = {s["layer"] for shapes in design["pins"].values() for s in shapes if not s["special"]}
+        above = sorted(l for l in pins | design["routed_layers"] if l in ("met5",))
+        ok = wanted == "met1-met4" and not above
+        return ok, f"signals on {wanted}, port pins on {', '.join(sorted(pins))}"
+    check(report, "signal layers", layers)
+
+    # SCAN
+    sinks = defaultdict(list)
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            if owner == "PIN":
+                if design["pins"][pin][0]["direction"] == "OUTPUT":
+                    sinks[net].append(("PIN", pin))
+                else:
+                    drivers[net] = ("PIN", pin)
+                continue
+            master = components[owner]["master"]
+            direction = masters[master]["pins"][pin]["direction"]
+            if direction == "OUTPUT":
+                drivers[net] = (owner, pin)
+            else:
+                sinks[net].append((owner, pin))
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            net_of[(owner, pin)] = net
+
+    # Walk back from a pin through cells that pass the signal, to a port or
+    # to the first other cell; an odd number of inverters on the way counts
+    # as a separate source.
+    def upstream(owner, pin, passing):
+        net = net_of.get((owner, pin))
+        inverted = False
+        for _ in range(64):
+            if net is None or net not in drivers:
+                return None
+            source, source_pin = drivers[net]
+            if source == "PIN":
+                return f"~{source_pin}" if inverted else source_pin
+            master = components[source]["master"]
+            if not passing.match(master):
+                return f"{source}/{source_pin}"
+            inverted ^= bool(INVERTER.match(master))
+            net = net_of.get((source, "CLK" if "lclkp" in master else "A"))
+        return None
+
+    # Scan data may pass buffers and inverter pairs that repair inserted.
+    def next_in_chain(net):
+        found, queue = [], [(net, False)]
+        while queue:
+            net, inverted = queue.pop()
+            for owner, pin in sinks.get(net, []):
+                if owner == "PIN" and pin.startswith("scan_out"):
+                    found.append(("PIN", pin, inverted))
+                elif owner != "PIN" and pin == "SCD":
+                    found.append((owner, pin, inverted))
+                elif owner != "PIN" and BUFFER.match(components[owner]["master"]):
+                    output = "Y" if INVERTER.match(components[owner]["master"]) else "X"
+                    queue.append((net_of.get((owner, output)), inverted ^ (output == "Y")))
+        return found
+
+    chains = {}
+    chain_error = []
+    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
+    for index in range(int(settings["scan_chains"])):
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        members = []
+        while net is not None:
+            found = next_in_chain(net)
+            if len(found) != 1:
+                chain_error.append(f"chain {index} forks or stops after {len(members)} flops")
+                break
+            owner, _, inverted = found[0]
+            if inverted:
+                chain_error.append(f"chain {index} inverts before {owner}")
+            if owner == "PIN":
+                if found[0][1] != f"scan_out[{index}]":
+                    chain_error.append(f"chain {index} ends on {found[0][1]}")
+                break
+            members.append(owner)
+            if len(members) > len(scan_flops):
+                chain_error.append(f"chain {index} loops")
+                break
+            net = net_of.get((owner, "Q"))
+        chains[index] = members
+
+    def stitched():
+        seen = [f for members in chains.values() for f in members]
+        plain = [n for n, c in components.items() if PLAIN_FLOP.match(c["master"])]
+        problems = list(chain_error)
+        if len(seen) != len(set(seen)):
+            problems.append("a flop stands in two chains")
+        if set(seen) != scan_flops:
+            problems.append(f"{len(scan_flops - set(seen))} scan flops outside the chains")
+        if plain:
+            problems.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+        return not problems, (f"{len(chains)} chains hold all {len(scan_flops)} scan flops" if not problems
+                              else "; ".join(problems[:5]))
+    check(report, "scan chains", stitched)
+
+    def enables():
+        wrong = [f for f in scan_flops if upstream(f, "SCE", BUFFER) != "scan_en"]
+        return not wrong, "every SCE on scan_en" if not wrong else f"{len(wrong)} flops, such as {sorted(wrong)[0]}"
+    check(report, "scan enable", enables)
+
+    def domains():
+        counts = defaultdict(int)
+        lengths = defaultdict(list)
+        mixed = []
+        for index, members in chains.items():
+            clocks = {upstream(f, "CLK", CLOCK_PASS) for f in members}
+            if len(clocks) != 1:
+                mixed.append(f"chain {index} on {sorted(str(c) for c in clocks)}")
+                continue
+            clock = clocks.pop()
+            counts[clock] += 1
+            lengths[clock].append(len(members))
+        unbalanced = [f"{c} {min(l)}..{max(l)}" for c, l in lengths.items() if max(l) - min(l) > 1]
+        ok = not mixed and dict(counts) == EXPECTED_CHAINS and not unbalanced
+        summary = ", ".join(f"{c}: {counts[c]} chains of {min(lengths[c])}..{max(lengths[c])}" for c in sorted(counts))
+        return ok, summary + ("; " + "; ".join(mixed + unbalanced) if mixed or unbalanced else "")
+    check(report, "scan domains", domains)
+
+    def chain_ends():
+        pattern = re.compile(settings["sync_first_stage"])
+        bad = [f"chain {i} ends on {m[-1]}" for i, m in chains.items() if m and pattern.search(m[-1])]
+        return not bad, "no chain ends on a synchroniser's first stage" if not bad else "; ".join(bad)
+    check(report, "chain ends", chain_ends)
+
+    def captures():
+        found = 0
+        missing = []
+        in_chains = {f for members in chains.values() for f in members}
+        for name in macros:
+            for pin in masters[macros[name]["master"]]["pins"]:
+                if not pin.startswith("dout"):
+                    continue
+                for owner, sink_pin in sinks.get(net_of.get((name, pin)), []):
+                    if owner != "PIN" and sink_pin == "D" and owner in scan_flops:
+                        found += 1
+                        if owner not in in_chains:
+                            missing.append(owner)
+        return found > 0 and not missing, f"{found} SRAM capture registers in chains" + (f", {len(missing)} outside" if missing else "")
+    check(report, "capture registers", captures)
+
+    print(f"{'FAIL' if report.failed else 'PASS'} floorplan: {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
