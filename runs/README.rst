@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Figures come from the run named in
+the row; a dash is a figure the run did not reach. Timing is at
+ss_100C_1v60 in ``func`` with 5% derates and 0.293 ns uncertainty, before the
+clock tree unless the stage says otherwise. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - cell area mm2
+     - record
+   * - first synthesis, 3 to 6 lanes
+     - ``bcee984`` and units in progress
+     - synthesis
+     - -0.21 (estimate, 6 lanes)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1.100 (6 lanes), 0.829 (4 lanes)
+     - first_synthesis.rst
+   * - six-lane trial placement
+     - ``b22a407`` scripts, six-lane netlist
+     - placement
+     - -0.055
+     - -0.055
+     - ``-``
+     - 0
+     - ``-``
+     - 1.347
+     - six_lane_placement.rst
+   * - bench and mutants on the RTL
+     - ``835a8d2``
+     - RTL
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - bench.rst
