@@ -106,9 +106,37 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 ci: bench reset-x synth place early check-floorplan
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) scan-flush
 
 signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG)
+
+# NETLIST CHECKS
+# The equivalence check takes the placed netlist once a placement exists,
+# else the synthesized one, and EQ_NETLIST can name another. The scan flush
+# shifts a pattern through every chain of the placed netlist.
+include tools/eqcheck.mk
+
+PLACED_NETLIST := $(PLACED_ODB:.odb=.v)
+EQ_NETLIST ?= $(if $(wildcard $(PLACED_ODB)),$(PLACED_NETLIST),$(NETLIST))
+EQ_DIR := $(BUILD)/eq
+SCAN_FLUSH_NETLIST ?= $(PLACED_NETLIST)
+SCAN_FLUSH_DIR := $(BUILD)/scan_flush
+
+.PHONY: eqcheck scan-flush
+
+$(PLACED_NETLIST): $(PLACED_ODB)
+	$(call write_placed_netlist,$<,$@)
+
+eqcheck: $(EQ_NETLIST) $(NETLIST)
+	$(call run_eqcheck,$(EQ_NETLIST),$(EQ_DIR))
+
+scan-flush: $(SCAN_FLUSH_NETLIST)
+	@rm -rf $(SCAN_FLUSH_DIR)
+	python3 scripts/scan_flush.py prepare $(SCAN_FLUSH_NETLIST) $(SCAN_FLUSH_DIR)
+	$(call run_scan_flush,$(SCAN_FLUSH_NETLIST),$(SCAN_FLUSH_DIR))
+	python3 scripts/scan_flush.py judge $(SCAN_FLUSH_DIR)
 
 # PICTURE
 PICTURE := $(BUILD)/$(TOP).png
@@ -121,4 +149,4 @@ $(PICTURE): $(PLACED_ODB)
 	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/signoff_bench $(PICTURE)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/signoff_bench $(BUILD)/eq $(BUILD)/scan_flush $(BUILD)/reset_x $(PICTURE)
