@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, how
 severe it was, what changed in the plan, and the test or run that covers
-it. Rows 10 to 14 come from a second reading of the plan.
+it. Rows 1 to 16 were worked on the plan with six lanes, and rows 10 to 14
+come from a second reading of it. Row 17 comes from the lane count that the
+first synthesis set, which changed the memories and the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,14 @@ it. Rows 10 to 14 come from a second reading of the plan.
        below 8 still cannot rise within a frame, but it restarts at every
        frame from the long-term power.
      - bench run ``workload``; model's blanking count per case
+   * - 17
+     - Six lanes gave 110,273 cells at the first synthesis against about
+       90,000, and the plan's rule (the count nearest 90,000 within 3 to
+       8) picks four lanes at 85,021 cells. Four lanes have eight macros,
+       and the band between tiers of rotated macros is then too short for
+       the power SRAM.
+     - high
+     - ``LANES`` is 4, with four range buffers, two delay lines and the
+       two 256 x 32 memories. The floorplan is redrawn for eight macros.
+     - run record First synthesis and the lane count; floorplan check on
+       the placed layout

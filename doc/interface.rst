@@ -62,9 +62,12 @@ are both high. While ``rng_valid`` is high and ``rng_ready`` low, the word
 and its tags hold. The host may hold ``rng_ready`` low at any time.
 
 A lane's readout gives its 512 bins column by column, each column of 16
-in FFT output order, and the last word carries ``rng_last``. Readouts of
-several lanes interleave in turns of 32 words. The host sorts words by
-``rng_lane``.
+in FFT output order, and the last word carries ``rng_last``. The words of
+one lane always arrive in this order. Readouts of several lanes interleave,
+mostly in turns of 32 words of one lane, but the order between lanes is
+free. A lane holds back the last word of its turn until its next turn or
+the end of its readout, so that word can follow words of other lanes. The
+host sorts words by ``rng_lane``.
 
 Nothing is lost while the host takes at least one word in every 16
 ``clk_fab`` cycles on average. Below that, a lane whose next dwell reaches
@@ -101,15 +104,19 @@ new dwell against an unfinished readout      the readout is abandoned at the fir
                                              reach an unread word (see Range output)
 blocks of every lane ending in one cycle     taken in lane order; each is cleared within 512 cycles of
                                              being taken
-readouts of several lanes pending            served round-robin, two columns a turn
+readouts of several lanes pending            served round-robin, two columns a turn. Each
+                                             lane's words stay in order, and the order
+                                             between lanes is free
 PPS during a sweep                           the count restarts, the sweep goes on
 ``rst_smp_n`` alone                          sample side cleared, output FIFO cleared on both sides,
                                              ``rng_valid`` low until both sides are out of reset,
                                              settings reloaded from the ring map, no start until a
                                              new PPS
-``rst_fab_n`` alone                          output FIFO cleared on both sides, readouts in progress
-                                             abandoned and counted, output restarts at a readout's
-                                             start
+``rst_fab_n`` alone                          output FIFO cleared on both sides, pending and running
+                                             readouts abandoned without ``rng_last``, bins not yet in
+                                             the FIFO counted in ``BINS_DROPPED``, words already in
+                                             the FIFO or on the port (at most 33) lost uncounted,
+                                             output restarts at a readout's first word
 ``rst_ring_n`` alone                         ring map to defaults, pending request withdrawn,
                                              processing and working settings unchanged
 ============================================ ==========================================================

@@ -64,16 +64,17 @@ address        name             acc  default      content
 ============== ================ ==== ============ =================================================
 0x0000-0x00FF  COEF[i]          W    none         bits 17:0 prototype tap ``h[i]``, signed
 0x0100         ID               R    0x43525831   block identifier
-0x0101         CONFIG           R    LANES        bits 3:0 number of lanes
+0x0101         CONFIG           R    4            bits 3:0 number of lanes (``LANES``)
 0x0102         PPS_PERIOD       RW   102400000    bits 26:0 nominal clk_smp cycles per PPS
 0x0103         PPS_TOL          RW   256          bits 15:0 accepted deviation in cycles
 0x0104         EXCISION         RW   0x00000144   bits 3:0 ASHIFT, 7:4 TH, 8 BLANK_EN
 0x0105         GAIN             RW   0x00011410   bits 7:0 hold, 12:8 decay, 16 enable
 0x0180         STATUS           R    0            bit 0 time valid, bit 1 settings loaded,
-                                                  bits 15:8 lane sweeping (one bit a lane)
+                                                  bit 8 + s lane ``s`` sweeping
 0x0181         PPS_IGNORED      R    0            pulses ignored, saturating at 0xFFFF
 0x0182         PPS_MISSED       R    0            missing pulses, saturating at 0xFFFF
-0x0183         BINS_DROPPED     R    0            bins lost to abandoned readouts, saturating
+0x0183         BINS_DROPPED     R    0            bins of abandoned readouts that never reached the
+                                                  output FIFO, saturating
 0x0184         ADC_OVR          R    0            overrange samples, saturating
 0x0185         WRITES_REJECTED  R    0            rejected ring writes, saturating at 0xFFFF
 0x0186         BLOCK_CYCLES     R    0            bits 15:0 worst back-end cycles for one block
@@ -83,8 +84,9 @@ address        name             acc  default      content
 0x0203+16*s    RATE[s]          RW   0            bits 31:0 signed, frequency step (2**-48 cycles)
 ============== ================ ==== ============ =================================================
 
-``s`` runs from 0 to ``LANES - 1``; slot addresses of absent lanes are
-unmapped. With ``GAIN.enable`` at 0 the attenuation stays at 0.
+``s`` runs from 0 to ``LANES - 1``, that is 0 to 3 in the built design, so
+the slot registers lie in 0x0200 to 0x0233. Slot addresses of absent lanes
+are unmapped. With ``GAIN.enable`` at 0 the attenuation stays at 0.
 
 Status registers 0x0180 to 0x0184 and 0x0186 are kept in ``clk_smp`` and copied to the
 ring side continuously through a second handshake, so a read returns a value

@@ -9,7 +9,15 @@ broadcast carrier, and range-compresses 16 frames per sub-band into 512 range
 bins per lane per dwell. The bins leave on a 32-bit valid/ready port in the
 host fabric clock ``clk_fab``. Settings and coefficients arrive on a byte-wide
 register ring in ``clk_ring``. The block is one flat sky130hd level,
-``buea_crx``, with ``LANES`` = 6 and 11 SRAM macros.
+``buea_crx``.
+
+``LANES`` is a top-level parameter that the RTL accepts from 3 to 8. The
+first synthesis set it to 4, the count nearest 90,000 cells (see the run
+record First synthesis and the lane count), and the block is built and
+signed off with four lanes. It then has eight SRAM macros: four range
+buffers, two delay-line memories, the coefficient memory and the power
+memory. Figures below are given for four lanes unless a section says
+otherwise.
 
 This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench. The port-level behaviour is in the interface
@@ -63,13 +71,13 @@ block, one frame per lane      32 x 256 cycles              8192 cycles (80 us)
 dwell                          16 x 8192 cycles             131,072 cycles (1.28 ms)
 range bins per lane and dwell  16 x 32                      512
 output of one lane             512 bins / 1.28 ms           0.4 Mword/s
-output of six lanes            3072 bins / 1.28 ms          2.4 Mword/s
+output of four lanes           2048 bins / 1.28 ms          1.6 Mword/s
 output port                    one word per ``clk_fab``     62.5 Mword/s
 ============================== ============================ =========================
 
-Six lanes use 3.84% of what the port can take. At the full port rate a
-lane's 512 words leave in 8.19 us (839 ``clk_smp`` cycles) and six lanes'
-words in 49.2 us (5033 cycles), well inside the 8192 cycles between frames.
+Four lanes use 2.56% of what the port can take. At the full port rate a
+lane's 512 words leave in 8.19 us (839 ``clk_smp`` cycles) and four lanes'
+words in 32.8 us (3355 cycles), well inside the 8192 cycles between frames.
 The host may take words more slowly. The lowest rate at which nothing is
 lost is derived with the range readout.
 
@@ -89,11 +97,12 @@ ignored and counted in ``PPS_IGNORED``.
 
 An accepted pulse restarts the 27-bit time count and sets the time-valid
 flag. The count is 0 at edge ``E_p + 3``, the flag is set from that edge,
-and the count rises by one at every edge after that. If
-``PPS_PERIOD + PPS_TOL + 1`` edges pass after an accepted ``E_p`` with no
-accepted pulse, the time-valid flag is cleared at that edge and
-``PPS_MISSED`` counts one. The count keeps running and wraps at 2**27. A
-``clk_smp`` reset clears the flag.
+and the count rises by one at every edge after that. If no pulse is
+accepted with ``n`` up to ``PPS_PERIOD + PPS_TOL``, no slot starts from edge
+``E_p + PPS_PERIOD + PPS_TOL + 1`` until a pulse is accepted again. The
+time-valid flag (``STATUS`` bit 0) is cleared and ``PPS_MISSED`` counts one
+at the next edge, ``E_p + PPS_PERIOD + PPS_TOL + 2``. The count keeps
+running and wraps at 2**27. A ``clk_smp`` reset clears the flag.
 
 ``PPS_PERIOD`` defaults to 102,400,000 and ``PPS_TOL`` to 256 cycles. With
 these values the window is 2.5 us either side of one second, so pulses are
@@ -111,8 +120,9 @@ in window   flag set, ``P - T <= n``       accepted, count restarts, flag stays 
             and ``n <= P + T``
 early       flag set, ``n < P - T``        ignored, ``PPS_IGNORED`` counts one, count and
                                            flag go on
-missing     no accepted pulse by           flag cleared at that edge, ``PPS_MISSED`` counts
-            ``n = P + T + 1``              one, count goes on, running sweeps go on
+missing     no accepted pulse with         no start from edge ``E_p + P + T + 1``, flag
+            ``n <= P + T``                 cleared and ``PPS_MISSED`` counting one at the
+                                           next edge, count and running sweeps go on
 late        ``n > P + T``                  the missing rule has already cleared the flag,
                                            so the pulse is accepted as a first pulse
 reset       ``rst_smp_n``                  flag clear, count and counters 0, the next
@@ -328,8 +338,9 @@ Readout
 After frame 15 of a dwell is written, the lane's readout is pending. Pending
 readouts are served round-robin in turns of two columns (32 reads), lowest
 lane first after reset. A column's 16 reads go to a 16-point FFT only when
-the output FIFO and the words in flight leave room for its 16 bins, so the
-FIFO never overruns and the back end never waits on the output.
+the output FIFO, the words in flight and the held words below leave room
+for its 16 bins, so the FIFO never overruns and the back end never waits on
+the output.
 
 The 16-point FFT follows the same rules as the 32-point one with ``N = 16``,
 four stages, span ``8 >> g``, and 16-bit data (``sat(..., 16)``), on the
@@ -337,6 +348,13 @@ column's words ``y[f]``, ``f = 0..15``. Position ``j`` holds range bin
 ``bitrev4(j)``. The lane's 512 words leave column by column (``k = 0..31``),
 each column in FFT output order, tagged with ``rng_lane``, and the last
 word of the lane's readout carries ``rng_last``.
+
+Each lane holds back its newest bin until it is known whether that bin ends
+the readout (see Abandoned readout). The last bin of a column is settled
+once all 16 reads of the lane's next column have been issued. The 32nd word
+of a lane's turn therefore leaves during that lane's next turn, or when its
+readout ends, and can follow words of the lanes served in between. Words of
+one lane always leave in order, and the order between lanes is free.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -355,20 +373,22 @@ that the readout has. Columns ``2f`` and ``2f + 1`` of a lane must be issued
 before the first write of frame ``f`` of its next dwell.
 
 The tightest case is frame 0. A lane's blocks finish every 8192 cycles, and
-the back end may take any one of them up to ``5 * 512 = 2560`` cycles late
+the back end may take any one of them up to ``3 * 512 = 1536`` cycles late
 (see the cycle budget). If frame 15 is taken that late and the next frame 0
 at once, the time from the last write of frame 15, when the readout becomes
-pending, to the first write of frame 0 is ``8192 - 2560 - 31 = 5601``
-``clk_smp`` cycles. That is 54.7 us, or 3418 ``clk_fab`` cycles. The 31
+pending, to the first write of frame 0 is ``8192 - 1536 - 31 = 6625``
+``clk_smp`` cycles. That is 64.7 us, or 4043 ``clk_fab`` cycles. The 31
 cycles are the spread of a frame's 32 writes. Both blocks take the same
 path through the back end, so no other latency enters apart from up to 13
 coefficient stalls, which the margin covers.
 
 Round-robin lets every other lane take at most one turn of 32 words before
-the new readout's first turn. With all six lanes pending, the last lane's
-columns 0 and 1 therefore come within the first ``6 * 32 = 192`` words,
-its own included. We count all 192 as delivered, which is conservative because
-a column is issued once the FIFO has room for it, not once it has left. To
+the new readout's first turn. With all four lanes pending, the last lane's
+columns 0 and 1 therefore come within the first ``4 * 32 = 128`` words,
+its own included. We count all 128 as delivered, which is conservative
+because a column is issued once the FIFO has room for it, not once it has
+left. The held words do not change this, since they take part of the same
+room. To
 that we add the latency of the first column. We allow 64 ``clk_smp`` cycles
 (39 ``clk_fab`` cycles) for the arbitration, the two-cycle SRAM read, the
 16-point FFT pipeline, the FIFO write and the write pointer's synchroniser.
@@ -376,22 +396,25 @@ that we add the latency of the first column. We allow 64 ``clk_smp`` cycles
 ================================================ =====================
 item                                             ``clk_fab`` cycles
 ================================================ =====================
-shortest time from pending to frame 0's write    3418
-192 words at one word in 16 cycles               3072
+shortest time from pending to frame 0's write    4043
+128 words at one word in 16 cycles               2048
 latency of the first column                      39
-margin                                           307 (9%, 4.9 us)
+margin                                           1956 (48%, 31.3 us)
 ================================================ =====================
 
 After the first column the port never waits on the buffer. A new column is
-issued when 16 words or fewer are queued, and those take 256 ``clk_fab``
-cycles to leave at this rate, far longer than the column's latency. The
-later frames are easier. Each frame period of 8192 cycles (5000 ``clk_fab``
-cycles) lets 312 words pass at this rate, against 192 that six lanes need
-for their next two columns.
+issued once the FIFO has room for its 16 bins beside the words in flight
+and held. With at most one held word per lane, at least 12 words are still
+queued then, and they take 192 ``clk_fab`` cycles to leave at this rate,
+far longer than the column's latency. The later frames are easier. Each
+frame period of 8192 cycles (5000 ``clk_fab`` cycles) lets 312 words pass
+at this rate, against 128 that four lanes need for their next two columns.
 
-The conservative count still holds at one word in 17 cycles
-(``192 * 17 + 39 = 3303``) and fails at one in 18. We state one in 16 to
-keep a round figure and the margin above.
+The conservative count still holds at one word in 31 cycles
+(``128 * 31 + 39 = 4007``) and fails at one in 32. We keep one in 16 as the
+stated rate, because it holds for every ``LANES`` from 3 to 6. At six lanes
+the margin is 307 ``clk_fab`` cycles (9%). Seven and eight lanes would need
+one word in 13 and in 10 cycles.
 
 Abandoned readout
 ~~~~~~~~~~~~~~~~~
@@ -401,17 +424,18 @@ Frame ``f`` of the next dwell needs positions ``32*f`` to ``32*f + 31``
 before both columns' reads have been issued, the readout is abandoned. No
 further column is read, the columns already issued are delivered, the last
 word delivered carries ``rng_last``, and the bins not delivered are added to
-``BINS_DROPPED``. The newest bin is held in ``clk_smp`` until the next bin
-or an abandonment settles its ``rng_last``. A new readout of that lane then
-starts when the new dwell is complete.
+``BINS_DROPPED``. Each lane holds its newest bin in ``clk_smp`` until the
+lane's next bin or an abandonment settles its ``rng_last``. A new readout
+of that lane then starts when the new dwell is complete.
 
 Cycle budget
 ------------
 
-The back end must clear one block in at most 512 cycles, counted from the
-cycle the channelizer takes the lane's block to the cycle the last bin is
-written into the range buffer. The figure ``block_cycles`` is the worst of
-a run.
+The back end must clear one block in at most 512 cycles. We count them
+from the cycle in which the channelizer pops the block's first word from
+the lane's staging to the cycle in which the block's last bin is written
+into the range buffer, both included. The figure ``block_cycles`` is the
+worst of a run.
 
 The work per block is set by the polyphase filter. Its 32 branches of 8
 taps make 256 products of a coefficient and a complex sample, and the
@@ -434,8 +458,8 @@ at least 8 ``clk_ring`` cycles (400 ns, 41 ``clk_smp`` cycles), so at most
 13 stalls fall into one block, and the total stays under 400 cycles. That
 leaves about 110 cycles of the 512 for deeper pipelines in the RTL.
 
-The 512-cycle limit also bounds how busy the back end is. Six lanes need at
-most ``6 * 512 = 3072`` of the 8192 cycles between a lane's blocks, and
+The 512-cycle limit also bounds how busy the back end is. Four lanes need
+at most ``4 * 512 = 2048`` of the 8192 cycles between a lane's blocks, and
 eight lanes 4096.
 
 Staging depth
@@ -443,13 +467,13 @@ Staging depth
 
 Blocks of every lane can finish in the same cycle, and at most one block of
 each other lane is ever ahead of a lane's block. The last lane therefore
-waits up to ``5 * 512 = 2560`` cycles before it is taken. Its CIC gives one
-sample every 256 cycles, so at most ``2560 / 256 = 10`` more samples arrive
+waits up to ``3 * 512 = 1536`` cycles before it is taken. Its CIC gives one
+sample every 256 cycles, so at most ``1536 / 256 = 6`` more samples arrive
 in that time. None arrives during the 32 cycles in which the channelizer
-takes the block, since ``2560 + 32`` is less than ``11 * 256``.
+takes the block, since ``1536 + 32`` is less than ``7 * 256``.
 
 The staging holds the finished block and at least 16 more samples, 48 words
-in all, against the 42 that six lanes need. Eight lanes wait up to
+in all, against the 38 that four lanes need. Eight lanes wait up to
 ``7 * 512 = 3584`` cycles and need ``32 + 14 = 46`` words, so the same depth
 covers the whole accepted range of ``LANES``.
 
@@ -526,10 +550,14 @@ rst_smp_n  200 ns      Clears all ``clk_smp`` state. Lanes stop, time-valid
                        map. A write accepted just before is completed
                        after the release. No slot starts until a new PPS is
                        accepted.
-rst_fab_n  64 ns       Clears both sides of the output FIFO. Every readout
-                       in progress is abandoned and its remaining bins are
-                       counted as dropped. Output restarts at the start of
-                       the next readout.
+rst_fab_n  64 ns       Clears both sides of the output FIFO. Every pending
+                       or running readout is abandoned, and no word marks
+                       its end with ``rng_last``. Bins not yet written into
+                       the FIFO when the reset reaches ``clk_smp`` are added
+                       to ``BINS_DROPPED``. Words already in the FIFO (at
+                       most 32) and the word on the port are lost without
+                       being counted. Each lane's output restarts with the
+                       first word of its next readout.
 rst_ring_n 200 ns      Returns the ring-side map to its defaults, withdraws
                        any pending request and clears the ``clk_smp`` side
                        of the handshake. Working settings, coefficients and
@@ -608,37 +636,37 @@ that the macros and their 20 um halos leave free::
     U      = A_cells / (A_core - A_blocked)
     A_core = A_blocked + A_cells / 0.55       (U = 55%)
 
-Counting the macros in instead, 1.2 mm2 of cells at 55% would need 7.53 mm2,
-more than the 7 mm2 allowed for the whole block.
+Four lanes have ``LANES + ceil(LANES/2) = 6`` macros of 512 x 32 and two of
+256 x 32.
 
-================================== ============== ===== ========== ===============
-macro                              size (um)      count area (mm2) with halos (mm2)
-================================== ============== ===== ========== ===============
-sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.5  9     2.561      2.971
-sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5  2     0.381      0.455
-total                                             11    2.942      3.426
-================================== ============== ===== ========== ===============
+================================== =============== ===== ========== ===============
+macro                              size (um)       count area (mm2) with halos (mm2)
+================================== =============== ===== ========== ===============
+sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.54  6     1.707      1.981
+sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.5  2     0.381      0.455
+total                                              8     2.089      2.436
+================================== =============== ===== ========== ===============
 
-The halos add 0.484 mm2. The channels between neighbouring macros are 60 um
-wide, so no two halos overlap, and ``A_blocked`` is 3.43 mm2 when every halo
-lies inside the core.
+The halos add 0.347 mm2. When every halo lies inside the core and no two
+overlap, ``A_blocked`` is 2.44 mm2.
 
-The first outline rests on an estimate of 1.2 mm2 of cells (about 90,000).
-At 55% they need 2.18 mm2, so ``A_core`` is 5.61 mm2, or 2802 x 2001 um at
-1.40:1. We round this to a die of 2810 x 2010 um (5.65 mm2), well inside
-7 mm2. Its core is inset by five rows (13.6 um) and is 2782.8 x 1982.8 um
-(5.52 mm2). The tiers stand against the north, south and east core edges,
-so about 0.11 mm2 of their halos falls outside the core. The free area is
-then 2.21 mm2, and 1.2 mm2 of cells gives 54% (55% at 1.21 mm2).
+The first synthesis gave 0.829 mm2 of cells for four lanes (85,021 cells).
+In the six-lane trial placement the scan swap and placement repair grew the
+cell area by 22% (1.100 to 1.347 mm2), and we allow about 0.05 mm2 more for
+the clock tree, timing repair and hold buffers. Four lanes therefore come
+to about 1.07 mm2 on the final layout. At 55% they need 1.95 mm2, so
+``A_core`` is about 4.38 mm2, or 2477 x 1769 um at 1.40:1, well inside
+7 mm2.
 
-The ten port-0 macros stand rotated 90 degrees in two tiers of five, so each
-tier is 683.1 um deep. The band between the tiers is the core height less
-two tiers and their inner halos, ``1982.8 - 2 * (683.1 + 20) = 576.6`` um
-(616.6 um between the macros themselves). Each tier stands a micron or two
-inside the core edge, which leaves about 575 um in the first floorplan.
+The six-lane arrangement does not carry over to that outline. Two tiers of
+rotated 512 x 32 macros take ``2 * (683.1 + 20) = 1406.2`` um of the core
+height and leave a band of about 363 um, while the power SRAM needs at
+least 437.5 um with its halos. A core tall enough for it (1844 um at
+1.40:1) would bring utilization down to about 46%. The four-lane floorplan
+is therefore drawn afresh, and its die, macro slots and measured
+utilization are given in the floorplan note (Buea-CRX floorplan). The
+outline is fixed at RTL freeze.
 
-The outline is re-derived from the first synthesis and fixed at RTL freeze.
-The same steps apply with the measured ``A_cells`` in place of 1.2 mm2 and
-with the macro count of the chosen ``LANES`` (``LANES + ceil(LANES/2)``
-macros of 512 x 32 and two of 256 x 32). At six lanes a 7 mm2 die of
-1.40:1 holds up to about 1.95 mm2 of cells at 55%.
+The same steps apply to any ``LANES``. With four lanes, a 7 mm2 die of
+1.40:1 whose core is inset by 13.6 um holds up to about 2.4 mm2 of cells at
+55%.

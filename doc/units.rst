@@ -9,27 +9,35 @@ domain's reset synchroniser, and every register is rising-edge.
 Hierarchy
 ---------
 
-=================== ================================= ========================
-instance            module                            clock
-=================== ================================= ========================
-u_rst_smp/fab/ring  reset_sync                        own domain
-u_adc               adc_if                            clk_smp
-u_sched             sweep_sched                       clk_smp
-u_lane[l]           dechirp_lane (chirp_nco,          clk_smp, own gate
-                    sine_table, cic_decimator,
-                    lane_staging)
-u_chan              channelizer (polyphase_mac,       clk_smp, own gate
-                    fft32, sram_512x32 x
-                    ceil(LANES/2), sram_256x32)
-u_exc               excision (noise_floor,            clk_smp, own gate
-                    sram_256x32)
-u_range             range_compress (fft16,            clk_smp, FFT gated
-                    sram_512x32 x LANES)
-u_fifo              out_fifo                          clk_smp to clk_fab
-u_ring              ring_if                           clk_ring
-u_map               reg_map                           clk_ring
-u_cfg               cfg_smp                           clk_smp
-=================== ================================= ========================
+``LANES`` is 4 in the built design and may be set from 3 to 8. Lane ``l``
+runs from 0 to ``LANES - 1`` and delay line ``i`` from 0 to
+``ceil(LANES/2) - 1``.
+
+================================ ====================================== ========================
+instance                         module                                 clock
+================================ ====================================== ========================
+u_rst_smp, u_rst_fab, u_rst_ring reset_sync                             own domain
+u_adc                            adc_if                                 clk_smp
+u_sched                          sweep_sched                            clk_smp
+g_lane[l].u_lane                 dechirp_lane (chirp_nco with two       clk_smp, own gate
+                                 sine_table, lane_mixer, cic_decimator,
+                                 lane_staging)
+u_chan                           channelizer (chan_queue, chan_mac,     clk_smp, own gate
+                                 fft32)
+u_chan.u_mac.g_line[i].u_line    sram_512x32, delay line of lanes       clk_smp, gated
+                                 ``2i`` and ``2i + 1``
+u_chan.u_mac.u_coef              sram_256x32 with port 1 off,           clk_smp, gated
+                                 coefficients
+u_exc                            excision (noise_floor)                 clk_smp, own gate
+u_exc.u_power                    sram_256x32, sub-band power            clk_smp, gated
+u_range                          range_compress (fft16 of four          clk_smp, FFT gated
+                                 range_sdf_stage)
+u_range.g_buffer[l].u_buffer     sram_512x32, range buffer of lane l    clk_smp
+u_fifo                           out_fifo                               clk_smp to clk_fab
+u_ring                           ring_if                                clk_ring
+u_map                            reg_map                                clk_ring
+u_cfg                            cfg_smp                                clk_smp
+================================ ====================================== ========================
 
 Shared cells
 ------------
@@ -51,11 +59,12 @@ Shared cells
   read presented in cycle c is in the capture register at the macro's pins,
   and so on ``read_data``, in cycle c + 2.
 
-``sram_256x32``
+``sram_256x32 #(READ_PORT1)``
   Port 0 as above (``enable0, write0, address0[7:0], write_data0,
   read_data0``) and read port 1 (``enable1, address1[7:0], read_data1``),
   both with the latency of ``sram_512x32``. One
-  ``sky130_sram_1kbyte_1rw1r_32x256_8``.
+  ``sky130_sram_1kbyte_1rw1r_32x256_8``. With ``READ_PORT1`` at 0, port 1
+  gets no clock and is never selected.
 
 Sample front
 ------------
@@ -96,7 +105,7 @@ Back end
   out: per lane ``block_pop``; the bin stream ``bin_valid, bin_lane[2:0],
   bin_tag[7:0], bin_position[4:0], bin_data[35:0]`` (``{I18, Q18}``, 32
   consecutive cycles a frame, positions 0 to 31); ``block_taken`` (pulse in
-  the cycle a block is taken).
+  the cycle that pops the block's first word).
 
 ``excision``
   in: ``clk, rst_n, scan_en``, the bin stream, ``ashift[3:0],
@@ -104,8 +113,8 @@ Back end
   out: the word stream ``word_valid, word_lane[2:0], word_frame[3:0],
   word_first, word_subband[4:0], word_position[4:0], word_data[31:0]``
   (``word_first`` is tag bit 4), and ``block_cycles_max[15:0]``, the worst
-  count from ``block_taken`` to the cycle after the last word of that block
-  leaves the excision, plus 1 for the range buffer's write register.
+  number of cycles from ``block_taken`` to the range buffer's write of the
+  block's last word, both cycles included.
 
 ``range_compress``
   in: ``clk, rst_n, scan_en``, the word stream, ``fifo_free[5:0]``,
