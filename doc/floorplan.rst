@@ -1,29 +1,35 @@
 Buea-CRX floorplan
 ==================
 
-Buea-CRX is placed flat on a die of 2910.00 x 2078.10 um (6.047 mm2, 1.400:1).
-Ten port-0 SRAMs stand turned in two tiers of five along the north and south
-edges, from x = 573 um to the east edge of the core. The logic fills the
-band between the tiers and the strip west of them. The power SRAM of the
-excision stands alone in the band. The flow scripts are ``flow/floorplan.tcl``,
-``flow/pdn.tcl``, ``flow/scan_swap.tcl`` and ``flow/place.tcl``, with the
-shared sizes in ``flow/settings.tcl``. They find every macro by its master and
-instance path, so the numbers below follow from those sizes and the netlist.
+Buea-CRX is placed flat on a die of 2482.82 x 1773.44 um (4.403 mm2, 1.400:1).
+Six 32 x 512 SRAMs stand upright in two tiers of three along the north and
+south edges of the core, from x = 302 um to the east edge of the core. The
+logic fills the band between the tiers and the strip west of them. The
+coefficient and power SRAMs stand in the middle of the band. The flow scripts
+are ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl`` and
+``flow/place.tcl``, with the shared sizes in ``flow/settings.tcl``. They find
+every macro by its master and instance path, so the numbers below follow from
+those sizes and the netlist.
 
 Data flow and placement
 -----------------------
 
-The lanes hold two thirds of the logic and have no memories, so they take the
-west strip and the west end of the band. The channelizer follows them in the
-middle of the band, and its MAC reads a delay line and the coefficients every
-cycle. The three delay lines and the coefficient memory therefore take the
-second and third slots of the tiers, above and below it. The excision and its
-power SRAM come next, and the range FFT, the output FIFO and the ring sit at
-the east end, where their pins are.
+The lanes hold most of the logic and have no memories, so they take the west
+strip and the west end of the band, next to the ADC pins. The channelizer
+follows them in the middle of the band, and its MAC reads a delay line and the
+coefficients every cycle. The two delay lines therefore take the middle slots
+of both tiers, and the coefficient memory stands in the band under them. The
+excision and its power SRAM come next, east of the coefficient memory, and the
+range FFT, the output FIFO and the ring sit at the east end, where their pins
+are.
 
-The range buffers take the remaining slots. Each sees one write per 256
-cycles and a read burst per dwell, so they are reached by one shared write
-bus and a read multiplexer, and their distance costs little.
+The range buffers take the outer slots. Each sees one write per 256 cycles and
+a read burst per dwell, so they are reached by one shared write bus and a read
+multiplexer, and their distance costs little.
+
+With four lanes the turned macros of the earlier plan no longer fit. Two tiers
+of 683 um turned macros would leave a band too short for the power SRAM and
+its channels, so every macro now stands upright.
 
 Outline and utilization
 -----------------------
@@ -36,24 +42,24 @@ measures this figure on every placed DEF.
 ================================================ ===========
 item                                             area (mm2)
 ================================================ ===========
-cells of the synthesized netlist (110,273)       1.100
-after the scan swap (23,963 flops)               1.250
-placed, after repair_design (128,973 cells)      1.347
-expected on the final layout                     1.41
-core (2882.36 x 2050.88 um, 754 rows)            5.911
-macros and halos inside the core                 3.310
-left for cells                                   2.601
+cells of the synthesized netlist (85,021)        0.829
+after the scan swap (17,873 flops)               0.941
+placed, after repair_design (98,811 cells)       1.013
+expected on the final layout                     1.09
+core (2460.54 x 1751.68 um, 644 rows)            4.310
+macros and halos inside the core                 2.339
+left for cells                                   1.971
 ================================================ ===========
 
-The clock tree, timing repair and hold buffers are expected to add about
-0.06 mm2, of which hold buffers may take at most 2% of the cell area. The
-final layout then needs 2.56 mm2 outside macros and halos, and the outline
-above gives 2.601 mm2. The placed design measures 51.8%, and the check holds
-a placed design to 47% to 53% and a final one to 52% to 58%.
+The clock tree, hold buffers and timing repair are expected to add about 8% to
+the placed cell area. The final layout then measures about 55.5%, and the
+placed design measures 51.4%. The check holds a placed design to 47% to 53%
+and a final one to 52% to 58%.
 
-The die height is 754 rows of 2.72 um plus two margins of 13.6 um. That row
-count puts the north tier 0.58 um under the core top, as the SRAM edge rule
-below requires, and the width follows from the 1.40:1 outline. Signoff's own
+The die height is 644 rows of 2.72 um plus two margins of 10.88 um, and the
+width follows from the 1.40:1 outline. With these margins the south tier sits
+1.18 um above the core bottom and the north tier 2.26 um under the core top,
+both inside their halos, as the SRAM edge rule below requires. Signoff's own
 ``utilisation_pct`` counts the macros in and reads higher.
 
 Macros
@@ -61,57 +67,51 @@ Macros
 
 Each macro's top edge sits 0.8 um above a multiple of 6.9 um, the offset at
 which columns of these SRAMs have routed clean on sky130 (2.5 and 3.6 um
-overflowed). Rows snap the core to 2.72 um, so a tier
-cannot be flush with the core edge and keep that rule. Each tier is moved
-inward to the nearest such edge (1.0 um in the south, 0.58 um in the north),
-and its halo keeps that sliver free of rows, so no short row without a tap
-is left beside a macro.
+overflowed). Rows snap the core to 2.72 um, so a tier cannot be flush with the
+core edge and keep that rule. Each tier is moved inward to the nearest such
+edge, and its halo keeps that sliver free of rows, so no short row without a
+tap is left beside a macro.
 
 ===== ======================================= ====== ==================== ====================
 slot  instance                                orient x (um)               y (um)
 ===== ======================================= ====== ==================== ====================
-S1    ``u_range.g_buffer[0].u_buffer``        R270   573.06..989.60       14.60..697.70
-S2    ``u_chan.u_mac.g_line[0].u_line``       R270   1049.70..1466.24     14.60..697.70
-S3    ``u_chan.u_mac.g_line[1].u_line``       R270   1526.34..1942.88     14.60..697.70
-S4    ``u_range.g_buffer[1].u_buffer``        R270   2002.98..2419.52     14.60..697.70
-S5    ``u_range.g_buffer[2].u_buffer``        R270   2479.62..2896.16     14.60..697.70
-N1    ``u_range.g_buffer[3].u_buffer``        MXR90  573.06..989.60       1380.80..2063.90
-N2    ``u_chan.u_mac.g_line[2].u_line``       MXR90  1049.70..1466.24     1380.80..2063.90
-N3    ``u_chan.u_mac.u_coef``                 MXR90  1526.34..1923.84     1584.12..2063.90
-N4    ``u_range.g_buffer[4].u_buffer``        MXR90  2002.98..2419.52     1380.80..2063.90
-N5    ``u_range.g_buffer[5].u_buffer``        MXR90  2479.62..2896.16     1380.80..2063.90
-band  ``u_exc.u_power``                       R0     2002.98..2482.76     838.40..1235.90
+S1    ``u_range.g_buffer[0].u_buffer``        MX     302.08..985.18       12.06..428.60
+S2    ``u_chan.u_mac.g_line[0].u_line``       MX     1045.28..1728.38     12.06..428.60
+S3    ``u_range.g_buffer[1].u_buffer``        MX     1788.48..2471.58     12.06..428.60
+N1    ``u_range.g_buffer[2].u_buffer``        R0     302.08..985.18       1343.76..1760.30
+N2    ``u_chan.u_mac.g_line[1].u_line``       R0     1045.28..1728.38     1343.76..1760.30
+N3    ``u_range.g_buffer[3].u_buffer``        R0     1788.48..2471.58     1343.76..1760.30
+band  ``u_chan.u_mac.u_coef``                 R0     1146.94..1626.72     686.60..1084.10
+band  ``u_exc.u_power``                       R0     1788.48..2268.26     686.60..1084.10
 ===== ======================================= ====== ==================== ====================
 
 Every macro is the ``u_macro`` instance inside the named wrapper.
 
-* A turned 32 x 512 macro is 416.54 um wide and 683.10 um tall. The band
-  between the tiers is 683.10 um tall (643.10 um between the halos).
-* The floorplan tries the four turned orientations and keeps the one that
-  puts ``csb0`` toward the band and ``din0[0]`` to the west. The port-0 data
-  pins of every macro thus face the channel to its west neighbour, or the
-  west strip for slot 1. The port-1 tie-offs face the neighbour to the east
-  and the die edge.
-* The channels are 60.10 um wide, so that a slot and its channel span twelve
-  met4 strap pitches. The 32 x 256 macro is 19 um narrower and keeps the wider
-  gap on its east side, so the channels of both tiers line up.
-* The coefficient memory sits in the north tier because its turned height of
-  479.78 um is not a multiple of 6.9 um. Flush in the south tier its top edge
-  would break the edge rule.
-* The power SRAM uses both ports, so it stands unturned with the port-0 data
-  pins facing south, the read data of port 1 facing north and at least 40 um
-  of channel on every side. It is aligned with slot 4, east of the
-  channelizer.
+* The band between the tiers is 915.16 um tall (875.16 um between the halos).
+* The port-0 data, mask and low address pins of both masters are on the edge
+  that is south in R0. The north tier stands in R0 and the south tier in MX,
+  so those pins face the band. The port-0 control pins are on the west edge
+  near the data edge, so they face the channel to the west neighbour close to
+  its mouth. The floorplan tries the four upright orientations and keeps the
+  one that meets both.
+* The port-1 pins of the tiers are tied off. They face the die edge and the
+  channel to the east neighbour.
+* The channels are 60.1 um wide, which leaves 20.1 um of rows between the
+  halos.
+* Both band memories stand in R0 at the vertical middle of the band, with
+  about 258 um of band above and below them. The coefficient memory is
+  centred under slot 2. The power memory is aligned with the west edge of
+  slot 3, which leaves 160 um of band between the two memories and 203 um east
+  of the power memory for the east-end logic.
 
 Halos and channel mouths
 ------------------------
 
 Rows are cut 20 um around every macro, so no cell, tap or filler is placed in
-a halo. The placer fills SRAM channels with logic, and global routing then
-overflows where the channels open into the band. Each channel therefore has a
-soft placement blockage from the data pin nearest the band to 20 um into the
-band. Global placement keeps out of it, while the capture registers still
-sit beside the data pins and repair buffers may still use it.
+a halo. Every route out of a channel passes its mouth, so each mouth has a
+soft placement blockage from the east macro's port-0 control pin nearest the
+band to 20 um into the band. Global placement keeps out of it, while repair
+buffers may still use it.
 
 Pins
 ----
@@ -121,13 +121,14 @@ Signal pins are on met2 (north and south) and met3 (east and west).
 ====== ============================================= ===============================================
 edge   ports                                         place
 ====== ============================================= ===============================================
-west   ``clk_smp``                                   middle of the edge (y = 1039.4 um)
+west   ``clk_smp``                                   middle of the edge (y = 886.7 um)
 west   ``rst_smp_n``, ``adc_*``                      within 150 um of the middle
 north  ``pps_in``                                    mouth of the channel between N1 and N2
 east   ``clk_fab``, ``rst_fab_n``, ``rng_*``,        facing the band, between the tiers' halos
        ``clk_ring``, ``rst_ring_n``, ``ring_*``
-south  ``scan_in[4k..4k+3]``, ``scan_out[4k..4k+3]`` mouth of south channel k (k = 0 to 3)
-south  ``scan_en``, ``test_mode``                    mouth of the channel between S1 and S2
+south  ``scan_in[0..7]``, ``scan_out[0..7]``,        mouth of the channel between S1 and S2
+       ``scan_en``, ``test_mode``
+south  ``scan_in[8..15]``, ``scan_out[8..15]``       mouth of the channel between S2 and S3
 ====== ============================================= ===============================================
 
 Power grid
@@ -141,29 +142,25 @@ the chip's ring meets them, and those ends are the block's supply pins.
 straps            layer  width     place
 ================= ====== ========= ================================================
 rails             met1   0.48      every row
-core pairs        met4   1.6       VDD and VSS 4.0 um apart, pitch 39.72 um, one
+core pairs        met4   1.6       VDD and VSS 4.0 um apart, pitch 37.16 um, one
                                    pair in the middle of every channel
-band              met5   3.2       pitch 54.4 um, over the band only
-tier rows         met5   8.0       along each stripe row of the turned macros
+core              met5   3.2       pitch 54.4 um, over the whole core
 ================= ====== ========= ================================================
 
-A turned macro's met4 supply stripes run east to west, parallel to met5, so a
-strap over the macro's interior meets no pin. Each stripe row of a tier (and
-the far edge of the 32 x 256 macro) gets a strap of its own that runs across
-the die. The stripes of a pair lie only 1.66 um apart, closer than pdngen lets
-two straps of different nets stand, so ``flow/pdn.tcl`` draws these straps
-and their via4 cuts itself. Each strap is 1.6 um over its stripe and 6.4 um
-wider away from its partner, VSS toward the macro edge and VDD inward. The
-script fails unless every ``vccd1`` and ``vssd1`` pin has vias of its net.
+In the kit's LEF each macro's ``vccd1`` and ``vssd1`` pins are a met3 ring and
+two met4 stripes along the west and east edges, which run north to south in
+R0 and MX. The met5 straps therefore cross the macros and meet those stripes,
+and the macro grid places the via4 cuts, about 15 per pin. The met4 pitch
+divides the slot pitch of 743.2 um twenty times, so one pair lies in the
+middle of every channel. ``flow/pdn.tcl`` fails unless every ``vccd1`` and
+``vssd1`` pin has vias of its net.
 
-The drop along a met5 strap fed at both ends is about ``J p R L^2 / 8``. The
-placed design draws 124 mW in its cells at ss with default switching
-activity, and we allow 180 mW at the typical corner. Spread over 2.6 mm2
-(0.039 uA/um2 at 1.8 V), with a pitch of 54.4 um, 0.0285 ohm/sq over 3.2 um
-and L = 2910 um, this gives about 20 mV on the band straps. A tier's stripe row carries half of its five macros'
-9 mW, 12.5 mA, which drops about 16 mV along an 8 um strap. Both stay under
-the 45 mV allowed per rail, and the met4 pairs in the channels join the tier
-straps to the band grid as well.
+The drop along a met5 strap fed at both ends is about ``J p R L^2 / 8``. We
+allow 180 mW at the typical corner. Spread over the 1.97 mm2 left for cells
+(0.051 uA/um2 at 1.8 V), with a pitch of 54.4 um, 0.0285 ohm/sq over 3.2 um
+and L = 2483 um, this gives about 19 mV, under the 45 mV allowed per rail. The
+straps over a tier also carry its three macros, a few milliamperes shared by
+seven or eight straps, which adds little.
 
 Scan
 ----
@@ -179,9 +176,9 @@ strips, and cuts the order into chains of equal length.
 ======== ========== ====== ==========================================
 chains   clock      flops  per chain
 ======== ========== ====== ==========================================
-0 to 13  clk_smp    22,922 1637 or 1638
+0 to 13  clk_smp    17,034 1216 or 1217
 14       clk_fab    68     68
-15       clk_ring   973    973
+15       clk_ring   771    771
 ======== ========== ====== ==========================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and starts at its end

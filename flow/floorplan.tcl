@@ -52,18 +52,18 @@ proc pin_side {inst pin} {
   return [lindex [lsort -real -stride 2 -index 1 $distance] 0]
 }
 
-# Try the four turned orientations and keep the one whose port-0 control
-# pins face the band and whose port-0 data pins face west.
-proc turn {inst control_side} {
+# Try the four upright orientations and keep the one whose port-0 data pins
+# face the band and whose port-0 control pins face west.
+proc upright {inst data_side} {
   $inst setLocation 0 0
   $inst setPlacementStatus PLACED
-  foreach orient {R90 R270 MXR90 MYR90} {
+  foreach orient {R0 MX MY R180} {
     $inst setOrient $orient
-    if {[pin_side $inst csb0] eq $control_side && [pin_side $inst {din0[0]}] eq "W"} {
+    if {[pin_side $inst {din0[0]}] eq $data_side && [pin_side $inst csb0] eq "W"} {
       return $orient
     }
   }
-  error "floorplan: no turned orientation of [$inst getName] puts its control pins $control_side"
+  error "floorplan: no orientation of [$inst getName] puts its data pins $data_side"
 }
 
 proc place {inst x y orient} {
@@ -86,11 +86,11 @@ proc take {kind} {
 }
 
 # TIERS
-# Slot edges follow the south tier, whose five macros are all 512 x 32, so the
-# channels of both tiers line up and the 256 x 32 macro keeps a wider gap east.
+# Three upright 32 x 512 macros along each edge of the core, the east slot
+# flush with the core's east edge and the port-0 data edge toward the band.
 set long_master [[lindex [memories range] 0] getMaster]
-set slot_width [expr {[$long_master getHeight] / double($dbu)}]
-set tier_depth [expr {[$long_master getWidth] / double($dbu)}]
+set slot_width [expr {[$long_master getWidth] / double($dbu)}]
+set tier_depth [expr {[$long_master getHeight] / double($dbu)}]
 set slot_x {}
 set x [expr {$core_x1 - $slot_width}]
 foreach slot $south_slots {
@@ -98,37 +98,42 @@ foreach slot $south_slots {
   set x [expr {$x - $data_channel - $slot_width}]
 }
 
-# Rows snap the core to 2.72 um, so a tier can't be flush with the core and
-# have its top edges 0.8 um above a multiple of 6.9 um. Each tier moves
-# inward to the next such edge, less than 6.9 um, which its halo keeps free
-# of rows.
-set south_y [expr {ceil(($core_y0 - $edge_offset) / $edge_grid - 1e-6) * $edge_grid + $edge_offset}]
+# A tier moves inward from the core edge to the nearest top edge 0.8 um above
+# a multiple of 6.9 um. The halo keeps that sliver free of rows.
+set south_top [expr {ceil(($core_y0 + $tier_depth - $edge_offset) / $edge_grid - 1e-6) * $edge_grid + $edge_offset}]
+set south_y [expr {$south_top - $tier_depth}]
 set north_top [expr {floor(($core_y1 - $edge_offset) / $edge_grid + 1e-6) * $edge_grid + $edge_offset}]
+set north_y [expr {$north_top - $tier_depth}]
 set tiers [dict create south {} north {}]
 foreach kind $south_slots x $slot_x {
   set inst [take $kind]
-  place $inst $x $south_y [turn $inst N]
+  place $inst $x $south_y [upright $inst N]
   dict lappend tiers south $inst
 }
 foreach kind $north_slots x $slot_x {
   set inst [take $kind]
-  set depth [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  place $inst $x [expr {$north_top - $depth}] [turn $inst S]
+  place $inst $x $north_y [upright $inst S]
   dict lappend tiers north $inst
 }
-set band_y0 [expr {$south_y + $tier_depth}]
-set band_y1 [expr {$north_top - $tier_depth}]
+set band_y0 $south_top
+set band_y1 $north_y
 puts [format "floorplan: band y %.2f..%.2f (%.2f um between tiers), tiers from x %.2f" \
   $band_y0 $band_y1 [expr {$band_y1 - $band_y0}] [lindex $slot_x 0]]
 
-# POWER SRAM
-# It stands unturned in the band, with both ports' data pins facing the band
-# above and below, and its top edge on the same 6.9 um rule.
-set inst [take power]
-set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-set top [expr {($band_y0 + $band_y1 + $height) / 2}]
-set top [expr {round(($top - $edge_offset) / $edge_grid) * $edge_grid + $edge_offset}]
-place $inst [lindex $slot_x $exc_sram_slot] [expr {$top - $height}] R0
+# BAND MEMORIES
+# Both stand unturned in the middle of the band, each under its slot, with
+# their top edges on the 6.9 um rule.
+foreach {kind alignment} $band_slots {
+  lassign $alignment slot align
+  set inst [take $kind]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set x [lindex $slot_x $slot]
+  if {$align eq "centre"} { set x [expr {$x + ($slot_width - $width) / 2}] }
+  set top [expr {($band_y0 + $band_y1 + $height) / 2}]
+  set top [expr {round(($top - $edge_offset) / $edge_grid) * $edge_grid + $edge_offset}]
+  place $inst $x [expr {$top - $height}] R0
+}
 
 dict for {kind pool} $pools {
   if {[llength $pool] > 0} { error "floorplan: $kind memories without a slot: [llength $pool]" }
@@ -139,15 +144,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 
 # CHANNEL MOUTHS
-# Soft blockages keep global placement out of the stretch between the last
-# data pin and the band, where every route out of the channel meets.
+# Soft blockages keep global placement out of the stretch between the east
+# macro's port-0 control pin nearest the band and 20 um into the band, where
+# every route out of the channel meets.
 set mouths {}
 dict for {tier row} $tiers {
   foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
     set edge [expr {$tier eq "south" ? [[$east getBBox] yMax] : [[$east getBBox] yMin]}]
     set pin_ys {}
     foreach iterm [$east getITerms] {
-      if {[regexp {^d(in|out)0\[} [[$iterm getMTerm] getName]]} {
+      set name [[$iterm getMTerm] getName]
+      if {[regexp {^[a-z]+0(\[|$)} $name] && [pin_side $east $name] eq "W"} {
         set pin_box [$iterm getBBox]
         lappend pin_ys [$pin_box yMin] [$pin_box yMax]
       }
@@ -172,8 +179,8 @@ dict for {tier row} $tiers {
 }
 
 # PINS
-# Scan pins share the four south mouths, chains 0 to 3 in the west one and so
-# on, so that each chain's ends stay near its stretch of flops.
+# Scan pins share the south mouths, the low chains in the west one, so that
+# each chain's ends stay near its stretch of flops.
 proc mouth_region {side index} {
   set found [lsearch -all -inline -index 0 $::mouths [expr {$side eq "bottom" ? "south" : "north"}]]
   lassign [lindex $found $index] tier x0 x1
@@ -187,9 +194,11 @@ set_io_pin_constraint -pin_names {rst_smp_n adc_data* adc_ovr adc_atten* adc_bla
 set_io_pin_constraint -pin_names {pps_in} -region [mouth_region top 0]
 set_io_pin_constraint -pin_names {clk_fab rst_fab_n rng_* clk_ring rst_ring_n ring_*} \
   -region [format "right:%.2f-%.2f" [expr {$band_y0 + $halo}] [expr {$band_y1 - $halo}]]
-for {set mouth 0} {$mouth < 4} {incr mouth} {
+set south_mouths [llength [lsearch -all -index 0 $mouths south]]
+set chains_per_mouth [expr {$scan_chains / $south_mouths}]
+for {set mouth 0} {$mouth < $south_mouths} {incr mouth} {
   set names {}
-  for {set chain [expr {$mouth * 4}]} {$chain < $mouth * 4 + 4} {incr chain} {
+  for {set chain [expr {$mouth * $chains_per_mouth}]} {$chain < ($mouth + 1) * $chains_per_mouth} {incr chain} {
     lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   if {$mouth == 0} { lappend names scan_en test_mode }

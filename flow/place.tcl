@@ -173,7 +173,7 @@ detailed_placement
 check_placement
 stage_time "detailed placement" $start
 
-# Every pin, the turned macros' among them, must have a way in for the router.
+# Every pin, the macros' among them, must have a way in for the router.
 pin_access
 check_power_grid -net VDD
 check_power_grid -net VSS

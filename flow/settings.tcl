@@ -47,24 +47,26 @@ proc read_views {} {
 
 # FLOORPLAN
 # The die and the lane count are fixed together at RTL freeze (doc/floorplan.rst).
-set die_width 2910.0
-set die_height 2078.1                     ;# 754 rows, north tier 0.58 um under the core top
-set core_margin 13.6                      ;# 5 rows, 1.0 um under the first SRAM edge
+set die_width 2482.82
+set die_height 1773.44                    ;# 644 rows, north tier 2.26 um under the core top
+set core_margin 10.88                     ;# 4 rows, south tier 1.18 um over the core bottom
 set halo 20.0
-set data_channel 60.1                     ;# with the macro, twelve met4 strap pitches
+set data_channel 60.1
 set edge_grid 6.9                         ;# SRAM top edges sit 0.8 above a multiple
 set edge_offset 0.8
-set exc_sram_slot 3                       ;# power SRAM aligned with the fourth slot
+set met4_pairs_per_slot 20                ;# 37.16 um pitch, one pair mid-channel
 
-# Memories by instance path and master, and the tier slots from west to east.
+# Memories by instance path and master, the tier slots from west to east, and
+# the band memories with the slot each is aligned with.
 set memory_kinds {
   range {u_range.* sky130_sram_2kbyte_1rw1r_32x512_8}
   delay {u_chan.*  sky130_sram_2kbyte_1rw1r_32x512_8}
   coef  {u_chan.*  sky130_sram_1kbyte_1rw1r_32x256_8}
   power {u_exc.*   sky130_sram_1kbyte_1rw1r_32x256_8}
 }
-set south_slots {range delay delay range range}
-set north_slots {range delay coef range range}
+set south_slots {range delay range}
+set north_slots {range delay range}
+set band_slots {coef {1 centre} power {2 west}}
 
 # PLACEMENT AND ROUTING
 set signal_layers met1-met4

@@ -23,6 +23,9 @@ PIN_SIDES = [
 ]
 SRAM_MASTERS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 TURNED = {"E", "W", "FE", "FW"}
+TIER_MASTER = SRAM_MASTERS[0]
+TIER_ORIENT = {"south": "FS", "north": "N"}   # MX and R0, data edge toward the band
+BAND_ORIENT = "N"
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__(sdf|sedf)")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(df|edf)")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|inv|clkinv|clkinvlp|bufinv)_\d+$")
@@ -286,22 +289,26 @@ def main():
     # MACROS
     tiers = {"south": [], "north": []}
     for name, box in boxes.items():
-        if macros[name]["location"][2] in TURNED:
+        if macros[name]["master"] == TIER_MASTER:
             tiers["south" if box[1] < (die[1] + die[3]) / 2 else "north"].append(name)
     for tier in tiers.values():
         tier.sort(key=lambda n: boxes[n][0])
-    standing = [n for n in macros if macros[n]["location"][2] not in TURNED]
+    standing = sorted((n for n in macros if macros[n]["master"] != TIER_MASTER), key=lambda n: boxes[n][0])
     kinds = {}
     for line in settings["memory_kinds"].strip().splitlines():
         kind, pattern, master = re.match(r"\s*(\w+)\s+\{(\S+)\s+(\S+)\}", line).groups()
         kinds[kind] = (re.compile(pattern.replace(".", r"\.").replace("*", ".*")), master)
+    band_slots = {kind: (int(slot), align) for kind, slot, align in
+                  re.findall(r"(\w+)\s+\{(\d+)\s+(\w+)\}", settings["band_slots"])}
 
     def kind_of(name):
         found = [k for k, (pattern, master) in kinds.items() if pattern.match(name) and macros[name]["master"] == master]
         return found[0] if found else "unknown"
 
     def macro_count():
-        ok = len(macros) == 11 and len(tiers["south"]) == 5 and len(tiers["north"]) == 5 and len(standing) == 1
+        south, north = len(settings["south_slots"].split()), len(settings["north_slots"].split())
+        ok = (len(macros) == south + north + len(band_slots) and len(tiers["south"]) == south
+              and len(tiers["north"]) == north and len(standing) == len(band_slots))
         return ok, f"{len(macros)} macros, tiers of {len(tiers['south'])} and {len(tiers['north'])}, {len(standing)} in the band"
     check(report, "macros", macro_count)
 
@@ -309,8 +316,22 @@ def main():
         found = {tier: [kind_of(n) for n in names] for tier, names in tiers.items()}
         wanted = {"south": settings["south_slots"].split(), "north": settings["north_slots"].split()}
         standing_kind = [kind_of(n) for n in standing]
-        ok = found == wanted and standing_kind == ["power"]
-        return ok, f"south {' '.join(found['south'])}, north {' '.join(found['north'])}, band {' '.join(standing_kind)}"
+        wrong = [] if found == wanted else ["tier slots differ from the settings"]
+        if sorted(standing_kind) != sorted(band_slots):
+            wrong.append("band memories differ from the settings")
+        else:
+            for name, kind in zip(standing, standing_kind):
+                slot, align = band_slots[kind]
+                west = boxes[tiers["south"][slot]]
+                box = boxes[name]
+                x = west[0] + ((west[2] - west[0]) - (box[2] - box[0])) / 2 if align == "centre" else west[0]
+                if abs(box[0] - x) > 0.01:
+                    wrong.append(f"{name} at x {box[0]:.2f}, not {align} under slot {slot + 1}")
+                band = (max(boxes[n][3] for n in tiers["south"]), min(boxes[n][1] for n in tiers["north"]))
+                if not band[0] + 2 * halo <= box[1] < box[3] <= band[1] - 2 * halo:
+                    wrong.append(f"{name} outside the band")
+        summary = f"south {' '.join(found['south'])}, north {' '.join(found['north'])}, band {' '.join(standing_kind)}"
+        return not wrong, summary + ("; " + "; ".join(wrong) if wrong else "")
     check(report, "macro slots", slots)
 
     def orientation():
@@ -318,11 +339,16 @@ def main():
         for tier, names in tiers.items():
             band_side = "N" if tier == "south" else "S"
             for name in names:
+                orient = macros[name]["location"][2]
                 control = side_of(boxes[name], pin_centre(macros[name], masters, "csb0"))
                 data = side_of(boxes[name], pin_centre(macros[name], masters, "din0[0]"))
-                if control != band_side or data != "W":
-                    wrong.append(f"{name} control {control} data {data}")
-        return not wrong, "port-0 control pins face the band and data pins face west" if not wrong else "; ".join(wrong)
+                if orient != TIER_ORIENT[tier] or control != "W" or data != band_side:
+                    wrong.append(f"{name} {orient} control {control} data {data}")
+        for name in standing:
+            if macros[name]["location"][2] != BAND_ORIENT:
+                wrong.append(f"{name} {macros[name]['location'][2]}")
+        return not wrong, ("upright, port-0 data pins face the band and control pins face west" if not wrong
+                           else "; ".join(wrong))
     check(report, "macro orientation", orientation)
 
     def edges():
@@ -357,7 +383,7 @@ def main():
                 gap = max(box[0] - boxes[name][2], boxes[name][0] - box[2], box[1] - boxes[name][3], boxes[name][1] - box[3])
                 if gap < 2 * halo:
                     narrow.append(f"{name} to {other} {gap:.2f} um")
-        return not narrow, f"channels of {channel} um or more, power SRAM clear by {2 * halo} um" if not narrow else "; ".join(narrow)
+        return not narrow, f"channels of {channel} um or more, band memories clear by {2 * halo} um" if not narrow else "; ".join(narrow)
     check(report, "channels", channels)
 
     def halos():
