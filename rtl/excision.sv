@@ -294,6 +294,6 @@ module excision (
     end
   end
 
-  in_flight_limit : assert property (@(posedge gated_clk) (taken_q && block_active[take_slot]) !== 1'b1);
+  in_flight_limit : assert property (@(posedge gated_clk) disable iff (!rst_n) (taken_q && block_active[take_slot]) !== 1'b1);
 
 endmodule

@@ -533,7 +533,7 @@ module range_compress #(
 
   // CHECKS
   always_ff @(posedge clk)
-    if (hold_write)
+    if (rst_n && hold_write)
       assert (head_settled);
 
 endmodule
