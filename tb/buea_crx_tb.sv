@@ -40,9 +40,9 @@ module buea_crx_tb;
   end
 
   // PORTS
-  logic        rst_smp_n = 1'b0;
-  logic        rst_fab_n = 1'b0;
-  logic        rst_ring_n = 1'b0;
+  logic        rst_smp_n = 1'b1;
+  logic        rst_fab_n = 1'b1;
+  logic        rst_ring_n = 1'b1;
   logic [13:0] adc_data = '0;
   logic        adc_ovr = 1'b0;
   logic [4:0]  adc_atten;
@@ -303,14 +303,22 @@ module buea_crx_tb;
     sink.checking = enable;
   endfunction
 
-  // Outputs are judged only once the resets have reached every register,
-  // because a start from random state leaves them unknown until the first edges.
+  // Outputs are judged only once the resets have reached every register. The
+  // resets fall after time 0, once the start values have settled, and with
+  // test_mode high, so the falling pins reach every register past the bypassed
+  // synchronisers. From a random start a synchroniser output may already be
+  // low, and a register behind a closed clock gate would then be cleared by no
+  // edge at all.
   task automatic power_up();
     set_checking(1'b0);
+    test_mode = 1'b1;
+    #0.5ns;
     rst_smp_n = 1'b0;
     rst_fab_n = 1'b0;
     rst_ring_n = 1'b0;
-    #100ns;
+    #0.5ns;
+    test_mode = 1'b0;
+    #99ns;
     set_checking(1'b1);
     #200ns;
     rst_fab_n = 1'b1;
@@ -774,7 +782,7 @@ module buea_crx_tb;
   localparam realtime SWEEP_STEP = 26.3ns;
 
   task automatic write_with_reset(input string which, input realtime offset, input logic [31:0] value,
-                                  output bit rejected, output bit answered);
+                                  output bit rejected, output bit answered, input realtime smp_length = 200ns);
     logic [7:0] packet [7];
     logic [7:0] answer [7];
 
@@ -804,7 +812,7 @@ module buea_crx_tb;
       begin
         #(offset);
         if (which == "smp") begin
-          pulse_smp_reset(200ns);
+          pulse_smp_reset(smp_length);
         end else if (which == "fab") begin
           pulse_fab_reset(64ns);
         end else begin
@@ -1159,6 +1167,8 @@ module buea_crx_tb;
     longint accepted;
     longint pulse;
     logic [31:0] status;
+    bit rejected;
+    bit answered;
 
     power_up();
     host.write_accepted(ADDR_PPS_PERIOD, 32'(PERIOD));
@@ -1231,8 +1241,15 @@ module buea_crx_tb;
     pulse = accepted + PERIOD;
     pps_pulse_at(pulse);
     accepted = pulse;
+    // The reset catches a GAIN write whose request is still open. Its release
+    // comes 25 ns before a clk_ring edge, so the ring side sees the end of the
+    // reset one edge ahead of that write's acknowledge, and the reload that
+    // follows must still carry PPS_PERIOD.
     wait_until_edge(accepted + 1000);
-    pulse_smp_reset(200ns);
+    write_with_reset("smp", 355ns, GAIN_OFF, rejected, answered, 220ns);
+    if (!answered || rejected) begin
+      fail($sformatf("GAIN write in flight at rst_smp_n %s", answered ? "rejected" : "not answered"));
+    end
     wait_loaded("reset between pulse and start");
     for (int poll = 0; poll < 12; poll++) begin
       wait_smp(1000);
@@ -1249,6 +1266,15 @@ module buea_crx_tb;
     wait_until_edge(pulse + COUNT_DELAY + 2500 + 150);
     expect_pps_counts(0, 0, 1'b1, "new pulse after rst_smp_n");
     check_lanes_sweeping(8'h03, "slots after a new pulse");
+
+    // the reloaded PPS_PERIOD takes the next pulse
+    accepted = pulse;
+    pulse = accepted + PERIOD;
+    if (this_edge() + 10 > pulse) begin
+      fail($sformatf("pulse one period after rst_smp_n due at edge %0d, already at %0d", pulse, this_edge()));
+    end
+    pps_pulse_at(pulse);
+    expect_pps_counts(0, 0, 1'b1, "pulse one period after rst_smp_n");
   endtask
 
   task automatic run_gain();
@@ -1632,6 +1658,11 @@ module buea_crx_tb;
       seed = 7;
     end
     void'($urandom(seed));
+
+    // The rounds start from a state that a reset has reached, because the
+    // design's own assertions hold only there.
+    power_up();
+
     for (int round = 0; round < 3; round++) begin
       realtime start;
 
