@@ -37,3 +37,42 @@ define run_reset_x
 	@grep -q 'RESETX PASS' $(2) || { echo "reset check: no verdict in $(2)"; exit 1; }
 	@grep 'RESETX PASS' $(2)
 endef
+
+# CLOCK CHECK AND HAND-OFF VIEWS
+# $(call run_clock_check,ODB,PLAN,FOLDER): one session a corner prints the
+# clk_smp figures. Every corner runs, and the recipe fails on a failed figure
+# or a session that stopped before its last line.
+define run_clock_check
+	@mkdir -p $(3)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  log=$(3)/clocks_$$corner.log; rc=0; \
+	  BUILD_DIR=$(PNR_DIR) ODB_IN=$(1) SKEW_PLAN=$(2) SDC_FUNC=$(SDC_FUNC) CORNER=$$corner THREADS=$(THREADS) \
+	    $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) -log $$log scripts/check_clocks.tcl > /dev/null || rc=$$?; \
+	  grep -E '^(PASS|FAIL|INFO) ' $$log; \
+	  grep -Eq '^(PASS|FAIL) +[^ ]+ +[0-9]+ failed$$' $$log \
+	    || { echo "FAIL  $$corner  stopped before the end, see $$log"; tail -n 5 $$log; rc=1; }; \
+	  test $$rc -eq 0 || status=1; \
+	done; exit $$status
+endef
+
+# $(call write_corner_views,ODB,SDC,FOLDER,WORK): one session a corner writes
+# its Liberty model and SPEF into FOLDER, and the first also the abstract LEF.
+define write_corner_views
+	@mkdir -p $(3) $(4)
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(4)/views_$$corner.log; \
+	  lef=$$(test $$corner = $(firstword $(VIEW_CORNERS)) && echo $(3)/$(TOP).lef); \
+	  echo "views: $$corner"; \
+	  BUILD_DIR=$(PNR_DIR) ODB_IN=$(1) SDC_MODEL=$(2) CORNER=$$corner VIEWS_DIR=$(3) LEF_OUT=$$lef THREADS=$(THREADS) \
+	    $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) -log $$log scripts/write_views.tcl > /dev/null \
+	    || { tail -n 20 $$log; exit 1; }; \
+	done
+endef
+
+# $(call run_hold_check,DEF,LEFS,LOGS): the hold-buffer share, with the
+# number of buffers that hold repair reported in LOGS as a cross-check.
+define run_hold_check
+	@for log in $(3); do test -r $$log || { echo "FAIL  hold buffers not measured: no log $$log"; exit 1; }; done
+	python3 scripts/check_hold_buffers.py $(1) $(addprefix --lef ,$(2)) \
+	  $(if $(3),--logged $$(sed -n 's/.*Inserted \([0-9]*\) hold buffers.*/\1/p' $(3) | awk '{n += $$1} END {print n + 0}'))
+endef
