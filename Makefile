@@ -19,7 +19,7 @@ RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_L
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place picture check-floorplan bench reset-x early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x early ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -46,9 +46,11 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 synth: $(NETLIST)
 
 # LAYOUT
-# Floorplan, power grid, scan swap, global placement, scan stitch and
-# detailed placement, each saved as build/pnr/N_name.odb. The floorplan and
-# the placed design are also written as DEF for the checks.
+# Floorplan, power grid, scan swap, global placement, scan stitch, detailed
+# placement, clock trees, routing and the ECO round, each saved as
+# build/pnr/N_name.odb. The floorplan and the placed design are also written
+# as DEF for the checks. Routing writes the final DEF and netlist, which the
+# ECO round rewrites only when it changes the layout, so the GDS follows it.
 # $(call layout_stage,STAGE,SCRIPT,INPUT,DEF): INPUT is the previous
 # database, or the netlist for the floorplan.
 define layout_stage
@@ -63,6 +65,18 @@ $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),def))
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(PNR_DIR)/1_floorplan.odb,))
 $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_pdn.odb,))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(PNR_DIR)/3_scan_swap.odb,def))
+$(eval $(call layout_stage,5_cts,flow/cts.tcl,$(PNR_DIR)/4_place.odb,))
+$(eval $(call layout_stage,6_route,flow/route.tcl,$(PNR_DIR)/5_cts.odb,))
+
+# The ECO round times with the parasitics of the last signoff run, where
+# there are any, and runs again when they change.
+ECO_PARASITICS ?= $(BUILD)/so_slack/parasitics
+
+$(PNR_DIR)/8_eco.sha256: FORCE | $(PNR_DIR)/6_route.odb
+	$(call stamp,flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_DIR)/6_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),'$(TOOL_VERSIONS)')
+
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/8_eco.sha256 | $(PNR_DIR)/6_route.odb
+	$(call run_layout,flow/eco.tcl,$(PNR_DIR)/8_eco.log,ODB_IN=$(PNR_DIR)/6_route.odb ODB_OUT=$(PNR_DIR)/8_eco.odb ECO_PARASITICS=$(ECO_PARASITICS))
 
 PLACED_DEF := $(PNR_DIR)/4_place.def
 PLACED_ODB := $(PNR_DIR)/4_place.odb
@@ -71,11 +85,22 @@ EARLY_INPUT := $(PLACED_DEF)
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PLACED_ODB)
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+eco: $(PNR_DIR)/8_eco.odb
+gds: $(PNR_DIR)/$(TOP).gds
 
-# The final layout comes from clock tree synthesis and routing, which the
-# flow does not run yet.
-$(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds:
-	@echo "$@: the flow ends at detailed placement ($(PLACED_DEF)); clock tree and routing are not in it yet"; exit 1
+$(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).v: $(PNR_DIR)/8_eco.odb
+	@test -s $@ || { echo "$@: routing wrote no such file"; exit 1; }
+
+# The GDS merges the final DEF with the kit's cell and SRAM layouts.
+$(PNR_DIR)/7_gds.sha256: FORCE | $(PNR_DIR)/8_eco.odb
+	$(call stamp,flow/gds.py $(PNR_DIR)/8_eco.odb,'$(TOOL_VERSIONS)')
+
+$(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/7_gds.sha256 | $(PNR_DIR)/8_eco.odb
+	BUILD_DIR=$(PNR_DIR) DEF_IN=$(PNR_DIR)/$(TOP).def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py > $(PNR_DIR)/7_gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/7_gds.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/7_gds.log
 
 # CHECKS
 check-floorplan: $(PLACED_ODB)
@@ -150,3 +175,46 @@ $(PICTURE): $(PLACED_ODB)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/signoff_bench $(BUILD)/eq $(BUILD)/scan_flush $(BUILD)/reset_x $(PICTURE)
+
+# HAND-OFF VIEWS
+# The final layout as a block for a parent design: the GDS, an abstract LEF,
+# the final netlist, both SDCs, and a Liberty model and SPEF at each corner.
+# The models are timed from a copy of the functional SDC without
+# set_driving_cell, made here and never committed.
+FINAL_ODB ?= $(PNR_DIR)/8_eco.odb
+FINAL_DEF ?= $(PNR_DIR)/$(TOP).def
+FINAL_NETLIST ?= $(PNR_DIR)/$(TOP).v
+FINAL_GDS ?= $(PNR_DIR)/$(TOP).gds
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_WORK ?= $(BUILD)/views_work
+
+.PHONY: views check-clocks check-hold
+
+views: $(FINAL_ODB) $(FINAL_NETLIST) $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $(VIEWS_WORK)/func_model.sdc
+	@! grep -n set_driving_cell $(VIEWS_WORK)/func_model.sdc || { echo "views: set_driving_cell is left in the model SDC"; exit 1; }
+	$(call write_corner_views,$(FINAL_ODB),$(VIEWS_WORK)/func_model.sdc,$(VIEWS_DIR),$(VIEWS_WORK))
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/$(TOP).v
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
+
+# CLOCK AND HOLD-BUFFER CHECKS
+# The clock check measures clk_smp on the final database at each corner
+# against the skew plan. The hold check counts the cells that hold repair
+# named hold<N> in the final DEF, and compares their number with the logs
+# of the steps that ran it.
+SKEW_PLAN ?= scripts/skew_plan.tcl
+CLOCKS_DIR ?= $(BUILD)/clocks
+HOLD_LOGS ?= $(PNR_DIR)/5_cts.log $(PNR_DIR)/8_eco.log
+HOLD_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+check-clocks: $(FINAL_ODB)
+	$(call run_clock_check,$(FINAL_ODB),$(SKEW_PLAN),$(CLOCKS_DIR))
+
+check-hold: $(FINAL_DEF)
+	$(call run_hold_check,$(FINAL_DEF),$(HOLD_LEFS),$(HOLD_LOGS))

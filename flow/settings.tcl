@@ -45,6 +45,20 @@ proc read_views {} {
   foreach lib [concat $::slow_lib $::sram_libs] { read_liberty $lib }
 }
 
+# From the clock tree on, timing repair sees the slow and the fast corner.
+# The SRAMs have a typical view only, which serves both.
+set corners [dict create ss_100C_1v60 $slow_lib ff_n40C_1v95 $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+
+proc read_corner_views {} {
+  define_corners {*}[dict keys $::corners]
+  foreach lef [concat $::tech_lef $::cell_lef $::sram_lefs] { read_lef $lef }
+  dict for {corner lib} $::corners {
+    foreach file [concat $lib $::sram_libs] { read_liberty -corner $corner $file }
+  }
+}
+
 # FLOORPLAN
 # The die and the lane count are fixed together at RTL freeze (doc/floorplan.rst).
 set die_width 2482.82

@@ -44,8 +44,8 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.macro_pin]]
-name = ["*.u_macro/addr0", "u_exc.u_power.u_macro/addr1"]
-reason = "the SRAM Liberty sets a 0.04 ns slew limit on address pins that no cell of the kit can drive; they are held to the SDC's 0.75 ns design limit, and the macros' setup and hold tables do not depend on that slew"
+name = ["*.u_macro/addr0", "*.u_macro/addr1"]
+reason = "the SRAM Liberty sets a 0.04 ns slew limit on address pins that no cell of the kit can drive; they are held to the SDC's 0.75 ns design limit, and the macros' setup and hold tables do not depend on that slew; on the memories that use port 0 alone, addr1 is tied to a constant and never switches"
 
 # CROSSINGS
 # Test mode passes the reset pins straight to the registers, so shift has an
