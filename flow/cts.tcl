@@ -68,7 +68,9 @@ proc add_buffer {name master x y input} {
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  # the net takes a name of its own, since a netlist reader refuses a cell
+  # and a wire of one name
+  set output [odb::dbNet_create $::block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   lappend ::clock_cells $inst
@@ -309,7 +311,7 @@ foreach port {clk_fab clk_ring} {
   set net [[$block findBTerm $port] getNet]
   set loads [sinks $net]
   if {[llength $loads] > 1 || [[[lindex $loads 0] getInst] findITerm CLK] ne "NULL"} {
-    insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name ${port}_root -net_name ${port}_root
+    insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name ${port}_root -net_name ${port}_root_net
   }
 }
 
@@ -317,7 +319,7 @@ foreach port {clk_fab clk_ring} {
 # Both ports get a buffer of their own. The fanout behind them was buffered
 # by repair_design at placement.
 foreach port {scan_en test_mode} {
-  insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name ${port}_root -net_name ${port}_root
+  insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name ${port}_root -net_name ${port}_root_net
 }
 
 # BALANCE
@@ -415,7 +417,7 @@ for {set round 1} {$round <= 8} {incr round} {
         set input [$root getInst]
         set input [expr {[$input findITerm CLK] ne "NULL" ? [$input findITerm CLK] : [$input findITerm A]}]
         insert_buffer -load_pins [get_pins "[[$input getInst] getName]/[[$input getMTerm] getName]"] \
-          -buffer_cell $cell -buffer_name clk_pad_[incr pads] -net_name clk_pad_$pads -location [centre [$input getInst]]
+          -buffer_cell $cell -buffer_name clk_pad_[incr pads] -net_name clk_pad_${pads}_clk -location [centre [$input getInst]]
         set changed 1
         break
       }
