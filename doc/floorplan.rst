@@ -190,16 +190,28 @@ registers of the SRAM wrappers are in the chains like every other flop.
 Clocking plan
 -------------
 
-``clk_smp`` enters at the middle of the west edge. Its tree is a placed trunk
-from the pin to the centre of the band, an H-tree over the band and the tiers,
-and the tree builder below the taps. The SRAM clock pins are taken off the
-tree some stages earlier, so that they are clocked 1.0 ns before the mean
-flop arrival at ss (about 0.6 ns at tt and 0.4 ns at ff). That widens the
-half-cycle read paths into the capture registers at the macro pins. Every
-lane, the channelizer, the excision and the range FFT sit behind their own
-``sdlclkp`` gate. ``clk_fab`` and ``clk_ring`` enter on the east edge next to
-their ports and serve small domains at the east end. The tree is not built
-yet, and the placed timing uses ideal clocks.
+``clk_smp`` enters at the middle of the west edge. ``flow/cts.tcl`` builds a
+placed trunk of ``clkbuf_16`` stages from the pin to the centre of the band,
+a three-level H-tree over the band and the tiers, and runs the tree builder
+below the taps. Each SRAM has an early branch that carries its clock pin and
+its wrapper's capture registers together, so the read data and the register
+that takes it move with one clock. The branches of the range buffers leave
+the trunk at its entry, and those of the channelizer and excision memories
+leave at their clock gate's output. Delay cells in front of the branch
+drivers set each early branch 1.0 ns before the mean register arrival at ss,
+which scales to about 0.58 ns at tt and 0.41 ns at ff. The plan and its
+measurement are in the skew schedule note.
+
+The offset moves 1.0 ns from the paths into the SRAM inputs to the paths
+after the capture registers, which start early. The half-cycle read path
+itself is unchanged, since the macro and its capture registers share the
+branch.
+
+Every lane, the channelizer, the excision and the range FFT sit behind their
+own ``sdlclkp`` gate. ``clk_fab`` and ``clk_ring`` enter on the east edge
+next to their ports and get small trees from the tree builder. ``scan_en``
+and ``test_mode`` each get a root buffer, and placement repair buffers their
+fanout.
 
 Placement
 ---------
