@@ -15,6 +15,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Test mode hands the resets to the tester past their synchronisers.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every reset released while it shifts, since a reset pulse
+# would clear the chains. Resets are applied only between shift sequences.
+set_case_analysis 1 [get_ports {rst_smp_n rst_fab_n rst_ring_n}]
 
 # DRIVERS, LOADS AND LIMITS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -69,11 +72,9 @@ set_output_delay {*}$ring_reference -max 16.0 $ring_outputs
 set_output_delay {*}$ring_reference -min 0.0 $ring_outputs
 
 # ASYNCHRONOUS INPUTS
-set async_inputs [get_ports {pps_in rst_smp_n rst_fab_n rst_ring_n}]
+set async_inputs [get_ports pps_in]
 
-# The resets stay asynchronous in test mode, where they drive the clear pins
-# of their domains directly, and the tester changes them only between shift
-# clocks. One sample clock period bounds the reset trees as in functional mode.
+# The pulse per second keeps its functional bound of one sample period.
 set_max_delay 9.765625 -ignore_clock_latency -from $async_inputs
 # Hold does not apply to an input that has no clock.
 set_false_path -hold -from $async_inputs
