@@ -130,9 +130,12 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-ci: bench reset-x synth place early check-floorplan
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
-	$(MAKE) scan-flush
+ci: bench reset-x synth gds early check-floorplan
+	$(MAKE) eqcheck EQ_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
+	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
+	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
+	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,slack,electrical,clocks --out $(BUILD)/signoff_layout
 
 signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG)

@@ -496,7 +496,10 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set start [clock milliseconds]
 # The flow reads long clock wires slower than signoff does, which hides
 # about 0.12 ns of hold skew, so repair keeps that much in hand.
-repair_timing -hold -hold_margin 0.15 -max_buffer_percent 2
+# The margin is wider than the flow's timer needs, since it reads long clock
+# wires slower than the sign-off does and balances the tree accordingly. The
+# setup margin keeps a hold cell off input paths that have little to spare.
+repair_timing -hold -hold_margin 0.2 -setup_margin 0.15 -max_buffer_percent 2
 stage_time "hold repair" $start
 set added [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
 set hold_area [cell_area $added]
@@ -504,7 +507,7 @@ set total_area [cell_area [$block getInsts]]
 puts [format "cts: hold repair added %d cells, %.0f um2, %.2f%% of the standard-cell area" \
   [llength $added] $hold_area [expr {100.0 * $hold_area / $total_area}]]
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 check_placement
 global_connect

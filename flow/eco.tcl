@@ -57,7 +57,7 @@ if {$setup < 0 || $hold < 0} {
   if {$setup < 0} { repair_timing -setup -skip_last_gasp }
   if {$hold < 0} { repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 }
   foreach inst [$block getInsts] { if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED } }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
   detailed_placement
   set touched 0
   foreach inst [$block getInsts] {

@@ -168,7 +168,9 @@ stage_time "repair_design" $start
 
 # DETAILED PLACEMENT
 set start [clock milliseconds]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 break the implant spacing (npc.2) beside some cells when
+# they abut, so each keeps one site free on either side.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 check_placement
 stage_time "detailed placement" $start

@@ -47,7 +47,7 @@ corner_slacks "global route"
 
 # ANTENNAS
 set start [clock milliseconds]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_antennas
 detailed_placement

@@ -48,14 +48,6 @@ name = ["*.u_macro/addr0", "*.u_macro/addr1"]
 reason = "the SRAM Liberty sets a 0.04 ns slew limit on address pins that no cell of the kit can drive; they are held to the SDC's 0.75 ns design limit, and the macros' setup and hold tables do not depend on that slew; on the memories that use port 0 alone, addr1 is tied to a constant and never switches"
 
 # CROSSINGS
-# Test mode passes the reset pins straight to the registers, so shift has an
-# entry of its own ahead of the functional ones.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_smp_n", "rst_fab_n", "rst_ring_n"]
-reason = "test mode bypasses the reset synchronisers, so each reset pin reaches the clear pins of its domain and the other domains' synchronisers directly; the tester changes the resets only while the shift clocks are stopped"
-
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
