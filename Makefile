@@ -137,8 +137,15 @@ ci: bench reset-x synth gds early check-floorplan
 	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
 	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,slack,electrical,clocks --out $(BUILD)/signoff_layout
 
+# The whole sign-off, then the project's own checks of what it does not
+# measure. A miss of an own check passes only while signoff/pending lists it.
 signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) reset-x check-floorplan
+	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
+	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
+	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
+	$(MAKE) views
 
 # NETLIST CHECKS
 # The equivalence check takes the placed netlist once a placement exists,
