@@ -142,6 +142,7 @@ ci: bench reset-x synth gds early check-floorplan
 signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) reset-x check-floorplan
+	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
 	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
 	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks

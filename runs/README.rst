@@ -49,3 +49,23 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - ``-``
      - ``-``
      - bench.rst
+   * - first whole sign-off
+     - ``775b376``
+     - GDS, sign-off
+     - +0.283 (ss, routed)
+     - 0
+     - +0.088 (ff)
+     - 3 tracks
+     - 12 (npc.2)
+     - 1.075
+     - signoff_first.rst
+   * - second whole sign-off, SIGNOFF PASS
+     - ``75bd66f`` layout, run on ``90dbb17``
+     - GDS, sign-off
+     - +0.313 (ss)
+     - 0
+     - +0.160 (ff)
+     - 5 tracks (cleared by the router)
+     - 0
+     - 1.057
+     - signoff_second.rst
