@@ -83,6 +83,15 @@ max = 512
 figure = "die_area_um2"
 max = 7000000
 
+# OUTLINE AT RTL FREEZE
+# 55% utilization (standard-cell area over the core outside the macros and
+# their 20 um halos) for the frozen netlist's 1.057 mm2 of cells on its final
+# layout, at 1.40:1, gives a die of about 4.35 mm2.
+[[goal]]
+figure = "die_area_um2"
+min = 4300000
+max = 4370000
+
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
