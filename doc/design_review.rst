@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, how
-severe it was, what changed in the plan, and the test or run that covers
-it. Rows 1 to 16 were worked on the plan with six lanes, and rows 10 to 14
-come from a second reading of it. Row 17 comes from the lane count that the
+severe it was, the fix as it stands in the built design, and the run or
+check that covers it now. Rows 1 to 16 were worked on the plan with six
+lanes, and their failing cases keep the six-lane figures. Rows 10 to 14 come
+from a second reading of the plan. Row 17 comes from the lane count that the
 first synthesis set, which changed the memories and the floorplan.
 
 .. list-table::
@@ -15,46 +16,67 @@ first synthesis set, which changed the memories and the floorplan.
    * - #
      - failing case
      - severity
-     - fix, or reason for none
+     - fix as built
      - covered by
    * - 1
      - A 3000 x 2140 um outline leaves 2.99 mm2 outside the macros and
        halos, so 1.2 mm2 of cells is 40% and not 55%.
      - high
      - Outline derived from the 55% rule, about 2810 x 2010 um for six
-       lanes, band about 580 um, tiers of five. Seven lanes or more, or
-       four or fewer, need a new floorplan.
-     - utilization check on the placed layout; floorplan note
+       lanes, band about 580 um, tiers of five. Four lanes needed a new
+       floorplan, and the floorplan note (Buea-CRX floorplan, section
+       Outline and utilization) derives it for eight upright macros in
+       tiers of three.
+     - ``make check-floorplan`` on the placed layout (outline and
+       utilization), the same check on the final layout in
+       ``make signoff``, and the ``goals`` check on the die area. The final
+       layout of the second whole sign-off measured 53.6% against the
+       planned 55%.
    * - 2
      - With the lanes in the west of the band the MAC landed under the
        east tier, and about 280 nets read every cycle crossed the lanes.
      - medium
-     - Delay-line and coefficient memories in the middle slots over the
-       channelizer, range buffers outside with a shared write bus.
-     - placement picture and congestion map in runs/
+     - The two delay lines take the middle slots of both tiers, and the
+       coefficient memory stands in the band under them, next to the
+       channelizer. The range buffers take the outer slots and share one
+       write bus.
+     - ``make check-floorplan`` (macro slots and orientation), the
+       congestion report of ``make place`` and the ``routing`` check in
+       sign-off. No check counts the nets that cross the lanes.
    * - 3
      - A branch 1.0 ns early at ss is about 0.6 ns early at tt and 0.4 ns
        at ff, so a check of every corner against 1.0 ns fails at ff.
      - medium
-     - Every offset has a planned value at each corner, from its
-       branch's cells.
-     - skew-schedule script at ss, tt and ff (not built yet)
+     - Every scheduled offset has a planned value at each corner, scaled
+       from its ss value by the repeaters' delay ratios in the kit's
+       Liberty tables (Clock skew schedule, section Planned values at each
+       corner).
+     - ``make check-clocks`` on the final database at ss, tt and ff (Clock
+       skew schedule, section Measurement). It failed at ss in the second
+       whole sign-off (insertion 5.056 ns against 4.0 ns, five offsets
+       outside their window) and is an open item.
    * - 4
      - Rotated macros' met4 supply stripes run east to west, parallel to
        met5, so straps over their interior meet no pin and narrow edge
        straps drop about 83 mV.
      - medium
-     - met5 straps along each tier's stripe rows, a pair for the 256x32
-       far edge, every macro supply connection checked by query.
-     - power-grid script's connection check; sign-off grid and IR
+     - Every macro stands upright (R0 in the north tier and the band, MX
+       in the south tier), so its met4 supply stripes run north to south
+       and the met5 straps cross them over the whole core. The macro grid
+       places the via4 cuts, and the power-grid step stops unless every
+       ``vccd1`` and ``vssd1`` pin has vias of its own net.
+     - ``make pdn`` (macro supply check), ``make check-floorplan`` (macro
+       orientation), and the ``grid`` and ``ir`` checks in sign-off. The
+       second whole sign-off measured 7.76 mV on VDD and 7.78 mV on VSS.
    * - 5
      - The range FFT streamed a lane at one bin per cycle into a 32-word
        FIFO drained at 62.5 Mword/s, so about 430 bins per lane were
        lost.
      - medium
-     - Range-buffer reads and the FFT advance only when the FIFO has room
-       for a whole column.
-     - bench run ``workload`` checks every bin of every lane
+     - A column's 16 range-buffer reads are issued only when the output
+       FIFO has room for its 16 bins beside the words in flight and held.
+     - bench runs ``workload`` and ``rate_min``, which check every bin of
+       every lane
    * - 6
      - With every slot starting together and the host at 15.6 Mword/s,
        lanes 3 to 5 were overwritten before they were read, and a long
@@ -62,8 +84,9 @@ first synthesis set, which changed the memories and the floorplan.
      - medium
      - Each dwell is written where the previous readout freed places, in
        the order freed, and readouts are served two columns a turn. A
-       readout that would be overwritten is abandoned, its last word
-       flagged, the loss counted. The lowest safe rate is one word in 16
+       readout that would be overwritten is abandoned. Its last delivered
+       word carries ``rng_last`` and the loss is counted in
+       ``BINS_DROPPED``. The lowest safe rate is one word in 16
        ``clk_fab`` cycles.
      - bench runs ``rate_min`` and ``holdoff``
    * - 7
@@ -71,11 +94,12 @@ first synthesis set, which changed the memories and the floorplan.
        the coefficient SRAM's single port, and the ring has no
        back-pressure.
      - medium
-     - Ring writes take port 0 ahead of the MAC, which waits one cycle.
-       The handshake's round trip (6 ``clk_ring`` cycles) is shorter than
-       the shortest packet (8).
-     - bench run ``workload`` rewrites every coefficient while all lanes
-       run
+     - A coefficient write is held for one cycle and then takes port 0
+       ahead of the MAC, which waits that cycle. The handshake's round
+       trip (6 ``clk_ring`` cycles) is shorter than the shortest packet
+       (8).
+     - bench run ``workload``, which rewrites all 256 coefficients at the
+       shortest packet spacing while every lane sweeps
    * - 8
      - A ``clk_smp`` reset alone zeroed the FIFO's write pointer while the
        read side went on, so the host received 19 stale words. A
@@ -84,18 +108,18 @@ first synthesis set, which changed the memories and the floorplan.
      - high
      - Either reset clears both FIFO sides through the other side's
        synchroniser, with ``rng_valid`` low until both are out of reset.
-       Four-phase ring handshake, its receiver cleared from the sender's
-       reset.
-     - bench runs ``reset_smp``, ``reset_fab``, ``reset_ring``,
+       The ring handshake is four-phase, and its receiver is cleared from
+       the sender's reset.
+     - bench runs ``reset_smp``, ``reset_fab``, ``reset_ring`` and
        ``resets_all``
    * - 9
      - A ``clk_smp`` reset 0.2 s after a PPS restarted the count, and the
        re-armed slot started 0.2 s late. Without PPS the count wrapped
        every 1.31 s.
      - high
-     - Time-valid flag set by an accepted PPS, cleared by reset or a
-       missing PPS; no start while it is clear; pulses outside the window
-       ignored and counted.
+     - An accepted PPS sets the time-valid flag, and a reset or a missing
+       PPS clears it. No slot starts while the flag is clear. Pulses
+       outside the window are ignored and counted in ``PPS_IGNORED``.
      - bench run ``pps``
    * - 10
      - SRAM clocks 1.0 ns early: the macro's model makes ``dout`` unknown
@@ -103,9 +127,12 @@ first synthesis set, which changed the memories and the floorplan.
        while timing analysis sees the next change half a cycle later.
      - high
      - The capture registers take the macro's own early clock branch, so
-       both edges move together, and a hold check on ``dout`` against the
-       macro's next rising edge is added at every corner.
-     - clock-tree script and skew-schedule check (not built yet)
+       both edges move together. At ss, tt and ff the clock check compares
+       each capture register's hold requirement with the macro's early
+       rising arrival plus 1.0 ns.
+     - ``make cts`` builds the shared branches, and ``make check-clocks``
+       judges the read-data hold to the SRAM model. The clock check is an
+       open item at ss (row 3).
    * - 11
      - A reset of one domain changed the other domain's handshake state
        and ``rng_valid`` at an arbitrary time against that domain's
@@ -114,8 +141,8 @@ first synthesis set, which changed the memories and the floorplan.
      - A reset entering another domain passes that domain's synchroniser
        on both edges, and the sender's payload and pointers hold until
        the receiver has stopped. The minimum reset lengths include it.
-     - bench runs ``reset_smp``, ``reset_fab``, ``reset_ring``; crossings
-       check in sign-off
+     - bench runs ``reset_smp``, ``reset_fab`` and ``reset_ring``, and the
+       ``crossings`` check in sign-off
    * - 12
      - Coefficient writes sent while ``clk_smp`` is in reset, or while the
        settings reload, collided in the handshake and were lost without
@@ -123,16 +150,17 @@ first synthesis set, which changed the memories and the floorplan.
      - high
      - Such writes are returned with the rejected bit set and change
        nothing, so the host repeats them. ``WRITES_REJECTED`` counts them.
-     - bench run ``reset_smp``
+     - bench runs ``reset_smp`` and ``regmap``
    * - 13
      - A new sweep was filtered with the previous sweep's samples still in
        the delay line, and the sub-band averages started from old or
        random values.
      - medium
      - Delay-line samples from before the sweep's first block read as
-       zero, and the first frame of a sweep loads each average from its
-       own power.
-     - bench run ``resweep``; gate-level runs from random memory
+       zero. The sub-band averages are loaded from each bin's own power
+       for blocks 0 to 6 of a sweep (row 15).
+     - bench run ``resweep``, and the ``gatesim`` check, which runs the
+       bench on both netlists from random starts and from all ones
    * - 14
      - An abandoned readout whose last delivered word was already in the
        FIFO could not be flagged, so the host saw one readout of 544
@@ -158,7 +186,8 @@ first synthesis set, which changed the memories and the floorplan.
      - The power is taken as ``>> 6`` and saturated at 24 bits. A floor
        below 8 still cannot rise within a frame, but it restarts at every
        frame from the long-term power.
-     - bench run ``workload``; model's blanking count per case
+     - bench run ``workload``, and the model's blanking count, which the
+       case generator checks for each case
    * - 17
      - Six lanes gave 110,273 cells at the first synthesis against about
        90,000, and the plan's rule (the count nearest 90,000 within 3 to
@@ -167,6 +196,9 @@ first synthesis set, which changed the memories and the floorplan.
        the power SRAM.
      - high
      - ``LANES`` is 4, with four range buffers, two delay lines and the
-       two 256 x 32 memories. The floorplan is redrawn for eight macros.
-     - run record First synthesis and the lane count; floorplan check on
-       the placed layout
+       two 256 x 32 memories. The floorplan is redrawn for eight macros,
+       which stand upright in two tiers of three with the coefficient and
+       power memories in the band.
+     - ``size`` check on the synthesized netlist, ``record`` check against
+       its 85,021 cells, and ``make check-floorplan`` (macro count and
+       slots)

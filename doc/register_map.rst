@@ -44,9 +44,10 @@ accepted write that finds the previous write's handshake still open at its
 seventh byte waits in that queue. At legal packet spacing the handshake is
 always closed by then, so the queue is used only when ``rst_smp_n`` asserts
 within about three ``clk_ring`` cycles of a packet, and the queued write is
-completed after the release. The host can repeat a rejected write. ``WRITES_REJECTED`` counts them. Writes to read-only or
-unmapped addresses are served and do nothing. Reads of unmapped addresses
-and of ``COEF`` return 0.
+completed after the release. The host can repeat a rejected write, and
+``WRITES_REJECTED`` counts them. Writes to read-only or unmapped addresses
+are served and do nothing. Reads of unmapped addresses and of ``COEF``
+return 0.
 
 While ``rst_ring_n`` is low, and in the first 2 ``clk_ring`` cycles after it
 rises, the node takes no byte and ``ring_out_valid`` is 0. A packet whose
@@ -70,13 +71,17 @@ address        name             acc  default      content
 0x0104         EXCISION         RW   0x00000144   bits 3:0 ASHIFT, 7:4 TH, 8 BLANK_EN
 0x0105         GAIN             RW   0x00011410   bits 7:0 hold, 12:8 decay, 16 enable
 0x0180         STATUS           R    0            bit 0 time valid, bit 1 settings loaded,
-                                                  bit 8 + s lane ``s`` sweeping
-0x0181         PPS_IGNORED      R    0            pulses ignored, saturating at 0xFFFF
-0x0182         PPS_MISSED       R    0            missing pulses, saturating at 0xFFFF
-0x0183         BINS_DROPPED     R    0            bins of abandoned readouts that never reached the
-                                                  output FIFO, saturating
-0x0184         ADC_OVR          R    0            overrange samples, saturating
-0x0185         WRITES_REJECTED  R    0            rejected ring writes, saturating at 0xFFFF
+                                                  bit 8 + s lane ``s`` busy (sweeping, or holding
+                                                  samples that the channelizer has not taken)
+0x0181         PPS_IGNORED      R    0            bits 15:0 pulses ignored, saturating at 0xFFFF
+0x0182         PPS_MISSED       R    0            bits 15:0 missing pulses, saturating at 0xFFFF
+0x0183         BINS_DROPPED     R    0            bits 31:0 bins of abandoned readouts that never
+                                                  reached the output FIFO, saturating at
+                                                  0xFFFFFFFF
+0x0184         ADC_OVR          R    0            bits 31:0 samples taken with ``adc_ovr`` high,
+                                                  saturating at 0xFFFFFFFF
+0x0185         WRITES_REJECTED  R    0            bits 15:0 rejected ring writes, saturating at
+                                                  0xFFFF
 0x0186         BLOCK_CYCLES     R    0            bits 15:0 worst back-end cycles for one block
 0x0200+16*s    SLOT_CTRL[s]     RW   0            bit 0 armed, bits 15:8 length in dwells
 0x0201+16*s    START_COUNT[s]   RW   0            bits 26:0 time count of the start
@@ -88,9 +93,11 @@ address        name             acc  default      content
 the slot registers lie in 0x0200 to 0x0233. Slot addresses of absent lanes
 are unmapped. With ``GAIN.enable`` at 0 the attenuation stays at 0.
 
-Status registers 0x0180 to 0x0184 and 0x0186 are kept in ``clk_smp`` and copied to the
-ring side continuously through a second handshake, so a read returns a value
-at most 1 us old. ``rst_smp_n`` clears them. ``WRITES_REJECTED`` is kept in
+Status registers 0x0180 to 0x0184 and 0x0186 are kept in ``clk_smp`` and
+copied to the ring side continuously through a second handshake, so a read
+returns a value at most 1 us old. ``rst_smp_n`` clears them. ``rst_ring_n``
+clears only the ring-side copy, so they read 0 until the next copy arrives
+and then show the ``clk_smp`` values again. ``WRITES_REJECTED`` is kept in
 ``clk_ring`` and cleared by ``rst_ring_n``.
 
 Settings path

@@ -456,7 +456,9 @@ total                                      about 380
 Coefficient writes stall the MAC one cycle each. A ring write packet takes
 at least 8 ``clk_ring`` cycles (400 ns, 41 ``clk_smp`` cycles), so at most
 13 stalls fall into one block, and the total stays under 400 cycles. That
-leaves about 110 cycles of the 512 for deeper pipelines in the RTL.
+leaves about 110 cycles of the 512 for deeper pipelines in the RTL. The RTL
+took 406 cycles at worst in the bench of the second whole sign-off (figure
+``bench_block_cycles``), which leaves 106.
 
 The 512-cycle limit also bounds how busy the back end is. Four lanes need
 at most ``4 * 512 = 2048`` of the 8192 cycles between a lane's blocks, and
