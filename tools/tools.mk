@@ -76,3 +76,24 @@ define run_hold_check
 	python3 scripts/check_hold_buffers.py $(1) $(addprefix --lef ,$(2)) \
 	  $(if $(3),--logged $$(sed -n 's/.*Inserted \([0-9]*\) hold buffers.*/\1/p' $(3) | awk '{n += $$1} END {print n + 0}'))
 endef
+
+# VIEW READ-BACK CHECK
+# $(call run_view_check,VIEWS,FOLDER,CORNERS): two sessions a corner read the
+# views back, the netlist with its SPEF first, then the abstract and the model
+# under the wrapper that the first one writes. Every corner runs, and the
+# recipe fails on a failed check or a session that stopped before its last
+# line.
+define run_view_check
+	@status=0; for corner in $(3); do \
+	  rm -rf $(2)/$$corner; mkdir -p $(2)/$$corner; \
+	  for part in netlist abstract; do \
+	    log=$(2)/$$corner/$$part.log; rc=0; \
+	    BUILD_DIR=$(PNR_DIR) VIEWS_DIR=$(1) CHECK_DIR=$(2)/$$corner CORNER=$$corner VIEW_PART=$$part THREADS=$(VIEW_CHECK_THREADS) \
+	      $(LAYPNR) -no_init -no_splash -exit -threads $(VIEW_CHECK_THREADS) -log $$log scripts/check_views.tcl > /dev/null || rc=$$?; \
+	    grep -E '^(PASS|FAIL|INFO|PORT) ' $$log; \
+	    grep -Eq "^(PASS|FAIL) +$$corner +$$part [0-9]+ failed$$" $$log \
+	      || { echo "FAIL  $$corner  $$part session stopped before the end, see $$log"; tail -n 5 $$log; rc=1; }; \
+	    test $$rc -eq 0 || status=1; \
+	  done; \
+	done; exit $$status
+endef
