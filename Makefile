@@ -229,3 +229,55 @@ check-clocks: $(FINAL_ODB)
 
 check-hold: $(FINAL_DEF)
 	$(call run_hold_check,$(FINAL_DEF),$(HOLD_LEFS),$(HOLD_LOGS))
+
+# HAND-OFF VIEW CHECK, PIN TABLE AND INTEGRATION FIGURES
+# check-views reads every view of build/views back at each corner and compares
+# the Liberty model's setup and clock-to-output with the block's own timing.
+# check-views-damaged shows it failing on a Liberty without the adc_ovr pin
+# and on a SPEF without the adc_ovr net, both made here from the views.
+VIEW_CHECK_DIR ?= $(BUILD)/views_check
+VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
+VIEW_CHECK_THREADS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,$(TOP).lef $(TOP).v func.sdc \
+  $(foreach corner,$(VIEW_CHECK_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef))
+DAMAGED_DIR := $(BUILD)/views_damaged
+DAMAGED_CORNER := tt_025C_1v80
+PIN_TABLE := doc/pins.rst
+INTEGRATION_FIGURES := doc/integration_figures.rst
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_RUN ?= the whole sign-off of the layout of commit 75bd66f
+
+.PHONY: check-views check-views-damaged pin-table integration-figures
+
+check-views:
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "FAIL  no view $$file, see make views"; exit 1; }; done
+	$(call run_view_check,$(VIEWS_DIR),$(VIEW_CHECK_DIR),$(VIEW_CHECK_CORNERS))
+
+check-views-damaged:
+	@rm -rf $(DAMAGED_DIR)
+	@for kind in lib_pin spef_net; do mkdir -p $(DAMAGED_DIR)/$$kind; ln -s $(abspath $(VIEWS_DIR))/* $(DAMAGED_DIR)/$$kind/; done
+	rm $(DAMAGED_DIR)/lib_pin/$(TOP)_$(DAMAGED_CORNER).lib
+	awk '!skip && /pin\("adc_ovr"\)/ {skip = 1; depth = 0} skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next} {print}' \
+	  $(VIEWS_DIR)/$(TOP)_$(DAMAGED_CORNER).lib > $(DAMAGED_DIR)/lib_pin/$(TOP)_$(DAMAGED_CORNER).lib
+	rm $(DAMAGED_DIR)/spef_net/$(TOP)_$(DAMAGED_CORNER).spef
+	awk -v name=adc_ovr '$$1 ~ /^\*[0-9]+$$/ && $$2 == name && id == "" {id = $$1} $$1 == "*D_NET" && ($$2 == id || $$2 == name) {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
+	  $(VIEWS_DIR)/$(TOP)_$(DAMAGED_CORNER).spef > $(DAMAGED_DIR)/spef_net/$(TOP)_$(DAMAGED_CORNER).spef
+	@for kind in lib_pin spef_net; do \
+	  if $(MAKE) --no-print-directory check-views VIEWS_DIR=$(DAMAGED_DIR)/$$kind VIEW_CHECK_DIR=$(DAMAGED_DIR)/$${kind}_check \
+	       VIEW_CHECK_CORNERS=$(DAMAGED_CORNER) > $(DAMAGED_DIR)/$$kind.log 2>&1; then \
+	    echo "FAIL  check-views passes the damaged views in $(DAMAGED_DIR)/$$kind"; exit 1; fi; \
+	  grep -E '^FAIL ' $(DAMAGED_DIR)/$$kind.log; \
+	done
+	@grep -Eq 'netlist ports in the Liberty +1 missing +adc_ovr' $(DAMAGED_DIR)/lib_pin.log \
+	  || { echo "FAIL  the Liberty without adc_ovr failed for another reason"; exit 1; }
+	@grep -Eq 'nets with loads and no parasitics +1 nets +adc_ovr' $(DAMAGED_DIR)/spef_net.log \
+	  || { echo "FAIL  the SPEF without the adc_ovr net failed for another reason"; exit 1; }
+	@echo "PASS  check-views fails on both damaged views"
+
+pin-table: $(FINAL_DEF)
+	python3 scripts/pin_table.py $(FINAL_DEF) $(PIN_TABLE)
+
+integration-figures:
+	python3 scripts/integration_figures.py --clocks $(CLOCKS_DIR) --views-check $(VIEW_CHECK_DIR) \
+	  --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) --signoff $(SIGNOFF_DIR) --run "$(SIGNOFF_RUN)" \
+	  --corners "$(VIEW_CORNERS)" --output $(INTEGRATION_FIGURES)
