@@ -281,3 +281,12 @@ integration-figures:
 	python3 scripts/integration_figures.py --clocks $(CLOCKS_DIR) --views-check $(VIEW_CHECK_DIR) \
 	  --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) --signoff $(SIGNOFF_DIR) --run "$(SIGNOFF_RUN)" \
 	  --corners "$(VIEW_CORNERS)" --output $(INTEGRATION_FIGURES)
+
+# FAULT DAMAGE
+# Damage that the sign-off's faults plant in their copy of the build. The
+# target rewrites the final database in place, so it is run only there.
+.PHONY: fault-sram-clock-delay
+
+fault-sram-clock-delay:
+	$(call run_layout,tests/faults/delay_sram_clock.tcl,$(PNR_DIR)/fault_damage.log,ODB_IN=$(FINAL_ODB) ODB_OUT=$(FINAL_ODB).damaged)
+	mv $(FINAL_ODB).damaged $(FINAL_ODB)

@@ -93,3 +93,55 @@ reason = "the ring side holds the address and data of a write from its request u
 scheme = "qualified"
 from = ["u_cfg.status_flags", "u_cfg.status_pps_ignored", "u_cfg.status_pps_missed", "u_cfg.status_bins_dropped", "u_cfg.status_adc_overrange", "u_cfg.status_block_cycles"]
 reason = "the sample side holds the status words from its request until the acknowledge returns, and clk_ring copies them on the synchronised request"
+
+# FAULTS
+# One fault for each own check. The build is over 3 GB, so every large
+# built file that a check reads is listed under needs. Commands that take a
+# thread count are given one, because the faults run four at a time.
+[[fault]]
+name = "flipped_delay_memory"
+build = "sed -i '/[.]u_line[.]u_macro sky130_sram/s/) FS ;$/) N ;/' build/pnr/4_place.def"
+command = "make -o build/pnr/4_place.odb check-floorplan"
+says = "FAIL macro orientation"
+needs = ["build/pnr/4_place.def"]
+
+[[fault]]
+name = "upsized_nand"
+build = "sed -i 's/ sky130_fd_sc_hd__nand2_1 / sky130_fd_sc_hd__nand2_8 /' build/pnr/buea_crx.def"
+command = "python3 scripts/check_floorplan.py --stage final build/pnr/buea_crx.def"
+says = "FAIL utilization"
+needs = ["build/pnr/buea_crx.def"]
+
+# The clock check runs at ff_n40C_1v95 alone. The present layout misses the
+# skew plan at ss_100C_1v60, and narrowly at tt_025C_1v80, and a command that
+# fails on the clean copy cannot show a fault.
+[[fault]]
+name = "late_coefficient_clock"
+build = "make fault-sram-clock-delay THREADS=1"
+command = "make -o build/pnr/8_eco.odb check-clocks VIEW_CORNERS=ff_n40C_1v95 THREADS=1"
+says = "FAIL  ff_n40C_1v95  u_chan.u_mac.u_coef clk0"
+needs = ["build/pnr/8_eco.odb"]
+
+# Renamed hold buffers would read as a share of 0%, which only the count
+# from the repair logs exposes.
+[[fault]]
+name = "renamed_hold_buffers"
+build = "sed -i 's/^    - hold/    - hold_buffer_/' build/pnr/buea_crx.def"
+command = "make -o build/pnr/buea_crx.def check-hold"
+says = "FAIL  hold buffers by name 0,"
+needs = ["build/pnr/buea_crx.def"]
+
+# The chains still trace through SCD, so only the simulation sees the open
+# scan enable.
+[[fault]]
+name = "open_scan_enable"
+build = "sed -i '0,/[.]SCE([^)]*)/s//.SCE()/' build/pnr/buea_crx.v"
+command = "make -o build/pnr/buea_crx.v scan-flush SCAN_FLUSH_NETLIST=build/pnr/buea_crx.v THREADS=1"
+says = "no match FAIL"
+needs = ["build/pnr/buea_crx.v"]
+
+[[fault]]
+name = "unreset_attenuator"
+patch = "tests/faults/unreset_attenuator.patch"
+command = "make reset-x"
+says = "adc_atten=xxxxx"
