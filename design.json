@@ -83,6 +83,7 @@
       "+test=holdoff",
       "+test=resweep",
       "+test=reset_smp",
+      "+test=reset_cic",
       "+test=reset_fab",
       "+test=reset_ring",
       "+test=resets_all",

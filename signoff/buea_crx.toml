@@ -145,3 +145,12 @@ name = "unreset_attenuator"
 patch = "tests/faults/unreset_attenuator.patch"
 command = "make reset-x"
 says = "adc_atten=xxxxx"
+
+# BENCHES
+# The main bench keeps to the ports, so that it also runs on the netlists. This
+# one adds a check bound into every clock gate cell. A gated clock must stay
+# still while its enable is low and scan_en is 0, which no port shows.
+[[extra_bench]]
+top = "buea_crx_tb"
+files = ["tb/buea_crx_tb_pkg.sv", "tb/ring_host.sv", "tb/range_sink.sv", "tb/buea_crx_tb.sv", "tb/clock_gate_check.sv"]
+plusargs = ["+test=gain", "+test=resweep"]

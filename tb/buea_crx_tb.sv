@@ -977,6 +977,43 @@ module buea_crx_tb;
     host.expect_register(ADDR_ADC_OVR, ovr_accepted, "ADC_OVR");
   endtask
 
+  // The comb sequence of CIC output m starts 11 edges after the edge that takes
+  // sample 256m + 255 and lasts four edges. That latency is the RTL's, not the
+  // specification's, so the reset falls after the sequence's second edge and
+  // still lands inside it if the pipeline moves by one edge.
+  localparam int COMB_OUTPUT = 40;
+  localparam int COMB_LATENCY = 11;
+
+  task automatic run_reset_cic();
+    longint sweep_edge;
+    longint comb_edge;
+
+    power_up();
+    atten_must_stay_zero = 1'b1;
+    start_case("workload");
+
+    // reset in the comb sequence of every lane
+    sweep_edge = pps_first_edge + COUNT_DELAY + latest_slot_start();
+    comb_edge = sweep_edge + 256 * COMB_OUTPUT + 255 + COMB_LATENCY;
+    wait_until_edge(comb_edge + 1);
+    #2.7ns;
+    note($sformatf("rst_smp_n after edge %0d, comb steps from edge %0d", this_edge() - 1, comb_edge));
+    pulse_smp_reset(200ns);
+    wait_loaded("after rst_smp_n in the comb sequence");
+    settle_status();
+    check_lanes_sweeping(8'h00, "after rst_smp_n in the comb sequence");
+
+    // the whole case again from a new first pulse
+    pps_first_edge = this_edge() + 20;
+    pps_rise_edge = pps_first_edge;
+    pps_fall_edge = pps_first_edge + 64;
+    wait_until_edge(pps_first_edge);
+    note($sformatf("new first PPS sampled at edge %0d", pps_first_edge));
+    wait_all_words(pps_first_edge + case_samples + 30000);
+    check_case_status(0, 1'b1);
+    report_block_cycles();
+  endtask
+
   task automatic run_reset_fab();
     int          first_taken;
     int          undelivered;
@@ -1755,6 +1792,7 @@ module buea_crx_tb;
       "holdoff": run_holdoff();
       "resweep": run_resweep();
       "reset_smp": run_reset_smp();
+      "reset_cic": run_reset_cic();
       "reset_fab": run_reset_fab();
       "reset_ring": run_reset_ring();
       "resets_all": run_resets_all();
@@ -1775,7 +1813,7 @@ module buea_crx_tb;
       name = "workload";
     end
     case (name)
-      "workload", "holdoff", "resweep", "reset_fab", "reset_smp": limit = 3.6ms;
+      "workload", "holdoff", "resweep", "reset_fab", "reset_smp", "reset_cic": limit = 3.6ms;
       "rate_min": limit = 4.2ms;
       "reset_ring": limit = 2.2ms;
       default: limit = 2ms;
