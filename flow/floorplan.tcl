@@ -178,6 +178,29 @@ dict for {tier row} $tiers {
   }
 }
 
+# BAND GAP
+# Every net between the south and north halves of the band east of the
+# middle passes the gap between the two band memories, where the FFT also
+# sits. A soft blockage over the middle half of the gap keeps global
+# placement to half of its rows, so that the routes through it find tracks.
+# The tap cells under it rule out a blockage with a density limit.
+set band_memories [lsort -real -index 1 [lmap inst [concat [memories coef] [memories power]] {
+  list $inst [expr {[[$inst getBBox] xMin] / double($dbu)}]
+}]]
+foreach west [lrange $band_memories 0 end-1] east [lrange $band_memories 1 end] {
+  set west_box [[lindex $west 0] getBBox]
+  set east_box [[lindex $east 0] getBBox]
+  set quarter [expr {([$east_box xMin] - [$west_box xMax]) / 4}]
+  set x0 [expr {[$west_box xMax] + $quarter}]
+  set x1 [expr {[$east_box xMin] - $quarter}]
+  set y0 [expr {min([$west_box yMin], [$east_box yMin]) - [um [expr {3 * $halo}]]}]
+  set y1 [expr {max([$west_box yMax], [$east_box yMax]) + [um [expr {3 * $halo}]]}]
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  puts [format "floorplan: band gap blockage x %.2f..%.2f y %.2f..%.2f" \
+    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
+
 # PINS
 # Scan pins share the south mouths, the low chains in the west one, so that
 # each chain's ends stay near its stretch of flops.

@@ -61,8 +61,8 @@ proc read_corner_views {} {
 
 # FLOORPLAN
 # The die and the lane count are fixed together at RTL freeze (doc/floorplan.rst).
-set die_width 2482.82
-set die_height 1773.44                    ;# 644 rows, north tier 2.26 um under the core top
+set die_width 2467.58
+set die_height 1762.56                    ;# 640 rows, north tier 5.18 um under the core top
 set core_margin 10.88                     ;# 4 rows, south tier 1.18 um over the core bottom
 set halo 20.0
 set data_channel 60.1
@@ -98,4 +98,4 @@ set scan_twins {
   dfxtp sdfxtp dfrtp sdfrtp dfstp sdfstp dfrbp sdfrbp dfsbp sdfsbp
   dfxbp sdfxbp dfrtn sdfrtn dfbbp sdfbbp dfbbn sdfbbn edfxtp sedfxtp edfxbp sedfxbp
 }
-set sync_first_stage {\.stage1(\[|\$|$)}      ;# first flop of sync_2ff and reset_sync
+set sync_first_stage {\.stage1(\\?\[|\$|$)}  ;# first flop of sync_2ff and reset_sync, escaped or not

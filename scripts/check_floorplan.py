@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 # Utilization bounds in percent, by stage. The final layout is held to 55%,
 # and the placed design must leave room for the clock tree, timing repair and
 # hold buffers, which add 3 to 6 points.
-UTILIZATION = {"placed": (47.0, 53.0), "final": (52.0, 58.0)}
+UTILIZATION = {"placed": (50.0, 54.0), "final": (54.0, 56.0)}
 
 EXPECTED_CHAINS = {"clk_smp": 14, "clk_fab": 1, "clk_ring": 1}
 PIN_SIDES = [
