@@ -22,6 +22,74 @@ set start [clock milliseconds]
 global_placement -density $place_density -routability_driven
 stage_time "global placement" $start
 
+# CAPTURE REGISTERS
+# Each register that takes an SRAM's read data stands just outside the halo,
+# level with the dout pin that feeds it. The read path has half a cycle, and
+# the register shares the macro's early clock branch, which stays short.
+# They are held in place until the incremental placement is done.
+# D pins of capture registers on a net, also behind buffers that placement
+# put in, which are taken out again.
+proc read_data_loads {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} { continue }
+    set inst [$load getInst]
+    set pin [[$load getMTerm] getName]
+    if {$pin eq "D" && [string match *read_data* [$inst getName]]} {
+      lappend found $load
+    } elseif {$pin eq "A" && [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      set found [concat $found [read_data_loads [[$inst findITerm X] getNet]]]
+    }
+  }
+  return $found
+}
+
+proc drop_unloaded {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0} { return }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    drop_unloaded $input
+    return
+  }
+}
+
+set capture_registers {}
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gap [expr {round(($halo + 3.0) * $dbu)}]
+    set sides [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance target_x target_y
+    set dout [$iterm getNet]
+    foreach load [read_data_loads $dout] {
+      set register [$load getInst]
+      if {[$load getNet] ne $dout} {
+        set buffered [$load getNet]
+        $load disconnect
+        $load connect $dout
+        drop_unloaded $buffered
+      }
+      $register setLocation $target_x $target_y
+      $register setPlacementStatus FIRM
+      lappend capture_registers $register
+    }
+  }
+}
+puts "place: [llength $capture_registers] capture registers placed at their dout pins"
+
 # SCAN DOMAINS
 # A flop's domain is the clock port reached by walking back from its clock
 # pin through buffers, inverters and clock gates.
@@ -159,6 +227,8 @@ global_connect
 set start [clock milliseconds]
 global_placement -incremental -density $place_density -routability_driven -timing_driven
 stage_time "incremental placement" $start
+foreach register $capture_registers { $register setPlacementStatus PLACED }
+
 
 # REPAIR
 set start [clock milliseconds]
