@@ -59,9 +59,9 @@ proc move_sinks {iterms net} {
 
 # CLOCK CELLS
 set trunk_master sky130_fd_sc_hd__clkbuf_16
-set branch_master sky130_fd_sc_hd__clkbuf_8
-set repeater_step 350.0                   ;# long stages read slower in the flow than at signoff
+set gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_cells {}
+set top_nets {}
 
 proc add_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -77,27 +77,63 @@ proc add_buffer {name master x y input} {
   return $output
 }
 
-# A straight run of equal repeater stages, the last one at the far end.
-proc run_wire {name net from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set stages [expr {max(1, int(ceil($length / $::repeater_step - 1e-6)))}]
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
-    set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
-    set net [add_buffer ${name}_$stage $::trunk_master $x $y $net]
+# A copy of a clock gate with the same enables, clocked from INPUT.
+proc add_gate {name original x y input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $::gate_master] $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  foreach pin {GATE SCE} { [$inst findITerm $pin] connect [[$original findITerm $pin] getNet] }
+  [$inst findITerm CLK] connect $input
+  set output [odb::dbNet_create $::block ${name}_gclk]
+  $output setSigType CLOCK
+  [$inst findITerm GCLK] connect $output
+  lappend ::clock_cells $inst
+  return $output
+}
+
+proc mean_place {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
   }
-  return $net
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Sinks split in halves across their longer side until no part holds more
+# than LIMIT.
+proc split_sinks {iterms limit} {
+  if {[llength $iterms] <= $limit} { return [list $iterms] }
+  set keyed [lmap iterm $iterms {list {*}[centre [$iterm getInst]] $iterm}]
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap item [lsort -real -index [expr {$wide ? 0 : 1}] $keyed] {lindex $item 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc nearest {x y places} {
+  set best ""
+  set best_distance 1e12
+  dict for {key place} $places {
+    lassign $place px py
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 # CLK_SMP SINKS
 # The capture registers of each SRAM wrapper go with its macro onto the
 # early branch, so that the read data and the register that takes it keep
-# the same clock.
+# the same clock. The sinks of each clock gate are found behind its output.
 set port_net [[$block findBTerm clk_smp] getNet]
-set gate_pins {}
-set flop_pins {}
 set early_groups [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
@@ -121,26 +157,45 @@ foreach inst [$block getInsts] {
   }
 }
 set early_pins [concat {*}[dict values $early_groups]]
+
+# Domains: the free registers on the pin, and the registers behind each gate.
+set gates {}
+set domains [dict create free {}]
 foreach iterm [sinks $port_net] {
   if {$iterm in $early_pins} { continue }
-  set master [[[$iterm getInst] getMaster] getName]
-  if {[string match *dlclkp* $master]} {
-    lappend gate_pins $iterm
+  if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
   } else {
-    lappend flop_pins $iterm
+    dict lappend domains free $iterm
   }
 }
-puts "cts: clk_smp has [llength $flop_pins] registers, [llength $gate_pins] clock gates and [dict size $early_groups] SRAMs on early branches"
-dict for {wrapper pins} $early_groups { puts [format "cts: early branch %-36s %3d pins" $wrapper [llength $pins]] }
+set early_gate [dict create]
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  dict set domains [$gate getName] {}
+  foreach iterm [sinks $gated] {
+    if {$iterm in $early_pins} {
+      dict set early_gate [regsub {\.u_macro$|\.read_data.*$} [[$iterm getInst] getName] {}] $gate
+    } else {
+      dict lappend domains [$gate getName] $iterm
+    }
+  }
+}
+puts "cts: clk_smp has [llength [dict get $domains free]] free registers, [llength $gates] clock gates and [dict size $early_groups] SRAMs on early branches"
+dict for {name pins} $domains { puts [format "cts: domain %-36s %5d registers" $name [llength $pins]] }
+foreach iterm [concat {*}[dict values $domains] $early_pins] { $iterm disconnect }
+foreach gate $gates { [$gate findITerm CLK] disconnect }
 
 # TRUNK
-# From the west pin along the middle of the die to the centre of the band.
+# One stage from the pin along the middle of the band to both arm ends,
+# where the H-tree turns north and south. Long stages are cheaper than many
+# short ones, because a buffer's own delay outweighs that of the wire.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_x1 [microns [$core xMax]]
-set die_middle [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 set band_y0 [microns [$core yMin]]
 set band_y1 [microns [$core yMax]]
+set die_middle [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne [lindex $sram_masters 0]} { continue }
   set box [$inst getBBox]
@@ -150,157 +205,118 @@ foreach inst [$block getInsts] {
     set band_y1 [expr {min($band_y1, [microns [$box yMin]] - $halo)}]
   }
 }
-set band_middle [expr {($band_y0 + $band_y1) / 2}]
-set band_centre [list [expr {($core_x0 + $core_x1) / 2}] $band_middle]
+set centre_y [expr {($band_y0 + $band_y1) / 2}]
 set quarter_width [expr {($core_x1 - $core_x0) / 4}]
-set quarter_height [expr {($band_y1 - $band_y0) / 2}]
+set eighth_height [expr {($band_y1 - $band_y0) / 4}]
 set pin_y [lindex [centre [$block findBTerm clk_smp]] 1]
-foreach iterm [concat $flop_pins $gate_pins] { $iterm disconnect }
-set entry [add_buffer clk_trunk_0 $trunk_master [expr {$core_x0 + 2}] $pin_y $port_net]
-lassign $band_centre centre_x centre_y
-set trunk [run_wire clk_trunk $entry [list [expr {$core_x0 + 2}] $pin_y] $band_centre]
-
-# CLOCK GATES
-# The gates leave the trunk at its entry, ahead of the H-tree, because their
-# own trees are deeper than those of the free registers. One buffer at the
-# centroid of the gates without SRAMs drives them all.
-set sram_gate_pins {}
-set plain_gate_pins {}
-foreach iterm $gate_pins {
-  set gated [[[$iterm getInst] findITerm GCLK] getNet]
-  set has_sram 0
-  foreach load [$gated getITerms] {
-    if {[[[$load getInst] getMaster] isBlock]} { set has_sram 1 }
-  }
-  if {$has_sram} { lappend sram_gate_pins $iterm } else { lappend plain_gate_pins $iterm }
-}
-set gate_x 0.0
-set gate_y 0.0
-foreach iterm $plain_gate_pins {
-  lassign [centre [$iterm getInst]] x y
-  set gate_x [expr {$gate_x + $x / [llength $plain_gate_pins]}]
-  set gate_y [expr {$gate_y + $y / [llength $plain_gate_pins]}]
-}
-set gate_net [run_wire clk_gate_feed $entry [list [expr {$core_x0 + 2}] $pin_y] [list $gate_x $gate_y]]
-move_sinks $plain_gate_pins $gate_net
-
-# The gates in front of SRAMs are fed straight from the pin, so that their
-# early branches can lead the registers behind them by a whole nanosecond.
-set sram_x 0.0
-set sram_y 0.0
-foreach iterm $sram_gate_pins {
-  lassign [centre [$iterm getInst]] x y
-  set sram_x [expr {$sram_x + $x / [llength $sram_gate_pins]}]
-  set sram_y [expr {$sram_y + $y / [llength $sram_gate_pins]}]
-}
-set sram_gate_net [run_wire clk_gate_feed_sram $port_net [list [expr {$core_x0 + 2}] [expr {$pin_y - 6}]] [list $sram_x $sram_y]]
-move_sinks $sram_gate_pins $sram_gate_net
 
 # H-TREE
-# Three levels over the band: east and west, north and south to the tier
-# edges, then east and west again to eight taps.
-set taps {}
-foreach {side dx} {w -1 e 1} {
-  set x1 [expr {$centre_x + $dx * $quarter_width}]
-  set arm [run_wire clk_h1_$side $trunk $band_centre [list $x1 $centre_y]]
+# Two buffers at the pin drive one trunk each, to the west and to the east
+# arm end, so that the long east run does not also carry the west arm. Each
+# arm end drives a tap at the middle of each half of the band. Beside it,
+# each SRAM branch of its side gets a feed of its own from the trunk.
+set taps [dict create]
+set feeds [dict create]
+set trunks [dict create]
+foreach {side dx} {w 1 e 3} {
+  set x [expr {$core_x0 + $dx * $quarter_width}]
+  set trunk [add_buffer clk_trunk_$side $trunk_master [expr {$core_x0 + 2}] $pin_y $port_net]
+  dict set trunks $side $trunk
+  set arm [add_buffer clk_arm_$side $trunk_master $x $centre_y $trunk]
+  lappend top_nets $trunk $arm
+  dict set feeds $side [list $x $centre_y]
   foreach {edge dy} {s -1 n 1} {
-    set y2 [expr {$centre_y + $dy * $quarter_height}]
-    set leg [run_wire clk_h2_$side$edge $arm [list $x1 $centre_y] [list $x1 $y2]]
-    foreach {end ex} {w -1 e 1} {
-      set x3 [expr {$x1 + $ex * $quarter_width / 2}]
-      set tap [run_wire clk_tap_$side$edge$end $leg [list $x1 $y2] [list $x3 $y2]]
-      lappend taps [list $tap $x3 $y2]
-    }
+    set y [expr {$centre_y + $dy * $eighth_height}]
+    dict set taps $side$edge [list [add_buffer clk_tap_$side$edge $trunk_master $x $y $arm] $x $y]
+    lappend top_nets [lindex [dict get $taps $side$edge] 0]
   }
 }
 
-# Each free register goes to its nearest tap.
-set tap_sinks [dict create]
-foreach iterm $flop_pins {
-  lassign [centre [$iterm getInst]] x y
-  set best ""
-  set best_distance 1e12
-  foreach tap $taps {
-    lassign $tap net tx ty
-    set distance [expr {abs($x - $tx) + abs($y - $ty)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+# CLUSTER ROOTS
+# Every domain is cut into clusters of at most root_limit registers by
+# quadrant and by place. Each cluster gets a root at its centre on the tap
+# of its quadrant: a copy of the domain's clock gate, or a buffer for the
+# free registers. The gate is so one stage of the tree, not a stage above a
+# tree of its own that spans the die.
+set root_limit 320
+set tap_places [dict map {name entry} $taps {lrange $entry 1 2}]
+set roots [dict create]
+set copies 0
+dict for {domain pins} $domains {
+  set by_tap [dict create]
+  foreach iterm $pins {
+    dict lappend by_tap [nearest {*}[centre [$iterm getInst]] $tap_places] $iterm
+  }
+  set index 0
+  dict for {tap tap_pins} $by_tap {
+    foreach cluster [split_sinks $tap_pins $root_limit] {
+      lassign [mean_place $cluster] x y
+      set input [lindex [dict get $taps $tap] 0]
+      if {$domain eq "free"} {
+        set net [add_buffer clk_root_${tap}_[incr index] $trunk_master $x $y $input]
+      } else {
+        set original [$block findInst $domain]
+        if {$index == 0} {
+          $original swapMaster [$db findMaster $gate_master]
+          $original setLocation [um $x] [um $y]
+          [$original findITerm CLK] connect $input
+          set net [[$original findITerm GCLK] getNet]
+          lappend clock_cells $original
+          incr index
+        } else {
+          set net [add_gate [$original getName]_copy[incr index] $original $x $y $input]
+          incr copies
+        }
+      }
+      move_sinks $cluster $net
+      dict set roots [$net getName] [list $domain $tap [llength $cluster]]
     }
   }
-  dict lappend tap_sinks $best $iterm
 }
-dict for {net pins} $tap_sinks {
-  move_sinks $pins $net
-  puts [format "cts: %-20s %5d registers" [$net getName] [llength $pins]]
+puts "cts: [dict size $roots] cluster roots, $copies clock gate copies"
+foreach tap [dict keys $taps] {
+  set count [llength [dict filter $roots script {name entry} {expr {[lindex $entry 1] eq $tap}}]]
+  puts [format "cts: tap %-3s %3d roots" $tap $count]
 }
-
-# A tap that serves no register is taken out again.
-foreach tap $taps {
-  set net [lindex $tap 0]
-  if {[dict exists $tap_sinks $net]} { continue }
-  set buffer [[driver $net] getInst]
-  puts "cts: [$net getName] serves no register and is left out"
-  set clock_cells [lsearch -all -inline -not -exact $clock_cells $buffer]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-set taps [lmap tap $taps {expr {[dict exists $tap_sinks [lindex $tap 0]] ? $tap : [continue]}}]
 
 # EARLY BRANCHES
-# An SRAM on clk_smp leaves the trunk at its entry, with the clock gates.
-# An SRAM behind a clock gate leaves at the gate's output. Each branch starts
-# with a buffer at the point where it leaves.
+# An SRAM on clk_smp gets a feed beside the arm end of its side and a buffer
+# at the centre of its pins. One behind a clock gate gets a copy of that gate
+# beside the arm end instead, which drives the branch itself, since a gate
+# and a feed in series come too late.
 set early_nets {}
 dict for {wrapper pins} $early_groups {
-  set net [[lindex $pins 0] getNet]
+  lassign [mean_place $pins] x y
+  set side [nearest $x $y $feeds]
   set name clk_early_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_} $wrapper {}] {_}]
-  if {$net eq $port_net || $net eq "NULL"} {
-    set source $entry
-    set sx [expr {$core_x0 + 2}]
-    set sy $pin_y
+  lassign [dict get $feeds $side] feed_x feed_y
+  set trunk [dict get $trunks $side]
+  if {[dict exists $early_gate $wrapper]} {
+    set early [add_gate $name [dict get $early_gate $wrapper] $feed_x [expr {$feed_y - 6}] $trunk]
   } else {
-    set source $net
-    lassign [centre [[driver $net] getInst]] sx sy
+    set input [add_buffer ${name}_feed $trunk_master $feed_x [expr {$feed_y - 6}] $trunk]
+    set early [add_buffer $name $trunk_master $x $y $input]
   }
-  foreach iterm $pins { $iterm disconnect }
-  set early [add_buffer $name $trunk_master $sx $sy $source]
   move_sinks $pins $early
   lappend early_nets $early
+  puts [format "cts: early branch %-36s %3d pins at %.0f %.0f from the %s feed" $wrapper [llength $pins] $x $y $side]
 }
 
-# Behind such a gate the other registers get a root buffer of their own, so
-# that the tree builder keeps the early branches out of their tree.
-set main_nets [dict create]
-foreach iterm $sram_gate_pins {
-  set gate [$iterm getInst]
-  set gated [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach load [sinks $gated] {
-    set output [tree_output [$load getInst]]
-    if {$output eq "NULL" || [$output getNet] ni $early_nets} { lappend loads $load }
-  }
-  foreach load $loads { $load disconnect }
-  lassign [centre $gate] x y
-  set main [add_buffer clk_main_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_} [$gate getName] {}] {_}] $trunk_master $x $y $gated]
-  move_sinks $loads $main
-  dict set main_nets $gated $main
-}
+# TOP RULE
+# The trunks, the arms and the taps get double spacing. The feeds share the
+# band gap with the arm, and keep the plain rule.
+create_ndr -name clock_top -spacing {met3 *2 met4 *2}
+foreach net $top_nets { assign_ndr -ndr clock_top -net [$net getName] }
 
 global_connect
 detailed_placement
-puts "cts: [llength $clock_cells] trunk, H-tree and branch buffers"
+puts "cts: [llength $clock_cells] trunk, H-tree, root and branch cells"
 
 # TREES BELOW THE TAPS
-# Behind the gates, on the early branches and on the two small clocks the
-# tree builder works alone. Gated branches are balanced below by delay cells.
-set gated_nets {}
-foreach iterm $gate_pins {
-  set net [[[$iterm getInst] findITerm GCLK] getNet]
-  if {[dict exists $main_nets $net]} { set net [dict get $main_nets $net] }
-  lappend gated_nets $net
-}
-set tree_nets [concat [lmap tap $taps {lindex $tap 0}] $gated_nets $early_nets \
+# The tree builder works below each tap, each cluster root and each early
+# branch, and on the two small clocks.
+set tree_nets [concat [lsort -unique [lmap {name entry} $taps {lindex $entry 0}]] \
+  [lmap name [dict keys $roots] {$block findNet $name}] $early_nets \
   [[$block findBTerm clk_fab] getNet] [[$block findBTerm clk_ring] getNet]]
 set start [clock milliseconds]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -max_skew 0.3 -apply_ndr none
@@ -377,8 +393,7 @@ proc branch_mean {pins} {
 }
 
 set branches [dict create]
-foreach tap $taps { dict set branches [[lindex $tap 0] getName] normal }
-foreach net $gated_nets { dict set branches [$net getName] normal }
+foreach name [dict keys $roots] { dict set branches $name normal }
 foreach net $early_nets { dict set branches [$net getName] early }
 
 proc measure_branches {} {
