@@ -68,15 +68,14 @@ $(eval $(call layout_stage,4_place,flow/place.tcl,$(PNR_DIR)/3_scan_swap.odb,def
 $(eval $(call layout_stage,5_cts,flow/cts.tcl,$(PNR_DIR)/4_place.odb,))
 $(eval $(call layout_stage,6_route,flow/route.tcl,$(PNR_DIR)/5_cts.odb,))
 
-# The ECO round times with the parasitics of the last signoff run, where
-# there are any, and runs again when they change.
-ECO_PARASITICS ?= $(BUILD)/so_slack/parasitics
-
+# The ECO round times the routed database with the flow's own extraction,
+# so the final layout follows from committed files alone. It also sets the
+# early SRAM branches to the skew plan.
 $(PNR_DIR)/8_eco.sha256: FORCE | $(PNR_DIR)/6_route.odb
-	$(call stamp,flow/eco.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_DIR)/6_route.odb $(wildcard $(ECO_PARASITICS)/*.spef),'$(TOOL_VERSIONS)')
+	$(call stamp,flow/eco.tcl scripts/skew_plan.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_DIR)/6_route.odb,'$(TOOL_VERSIONS)')
 
 $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/8_eco.sha256 | $(PNR_DIR)/6_route.odb
-	$(call run_layout,flow/eco.tcl,$(PNR_DIR)/8_eco.log,ODB_IN=$(PNR_DIR)/6_route.odb ODB_OUT=$(PNR_DIR)/8_eco.odb ECO_PARASITICS=$(ECO_PARASITICS))
+	$(call run_layout,flow/eco.tcl,$(PNR_DIR)/8_eco.log,ODB_IN=$(PNR_DIR)/6_route.odb ODB_OUT=$(PNR_DIR)/8_eco.odb)
 
 PLACED_DEF := $(PNR_DIR)/4_place.def
 PLACED_ODB := $(PNR_DIR)/4_place.odb

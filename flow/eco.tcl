@@ -11,7 +11,6 @@ set_thread_count $threads
 
 set block [ord::get_db_block]
 set reports $build_dir/reports
-set rules $platform_dir/rcx_patterns.rules
 set fillers {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 proc worst {side} {
@@ -24,43 +23,35 @@ proc worst {side} {
   return $worst
 }
 
-# Signoff's own parasitics, where a run of it left them, else the flow's
-# extraction. They describe the routed database only if signoff read the DEF
-# that routing wrote with it, not one that an earlier round rewrote (which
-# leaves the file eco_rewrote beside it).
-set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
-set final_def $build_dir/buea_crx.def
-set rewritten $build_dir/eco_rewrote
-set spef_usable [expr {$spef_dir ne "" && [file exists $spef_dir/$slow_corner.spef] && ![file exists $rewritten]
-  && [file mtime $spef_dir/$slow_corner.spef] > [file mtime $final_def]}]
-if {$spef_usable} {
-  foreach corner [dict keys $corners] {
-    if {![file exists $spef_dir/$corner.spef]} { error "eco: no $corner.spef in $spef_dir" }
-    read_spef -corner $corner $spef_dir/$corner.spef
+# PARASITICS
+# The kit's max rules at the slow corner and min rules at the fast one, as
+# the clock check and the sign-off extract them.
+set rules_by_corner {ss_100C_1v60 max ff_n40C_1v95 min}
+proc extract_corners {} {
+  foreach corner [dict keys $::corners] {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::rules_by_corner $corner].calibre
+    extract_parasitics -ext_model_file $rules
+    write_spef $::build_dir/eco_$corner.spef
   }
-  puts "eco: timing with the parasitics in $spef_dir"
-} else {
-  extract_parasitics -for_timing -ext_model_file $rules
+  foreach corner [dict keys $::corners] { read_spef -corner $corner $::build_dir/eco_$corner.spef }
 }
-set setup [worst max]
-set hold [worst min]
-puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
+extract_corners
 
-# ROUND
-# Only a miss starts a round. Cells that stand keep their places, and the
-# nets whose pins moved or changed are routed again.
-if {$setup < 0 || $hold < 0} {
+# CHANGES
+# Cells that stand keep their places, new ones are legalized around them,
+# and the nets whose pins moved or changed are routed again.
+proc snapshot {} {
   set before [dict create]
-  foreach inst [$block getInsts] { dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
-  remove_fillers
-  global_route -start_incremental
-  if {$setup < 0} { repair_timing -setup -skip_last_gasp }
-  if {$hold < 0} { repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 }
-  foreach inst [$block getInsts] { if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED } }
+  foreach inst [$::block getInsts] { dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]] }
+  return $before
+}
+
+proc route_changes {before} {
+  foreach inst [$::block getInsts] { if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED } }
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
   detailed_placement
   set touched 0
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
       $inst setPlacementStatus PLACED
@@ -68,25 +59,152 @@ if {$setup < 0 || $hold < 0} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
-      }
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr touched
     }
   }
   puts "eco: $touched nets to route again"
   global_route -end_incremental
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  filler_placement $fillers
+  detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1
+  filler_placement $::fillers
   global_connect
   check_placement
-  write_def $final_def
-  write_verilog $build_dir/buea_crx.v
-  close [open $rewritten w]
-  extract_parasitics -for_timing -ext_model_file $rules
+  write_def $::build_dir/buea_crx.def
+  write_verilog $::build_dir/buea_crx.v
+  extract_corners
+}
+
+# SKEW SCHEDULE
+# Each early SRAM branch is measured on the routed wires at the slow corner,
+# as the clock check measures it, and a branch that comes more than 50 ps
+# ahead of its plan gets the delay cell in front of its root that brings it
+# nearest to the plan, if any brings it nearer. The delays are those seen
+# at ss in front of a root on the routed layout. Two rounds at most, each
+# routed and extracted again.
+source [file join [file dirname [info script]] .. scripts skew_plan.tcl]
+set plan [dict get $sram_early $slow_corner]
+set delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.60
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.40
+  sky130_fd_sc_hd__clkbuf_4 0.27
+  sky130_fd_sc_hd__clkbuf_1 0.22
+}
+
+proc middle {pin} {
+  with_output_to_variable text { report_arrival -scene $::slow_corner -digits 4 $pin }
+  if {![regexp {\(clk_smp \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no clk_smp arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+# Branch roots drive the nets named clk_early_*, and their sinks are the
+# macro clock pins and the capture registers below them.
+proc early_branches {} {
+  set found [dict create]
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {![regexp {^clk_early_.*_g?clk$} $name] || [string match *_feed_clk $name]} { continue }
+    set pins {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue current]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+        if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    dict set found $name $pins
+  }
+  if {[dict size $found] == 0} { error "eco: no early SRAM branch found" }
+  return $found
+}
+
+proc free_mean {} {
+  set values {}
+  set index 0
+  foreach pin [all_registers -rise_clock clk_smp -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match *dlclkp* [get_property $inst ref_name]]} { continue }
+    if {[string match *read_data* [get_full_name $pin]] || [incr index] % 8} { continue }
+    lappend values [middle $pin]
+  }
+  return [mean_of $values]
+}
+
+proc pad_early_branches {} {
+  set mean [free_mean]
+  set added 0
+  dict for {name pins} [early_branches] {
+    set offset [expr {[mean_of [lmap pin $pins {middle $pin}]] - $mean}]
+    set deficit [expr {$::plan - $offset}]
+    puts [format "eco: %-44s offset %+6.3f ns, plan %+6.3f" $name $offset $::plan]
+    if {$deficit < 0.05} { continue }
+    set best ""
+    set best_error [expr {abs($deficit)}]
+    foreach {cell delay} $::delay_cells {
+      if {abs($deficit - $delay) < $best_error} {
+        set best $cell
+        set best_error [expr {abs($deficit - $delay)}]
+      }
+    }
+    if {$best eq ""} { continue }
+    set root [[lindex [lmap iterm [[$::block findNet $name] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    set input [expr {[$root findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    unset_dont_touch [get_cells [$root getName]]
+    set location [lmap value [$root getLocation] {expr {$value / 1000.0}}]
+    insert_buffer -load_pins [get_pins "[$root getName]/$input"] -buffer_cell $best \
+      -buffer_name clk_skew_[incr ::skew_cells] -net_name clk_skew_${::skew_cells}_clk -location $location
+    set_dont_touch [get_cells [list [$root getName] clk_skew_$::skew_cells]]
+    puts "eco: $best in front of [$root getName]"
+    incr added
+  }
+  return $added
+}
+
+set skew_cells 0
+foreach round {1 2} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  if {[pad_early_branches] == 0} {
+    global_route -end_incremental
+    filler_placement $fillers
+    break
+  }
+  route_changes $before
+}
+if {$skew_cells > 0} {
+  set changed 0
+  dict for {name pins} [early_branches] {
+    puts [format "eco: %-44s offset %+6.3f ns after %d delay cells" $name [expr {[mean_of [lmap pin $pins {middle $pin}]] - [free_mean]}] $skew_cells]
+  }
+}
+
+# TIMING
+# Only a miss starts a round of repair.
+set setup [worst max]
+set hold [worst min]
+puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  if {$setup < 0} { repair_timing -setup -skip_last_gasp }
+  if {$hold < 0} { repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 }
+  route_changes $before
   puts [format "eco: after the round, worst setup %.3f ns, worst hold %.3f ns" [worst max] [worst min]]
-} else {
+} elseif {$skew_cells == 0} {
   puts "eco: nothing misses, the routed design stands"
 }
 
