@@ -138,14 +138,17 @@ ci: bench reset-x synth gds early check-floorplan
 
 # The whole sign-off, then the project's own checks of what it does not
 # measure. A miss of an own check passes only while signoff/pending lists it.
+# SIGNOFF_FLAGS can add --record or --release.
 signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-x check-floorplan
 	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
+	$(MAKE) eqcheck EQ_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
 	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
 	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
 	$(MAKE) views
+	$(MAKE) check-views
 
 # NETLIST CHECKS
 # The equivalence check takes the placed netlist once a placement exists,
