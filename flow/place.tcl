@@ -191,12 +191,19 @@ dict for {domain chains} $scan_domains {
     }
 
     # A chain must not end on a synchroniser's first stage, since shift would
-    # then hand a metastable value straight to the tester.
+    # then hand a metastable value straight to the tester. Neither end may be
+    # an SRAM capture register, whose early clock would put a scan port's
+    # register a nanosecond off the mean arrival.
     set last [expr {[llength $members] - 1}]
     set move $last
-    while {$move > 0 && [regexp $sync_first_stage [[lindex $members $move] getName]]} { incr move -1 }
+    while {$move > 0 && [regexp "$sync_first_stage|$capture_register" [[lindex $members $move] getName]]} { incr move -1 }
     if {$move != $last} {
       set members [concat [lreplace $members $move $move] [list [lindex $members $move]]]
+    }
+    set move 0
+    while {$move < $last && [regexp $capture_register [[lindex $members $move] getName]]} { incr move }
+    if {$move != 0} {
+      set members [concat [list [lindex $members $move]] [lreplace $members $move $move]]
     }
 
     set previous [port_net "scan_in\[$chain\]"]

@@ -99,3 +99,4 @@ set scan_twins {
   dfxbp sdfxbp dfrtn sdfrtn dfbbp sdfbbp dfbbn sdfbbn edfxtp sedfxtp edfxbp sedfxbp
 }
 set sync_first_stage {\.stage1(\\?\[|\$|$)}  ;# first flop of sync_2ff and reset_sync, escaped or not
+set capture_register {\.read_data[0-9]*(\\?\[|\$)}    ;# flops that take SRAM read data
