@@ -282,8 +282,9 @@ foreach tap [dict keys $taps] {
 # EARLY BRANCHES
 # An SRAM on clk_smp gets a feed beside the arm end of its side and a buffer
 # at the centre of its pins. One behind a clock gate gets a copy of that gate
-# beside the arm end instead, which drives the branch itself, since a gate
-# and a feed in series come too late.
+# beside the arm end, which drives the branch itself where the SRAM is near.
+# The gate is a weak driver, so a farther SRAM gets the copy at the pin and a
+# buffer beside it that drives the whole way.
 set early_nets {}
 dict for {wrapper pins} $early_groups {
   lassign [mean_place $pins] x y
@@ -291,8 +292,12 @@ dict for {wrapper pins} $early_groups {
   set name clk_early_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_} $wrapper {}] {_}]
   lassign [dict get $feeds $side] feed_x feed_y
   set trunk [dict get $trunks $side]
-  if {[dict exists $early_gate $wrapper]} {
+  if {[dict exists $early_gate $wrapper] && abs($x - $feed_x) < $quarter_width / 2} {
     set early [add_gate $name [dict get $early_gate $wrapper] $feed_x [expr {$feed_y - 6}] $trunk]
+  } elseif {[dict exists $early_gate $wrapper]} {
+    set gated [add_gate ${name}_gate [dict get $early_gate $wrapper] [expr {$core_x0 + 2}] [expr {$pin_y + 6}] $port_net]
+    set early [add_buffer $name $trunk_master [expr {$core_x0 + 4}] [expr {$pin_y + 6}] $gated]
+    lappend top_nets $early
   } else {
     set input [add_buffer ${name}_feed $trunk_master $feed_x [expr {$feed_y - 6}] $trunk]
     set early [add_buffer $name $trunk_master $x $y $input]
@@ -345,7 +350,9 @@ foreach port {scan_en test_mode} {
 # each drives one pin and the driver keeps the tree's slew.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-set early_offset 1.0
+# The early branches aim 50 ps ahead of the plan, because routing makes
+# them later and the ECO round can only add delay.
+set early_offset 1.05
 set tolerance 0.05
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 1.0

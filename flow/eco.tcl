@@ -88,8 +88,8 @@ set plan [dict get $sram_early $slow_corner]
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.60
   sky130_fd_sc_hd__clkdlybuf4s18_2 0.40
-  sky130_fd_sc_hd__clkbuf_4 0.27
-  sky130_fd_sc_hd__clkbuf_1 0.22
+  sky130_fd_sc_hd__clkbuf_1 0.25
+  sky130_fd_sc_hd__clkbuf_4 0.21
 }
 
 proc middle {pin} {
@@ -108,7 +108,7 @@ proc early_branches {} {
   set found [dict create]
   foreach net [$::block getNets] {
     set name [$net getName]
-    if {![regexp {^clk_early_.*_g?clk$} $name] || [string match *_feed_clk $name]} { continue }
+    if {![regexp {^clk_early_.*_g?clk$} $name] || [regexp {_(feed|gate)_g?clk$} $name]} { continue }
     set pins {}
     set queue [list $net]
     while {[llength $queue] > 0} {
