@@ -78,11 +78,11 @@ proc route_changes {before} {
 
 # SKEW SCHEDULE
 # Each early SRAM branch is measured on the routed wires at the slow corner,
-# as the clock check measures it, and a branch that comes more than 50 ps
+# as the clock check measures it, and a branch that comes more than 0.1 ns
 # ahead of its plan gets the delay cell in front of its root that brings it
-# nearest to the plan, if any brings it nearer. The delays are those seen
-# at ss in front of a root on the routed layout. Two rounds at most, each
-# routed and extracted again.
+# nearest to the plan, passing it by 80 ps at most. The delays are those
+# seen at ss in front of a root on the routed layout, and vary by some
+# 40 ps with the branch. Two rounds at most, each routed and extracted again.
 source [file join [file dirname [info script]] .. scripts skew_plan.tcl]
 set plan [dict get $sram_early $slow_corner]
 set delay_cells {
@@ -149,11 +149,11 @@ proc pad_early_branches {} {
     set offset [expr {[mean_of [lmap pin $pins {middle $pin}]] - $mean}]
     set deficit [expr {$::plan - $offset}]
     puts [format "eco: %-44s offset %+6.3f ns, plan %+6.3f" $name $offset $::plan]
-    if {$deficit < 0.05} { continue }
+    if {$deficit < 0.1} { continue }
     set best ""
-    set best_error [expr {abs($deficit)}]
+    set best_error 1e9
     foreach {cell delay} $::delay_cells {
-      if {abs($deficit - $delay) < $best_error} {
+      if {$delay <= $deficit + 0.08 && abs($deficit - $delay) < $best_error} {
         set best $cell
         set best_error [expr {abs($deficit - $delay)}]
       }
