@@ -1,9 +1,9 @@
 Buea-CRX floorplan
 ==================
 
-Buea-CRX is placed flat on a die of 2482.82 x 1773.44 um (4.403 mm2, 1.400:1).
+Buea-CRX is placed flat on a die of 2467.58 x 1762.56 um (4.349 mm2, 1.400:1).
 Six 32 x 512 SRAMs stand upright in two tiers of three along the north and
-south edges of the core, from x = 302 um to the east edge of the core. The
+south edges of the core, from x = 287 um to the east edge of the core. The
 logic fills the band between the tiers and the strip west of them. The
 coefficient and power SRAMs stand in the middle of the band. The flow scripts
 are ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl`` and
@@ -37,30 +37,38 @@ Outline and utilization
 We define utilization as standard-cell area over the core area left outside
 the macros and their 20 um halos, and size the outline for 55% on the final
 layout. Tap cells are not counted as cells. ``scripts/check_floorplan.py``
-measures this figure on every placed DEF.
+measures this figure on every placed DEF, and ``--stage final`` on the final
+one.
+
+The outline was first sized for an estimated 1.09 mm2 of final cells. The
+final layout of the frozen netlist held 1.057 mm2 (whole sign-off of commit
+``75bd66f``), and with the outline fixed at RTL freeze we derive the die from
+that figure.
 
 ================================================ ===========
 item                                             area (mm2)
 ================================================ ===========
-cells of the synthesized netlist (85,021)        0.829
-after the scan swap (17,873 flops)               0.941
-placed, after repair_design (98,811 cells)       1.013
-expected on the final layout                     1.09
-core (2460.54 x 1751.68 um, 644 rows)            4.310
+cells on the final layout of ``75bd66f``         1.057
+left for cells at 55% (1.057 / 0.55)             1.922
 macros and halos inside the core                 2.339
-left for cells                                   1.971
+core needed                                      4.261
 ================================================ ===========
 
-The clock tree, hold buffers and timing repair are expected to add about 8% to
-the placed cell area. The final layout then measures about 55.5%, and the
-placed design measures 51.4%. The check holds a placed design to 47% to 53%
-and a final one to 52% to 58%.
+At 1.40:1 with margins of 10.88 um the core height is ``sqrt(4.261 / 1.4)``
+= 1745 um, which is 641.5 rows of 2.72 um. We take 640 rows, 1740.80 um, and
+a core width of 5317 sites (2445.82 um), so the die is 2467.58 x 1762.56 um,
+4.349 mm2 at 1.400:1. Its core is 2445.82 x 1740.80 um (4.258 mm2), which
+leaves 1.912 mm2 outside the macros and halos, so 1.057 mm2 reads 55.3%.
 
-The die height is 644 rows of 2.72 um plus two margins of 10.88 um, and the
-width follows from the 1.40:1 outline. With these margins the south tier sits
-1.18 um above the core bottom and the north tier 2.26 um under the core top,
-both inside their halos, as the SRAM edge rule below requires. Signoff's own
-``utilisation_pct`` counts the macros in and reads higher.
+The final layout of this outline measures 1.065 mm2 of cells, 55.7%. The
+placed design measures 1.015 mm2, 53.1%, and the clock tree, hold buffers
+and timing repair add about 5% to it. The check holds a placed design to 50%
+to 54% and a final one to 54% to 56%.
+
+The south tier sits 1.18 um above the core bottom and the north tier 5.18 um
+under the core top, both inside their halos, as the SRAM edge rule below
+requires. Signoff's own ``utilisation_pct`` counts the macros in and reads
+higher.
 
 Macros
 ------
@@ -75,19 +83,19 @@ tap is left beside a macro.
 ===== ======================================= ====== ==================== ====================
 slot  instance                                orient x (um)               y (um)
 ===== ======================================= ====== ==================== ====================
-S1    ``u_range.g_buffer[0].u_buffer``        MX     302.08..985.18       12.06..428.60
-S2    ``u_chan.u_mac.g_line[0].u_line``       MX     1045.28..1728.38     12.06..428.60
-S3    ``u_range.g_buffer[1].u_buffer``        MX     1788.48..2471.58     12.06..428.60
-N1    ``u_range.g_buffer[2].u_buffer``        R0     302.08..985.18       1343.76..1760.30
-N2    ``u_chan.u_mac.g_line[1].u_line``       R0     1045.28..1728.38     1343.76..1760.30
-N3    ``u_range.g_buffer[3].u_buffer``        R0     1788.48..2471.58     1343.76..1760.30
-band  ``u_chan.u_mac.u_coef``                 R0     1146.94..1626.72     686.60..1084.10
-band  ``u_exc.u_power``                       R0     1788.48..2268.26     686.60..1084.10
+S1    ``u_range.g_buffer[0].u_buffer``        MX     286.90..970.00       12.06..428.60
+S2    ``u_chan.u_mac.g_line[0].u_line``       MX     1030.10..1713.20     12.06..428.60
+S3    ``u_range.g_buffer[1].u_buffer``        MX     1773.30..2456.40     12.06..428.60
+N1    ``u_range.g_buffer[2].u_buffer``        R0     286.90..970.00       1329.96..1746.50
+N2    ``u_chan.u_mac.g_line[1].u_line``       R0     1030.10..1713.20     1329.96..1746.50
+N3    ``u_range.g_buffer[3].u_buffer``        R0     1773.30..2456.40     1329.96..1746.50
+band  ``u_chan.u_mac.u_coef``                 R0     1131.76..1611.54     679.70..1077.20
+band  ``u_exc.u_power``                       R0     1773.30..2253.08     679.70..1077.20
 ===== ======================================= ====== ==================== ====================
 
 Every macro is the ``u_macro`` instance inside the named wrapper.
 
-* The band between the tiers is 915.16 um tall (875.16 um between the halos).
+* The band between the tiers is 901.36 um tall (861.36 um between the halos).
 * The port-0 data, mask and low address pins of both masters are on the edge
   that is south in R0. The north tier stands in R0 and the south tier in MX,
   so those pins face the band. The port-0 control pins are on the west edge
@@ -99,9 +107,9 @@ Every macro is the ``u_macro`` instance inside the named wrapper.
 * The channels are 60.1 um wide, which leaves 20.1 um of rows between the
   halos.
 * Both band memories stand in R0 at the vertical middle of the band, with
-  about 258 um of band above and below them. The coefficient memory is
+  about 250 um of band above and below them. The coefficient memory is
   centred under slot 2. The power memory is aligned with the west edge of
-  slot 3, which leaves 160 um of band between the two memories and 203 um east
+  slot 3, which leaves 162 um of band between the two memories and 203 um east
   of the power memory for the east-end logic.
 
 Halos and channel mouths
@@ -113,6 +121,14 @@ soft placement blockage from the east macro's port-0 control pin nearest the
 band to 20 um into the band. Global placement keeps out of it, while repair
 buffers may still use it.
 
+Every net between the south and north halves of the band east of the middle
+passes the gap between the two band memories, where the channelizer's FFT
+also sits. A soft blockage over the middle half of that gap, from 60 um
+below to 60 um above the memories, keeps global placement to half of its
+rows. Without it global routing overflowed by 21 tracks at the gap's north
+end, at the coefficient memory's north-east corner. A blockage with a
+density limit is ruled out by the tap cells under it.
+
 Pins
 ----
 
@@ -121,7 +137,7 @@ Signal pins are on met2 (north and south) and met3 (east and west).
 ====== ============================================= ===============================================
 edge   ports                                         place
 ====== ============================================= ===============================================
-west   ``clk_smp``                                   middle of the edge (y = 886.7 um)
+west   ``clk_smp``                                   middle of the edge (y = 881.6 um)
 west   ``rst_smp_n``, ``adc_*``                      within 150 um of the middle
 north  ``pps_in``                                    mouth of the channel between N1 and N2
 east   ``clk_fab``, ``rst_fab_n``, ``rng_*``,        facing the band, between the tiers' halos
@@ -156,9 +172,9 @@ middle of every channel. ``flow/pdn.tcl`` fails unless every ``vccd1`` and
 ``vssd1`` pin has vias of its net.
 
 The drop along a met5 strap fed at both ends is about ``J p R L^2 / 8``. We
-allow 180 mW at the typical corner. Spread over the 1.97 mm2 left for cells
-(0.051 uA/um2 at 1.8 V), with a pitch of 54.4 um, 0.0285 ohm/sq over 3.2 um
-and L = 2483 um, this gives about 19 mV, under the 45 mV allowed per rail. The
+allow 180 mW at the typical corner. Spread over the 1.91 mm2 left for cells
+(0.052 uA/um2 at 1.8 V), with a pitch of 54.4 um, 0.0285 ohm/sq over 3.2 um
+and L = 2468 um, this gives about 19 mV, under the 45 mV allowed per rail. The
 straps over a tier also carry its three macros, a few milliamperes shared by
 seven or eight straps, which adds little.
 
@@ -185,39 +201,53 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and starts at its end
 nearer ``scan_in[i]``. A chain whose last flop would be the first stage of a
 ``sync_2ff`` or ``reset_sync`` has that flop moved one place earlier, since
 shift would otherwise hand a metastable value to the tester. The capture
-registers of the SRAM wrappers are in the chains like every other flop.
+registers of the SRAM wrappers are in the chains like every other flop, but
+never at either end. Their clock is 1.0 ns early, and a scan port's register
+must stay within 0.5 ns of the mean arrival.
 
 Clocking plan
 -------------
 
-``clk_smp`` enters at the middle of the west edge. ``flow/cts.tcl`` builds a
-placed trunk of ``clkbuf_16`` stages from the pin to the centre of the band,
-a three-level H-tree over the band and the tiers, and runs the tree builder
-below the taps. Each SRAM has an early branch that carries its clock pin and
-its wrapper's capture registers together, so the read data and the register
-that takes it move with one clock. The branches of the range buffers leave
-the trunk at its entry, and those of the channelizer and excision memories
-leave at their clock gate's output. Delay cells in front of the branch
-drivers set each early branch 1.0 ns before the mean register arrival at ss,
-which scales to about 0.58 ns at tt and 0.41 ns at ff. The plan and its
-measurement are in the skew schedule note.
+``clk_smp`` enters at the middle of the west edge. Two ``clkbuf_16`` at the
+pin each drive one trunk, in one stage, to the west and the east arm end, a
+quarter and three quarters of the core width along the middle of the band.
+Each arm end drives a tap at the middle of each half of the band, so four
+taps serve four quadrants. A buffer's own delay outweighs that of its wire
+at these lengths, so few long stages make the tree short. The trunks, arms
+and taps are routed on met3 and met4 with double spacing.
 
-The offset moves 1.0 ns from the paths into the SRAM inputs to the paths
-after the capture registers, which start early. The half-cycle read path
-itself is unchanged, since the macro and its capture registers share the
-branch.
+Every clock domain is cut into clusters of at most 320 registers, by
+quadrant and then by halving across the longer side. Each cluster gets a
+root at its centre on the tap of its quadrant. The root of a gated cluster
+is a copy of its domain's ``sdlclkp_4`` clock gate, with the gate's enable
+and test enable, so the gate is one stage of the tree and not a stage above
+a tree of its own that spans the die. Free registers get a ``clkbuf_16``
+root. The tree builder builds below the taps and below every root, and
+delay cells in front of the early roots balance the clusters to the latest.
+In the final layout the seven gates have 53 copies at cluster roots and
+four on SRAM branches, and there are 74 roots.
 
-Every lane, the channelizer, the excision and the range FFT sit behind their
-own ``sdlclkp`` gate. ``clk_fab`` and ``clk_ring`` enter on the east edge
-next to their ports and get small trees from the tree builder. ``scan_en``
-and ``test_mode`` each get a root buffer, and placement repair buffers their
-fanout.
+Each SRAM has an early branch that carries its clock pin and its wrapper's
+capture registers together, so the read data and the register that takes it
+move with one clock. The capture registers stand at their dout pins (see
+Placement). The range buffers get a feed beside the arm end of their side
+and a root at their pins. A gated SRAM near an arm end gets a gate copy
+there, and one farther away gets a gate copy at the pin with a buffer that
+drives the whole way. The tree sets each branch 1.05 ns before the mean
+register arrival at ss, and the ECO round sets it to the plan on the routed
+wires. The plan and its measurement are in the skew schedule note.
+
+``clk_fab`` and ``clk_ring`` enter on the east edge next to their ports and
+get small trees from the tree builder. ``scan_en`` and ``test_mode`` each
+get a root buffer, and placement repair buffers their fanout.
 
 Placement
 ---------
 
-``flow/place.tcl`` runs a routability-driven global placement, stitches the
-chains, and places again from there, timing-driven. ``repair_design`` then
+``flow/place.tcl`` runs a routability-driven global placement, then moves
+every SRAM capture register to just outside the halo, level with the dout
+pin that feeds it, and holds it there. It stitches the chains and places
+again from there, timing-driven. ``repair_design`` then
 fixes slew, capacitance and fanout before detailed placement. The first
 placement is not timing-driven because it only serves the chain order, and
 timing-driven from scratch it spread the NCO adders of one lane across the

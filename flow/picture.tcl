@@ -1,5 +1,5 @@
-# Run in openroad with QT_QPA_PLATFORM=offscreen. It reads the placed DEF,
-# since openroad cannot read the placer's database.
+# Run in openroad with QT_QPA_PLATFORM=offscreen. It reads the final DEF,
+# since openroad cannot read the router's database.
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef

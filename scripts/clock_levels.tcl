@@ -16,10 +16,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Late rising arrival at a pin, empty where clk_smp does not reach it.
+# After an odd number of inverters the rising clock edge arrives falling.
 proc late {pin} {
   with_output_to_variable text { report_arrival -digits 4 $pin }
-  if {![regexp {\(clk_smp \^\) [rf] [-0-9.]+:([-0-9.]+)} $text -> value]} { return {} }
-  return $value
+  if {![regexp {\(clk_smp \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} { return {} }
+  if {[string is double -strict $rise_late]} { return $rise_late }
+  if {[string is double -strict $fall_late]} { return $fall_late }
+  return {}
 }
 
 # Half the perimeter of a net's pins, in um.
