@@ -29,9 +29,9 @@ first synthesis set, which changed the memories and the floorplan.
        tiers of three.
      - ``make check-floorplan`` on the placed layout (outline and
        utilization), the same check on the final layout in
-       ``make signoff``, and the ``goals`` check on the die area. The final
-       layout of the second whole sign-off measured 53.6% against the
-       planned 55%.
+       ``make signoff``, and the ``goals`` check on the die area. The outline
+       was redrawn from the measured cell area and the final layout reads
+       55.7%.
    * - 2
      - With the lanes in the west of the band the MAC landed under the
        east tier, and about 280 nets read every cycle crossed the lanes.
@@ -52,9 +52,9 @@ first synthesis set, which changed the memories and the floorplan.
        Liberty tables (Clock skew schedule, section Planned values at each
        corner).
      - ``make check-clocks`` on the final database at ss, tt and ff (Clock
-       skew schedule, section Measurement). It failed at ss in the second
-       whole sign-off (insertion 5.056 ns against 4.0 ns, five offsets
-       outside their window) and is an open item.
+       skew schedule, section Measurement). On the final layout every
+       offset lies within 0.115 ns of its plan at every corner (Clock skew
+       schedule, section Schedule as delivered).
    * - 4
      - Rotated macros' met4 supply stripes run east to west, parallel to
        met5, so straps over their interior meet no pin and narrow edge
@@ -131,8 +131,8 @@ first synthesis set, which changed the memories and the floorplan.
        each capture register's hold requirement with the macro's early
        rising arrival plus 1.0 ns.
      - ``make cts`` builds the shared branches, and ``make check-clocks``
-       judges the read-data hold to the SRAM model. The clock check is an
-       open item at ss (row 3).
+       judges the read-data hold to the SRAM model, with at least 0.96 ns of
+       margin at every corner on the final layout.
    * - 11
      - A reset of one domain changed the other domain's handshake state
        and ``rng_valid`` at an arbitrary time against that domain's

@@ -248,19 +248,13 @@ and buffer delay inside the block to one ``clk_smp`` period instead.
 Open items
 ----------
 
-* ``clk_smp`` insertion at ss is above the project's 4.0 ns limit, and five
-  scheduled SRAM offsets miss their plan at ss, as measured by ``make
-  check-clocks`` with the router's timer. These misses are listed as pending.
-  On the final layout the same check also misses one capture register offset
-  at tt, by 2 ps, which is not listed yet.
 * The Liberty model carries no clock uncertainty and no derate (see Views).
 * The SRAM figures listed under SRAM timing are estimates.
 * The IR drop was measured with every strap end ideal. A drop with the chip's
   ring, or with one edge fed, has not been run.
 * The views were read back only by the router's timer, which wrote them.
-* The power and IR figures come from the whole sign-off of the layout of commit
-  ``75bd66f``, while the clock, scan and view figures come from the checks of the
-  final layout named under Layout figures.
+* Global routing of the final layout leaves one track of overflow at the
+  coefficient memory's south-west corner, which detailed routing clears.
 
 Layout figures
 --------------

@@ -41,21 +41,55 @@ its length. The widening of that path, which the Buea-CRX architecture
 gives as the reason for the schedule (section Clocks, resets and crossings),
 held only while the macros alone were early.
 
-``flow/cts.tcl`` makes no other register offset. The clock gates leave the
-trunk at its entry, and the gates in front of SRAMs are fed straight from
-the pin, but their registers are balanced back to the mean with delay cells
-and count as free registers. The noise-floor and integrator loops run
-through one register each and get no offset.
+Reasons from the paths
+----------------------
+
+The reason for each offset therefore rests on the full-cycle paths on either
+side of the branch. ``scripts/sram_paths.tcl`` gives, on the final database
+with the routed extraction at ss, the worst setup slack of the paths into
+each SRAM's inputs and out of its capture registers. Both sides of these
+paths have their other end on the free registers, so moving a branch by d
+toward the mean adds d to the first and takes d from the second. The column
+without the offset is that arithmetic, not a separate run.
+
+================================ ============== ============== ============== ==============
+wrapper                          into the SRAM  out of capture into, at mean  out, at mean
+================================ ============== ============== ============== ==============
+``u_range.g_buffer[0]``          +1.917         +5.305         +2.917         +4.305
+``u_range.g_buffer[1]``          +3.516         +5.481         +4.516         +4.481
+``u_range.g_buffer[2]``          +1.406         +4.682         +2.406         +3.682
+``u_range.g_buffer[3]``          +2.441         +3.932         +3.441         +2.932
+``u_chan.u_mac.g_line[0]``       +3.629         +5.939         +4.629         +4.939
+``u_chan.u_mac.g_line[1]``       +2.404         +6.189         +3.404         +5.189
+``u_chan.u_mac.u_coef``          +4.881         +6.521         +5.881         +5.521
+``u_exc.u_power``                +6.588         +0.151         +7.588         -0.849
+================================ ============== ============== ============== ==============
+
+Slacks in ns, ss_100C_1v60, layout of commit ``095bae4``. The power memory
+needs its offset. Its capture registers start the noise-floor estimate,
+whose compare, clip, subtract and add run in one cycle, and without the
+offset that path would miss by 0.85 ns. Every other memory has more than
+1.4 ns on both sides either way, so its offset neither helps nor harms
+setup. We keep those at the same -1.0 ns because they share the branch
+structure and its cross-corner scaling with the power memory, and the
+check of the read data against the SRAM model holds at that offset. A
+smaller offset would serve them as well.
+
+``flow/cts.tcl`` makes no other register offset. The clock gates are copied
+to the clusters they feed, and their registers are balanced to the latest
+cluster with delay cells and count as free registers. The noise-floor and
+integrator loops run through one register each and get no offset.
 
 Planned values at each corner
 -----------------------------
 
 An early branch leaves the tree before stages that the free registers pass.
-On a range buffer's branch these are the trunk's second repeater and the
-three H-tree levels, four ``clkbuf_16`` stages of about 1.9 ns together at
-ss, against the branch's own ``clkbuf_16`` and its delay cells. The offset
-is therefore a difference of clock buffer delays, and at another corner it
-is the ss offset times that corner's delay ratio of the repeaters.
+A range buffer's branch leaves the trunk at an arm end, beside the arm
+buffer, and skips the tap, the tree builder's stages below it and a cluster
+root. A gated memory's branch starts with a copy of its gate at the pin or
+at the arm end. The offset is therefore a difference of clock cell delays,
+and at another corner it is the ss offset times that corner's delay ratio of
+the clock cells.
 
 We take the ratios from the kit's Liberty tables. Each repeater drives its
 wire on met3 (0.215 fF/um) and the next repeater, and is fed with the slew
@@ -113,6 +147,18 @@ the plan does not name fails, as does a planned pin or wrapper that the
 layout does not have, a register without an arrival, and a session that
 stops before its last line. The check exits non-zero on any of them.
 
+Setting the branches on the routed layout
+-----------------------------------------
+
+The tree aims each early branch 50 ps ahead of its plan, because routing
+makes a branch later and delay can only be added. The ECO round
+(``flow/eco.tcl``) then measures each branch on the routed wires at ss, as
+the clock check does but over every eighth free register, and a branch that
+is more than 0.1 ns ahead of its plan gets the delay cell in front of its
+root that brings it nearest to the plan without passing it by more than
+80 ps. The round routes and extracts the changed nets again. In the final
+layout it put one cell in front of each of five branches.
+
 Hold buffers
 ------------
 
@@ -148,3 +194,42 @@ from a copy of ``func.sdc`` without ``set_driving_cell``, made at build time,
 because the model would count that driver into every arc. The model leaves
 out exceptions with ``-through`` or ``-to``, so the crossing bounds of
 ``func.sdc`` are missing from it and it can be tighter than the block.
+
+Schedule as delivered
+---------------------
+
+Measured by ``make check-clocks`` on the final layout of commit ``095bae4``,
+which commit ``8333017`` rebuilds unchanged and signs off
+(``runs/signoff_third.rst``). Each value is the middle arrival minus the mean
+of the free registers, in ns. For the capture registers it is the register
+farthest from the plan. The reason of each offset is in the section Reasons
+from the paths.
+
+=============================== ======== ====== ======== ====== ======== ====== ========================================
+wrapper, pins                   ss plan  ss     tt plan  tt     ff plan  ff     reason
+=============================== ======== ====== ======== ====== ======== ====== ========================================
+``u_range.g_buffer[0]`` clk0    -1.00    -0.980 -0.58    -0.540 -0.41    -0.360 shared branch scheme, no setup need
+``u_range.g_buffer[0]`` capture -1.00    -0.981 -0.58    -0.538 -0.41    -0.357
+``u_range.g_buffer[1]`` clk0    -1.00    -0.929 -0.58    -0.504 -0.41    -0.341 shared branch scheme, no setup need
+``u_range.g_buffer[1]`` capture -1.00    -0.930 -0.58    -0.502 -0.41    -0.338
+``u_range.g_buffer[2]`` clk0    -1.00    -0.960 -0.58    -0.532 -0.41    -0.355 shared branch scheme, no setup need
+``u_range.g_buffer[2]`` capture -1.00    -0.962 -0.58    -0.529 -0.41    -0.351
+``u_range.g_buffer[3]`` clk0    -1.00    -1.107 -0.58    -0.599 -0.41    -0.405 shared branch scheme, no setup need
+``u_range.g_buffer[3]`` capture -1.00    -1.114 -0.58    -0.600 -0.41    -0.401
+``g_line[0]`` clk0              -1.00    -0.915 -0.58    -0.508 -0.41    -0.343 shared branch scheme, no setup need
+``g_line[0]`` capture           -1.00    -0.950 -0.58    -0.528 -0.41    -0.359
+``g_line[1]`` clk0              -1.00    -1.086 -0.58    -0.610 -0.41    -0.419 shared branch scheme, no setup need
+``g_line[1]`` capture           -1.00    -1.054 -0.58    -0.591 -0.41    -0.404
+``u_coef`` clk0                 -1.00    -1.059 -0.58    -0.597 -0.41    -0.401 shared branch scheme, no setup need
+``u_coef`` capture              -1.00    -1.072 -0.58    -0.603 -0.41    -0.404
+``u_power`` clk0                -1.00    -1.031 -0.58    -0.587 -0.41    -0.410 noise-floor path: +0.151 ns with the
+``u_power`` clk1                -1.00    -1.049 -0.58    -0.593 -0.41    -0.411 offset, -0.849 ns without
+``u_power`` capture             -1.00    -1.050 -0.58    -0.593 -0.41    -0.408
+=============================== ======== ====== ======== ====== ======== ====== ========================================
+
+``g_line[i]`` stands for ``u_chan.u_mac.g_line[i].u_line``, ``u_coef`` for
+``u_chan.u_mac.u_coef`` and ``u_power`` for ``u_exc.u_power``. Every offset
+lies within 0.115 ns of its plan at every corner, against the 0.15 ns
+allowed. The insertion at ss is 3.600 ns, and the skew of the free registers
+is 0.329, 0.185 and 0.131 ns at ss, tt and ff.
+

@@ -669,6 +669,15 @@ is therefore drawn afresh, and its die, macro slots and measured
 utilization are given in the floorplan note (Buea-CRX floorplan). The
 outline is fixed at RTL freeze.
 
+The first four-lane outline, 2482.82 x 1773.44 um, came from the estimate
+above. Its final layout held 1.057 mm2 of cells (whole sign-off of the
+layout of commit ``75bd66f``), 53.6%. With the macros and halos inside the
+core taking 2.339 mm2, 55% of that cell area asks for a core of
+``2.339 + 1.057 / 0.55 = 4.261`` mm2. At 1.40:1 that is 640 rows of
+2.72 um (1740.80 um) by 5317 sites (2445.82 um), so the die is
+2467.58 x 1762.56 um, 4.349 mm2. This is the fixed outline. Its final
+layout reads 55.7% (floorplan note, section Outline and utilization).
+
 The same steps apply to any ``LANES``. With four lanes, a 7 mm2 die of
 1.40:1 whose core is inset by 13.6 um holds up to about 2.4 mm2 of cells at
 55%.
