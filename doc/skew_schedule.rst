@@ -231,5 +231,5 @@ wrapper, pins                   ss plan  ss     tt plan  tt     ff plan  ff     
 ``u_chan.u_mac.u_coef`` and ``u_power`` for ``u_exc.u_power``. Every offset
 lies within 0.115 ns of its plan at every corner, against the 0.15 ns
 allowed. The insertion at ss is 3.600 ns, and the skew of the free registers
-is 0.329, 0.185 and 0.131 ns at ss, tt and ff.
+is 0.330, 0.185 and 0.131 ns at ss, tt and ff.
 

@@ -69,3 +69,53 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 1.057
      - signoff_second.rst
+   * - bench after the reset and clock-gate runs
+     - ``4c84769``
+     - RTL
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - closure_bench.rst
+   * - outline at 55% and band-gap blockage, three overflow attempts
+     - ``811a323`` and trials on it
+     - GDS
+     - +0.111 (ss, after ECO, flow's extraction)
+     - 0
+     - +0.142 (ff)
+     - 21, 2, 3, 41 tracks
+     - 0
+     - 1.065
+     - closure_floorplan_routing.rst
+   * - clk_smp tree redesign, root sizes compared at the tree
+     - ``1502ab4`` to ``095bae4``
+     - clock tree, then GDS
+     - +0.020 (ss, after ECO, flow's extraction)
+     - 0
+     - +0.157 (ff)
+     - 1 track
+     - 0
+     - 1.061
+     - closure_clock_tree.rst
+   * - third whole sign-off, SIGNOFF PASS, ``--record``
+     - ``8333017`` (layout of ``095bae4``)
+     - GDS, sign-off
+     - +0.217 (ss)
+     - 0
+     - +0.176 (ff)
+     - 1 track (cleared by the router)
+     - 0
+     - 1.061
+     - signoff_third.rst
+   * - release 1.0, ``--release``, SIGNOFF PASS
+     - ``8333017``
+     - GDS, sign-off
+     - +0.217 (ss)
+     - 0
+     - +0.176 (ff)
+     - 1 track (cleared by the router)
+     - 0
+     - 1.061
+     - release.rst

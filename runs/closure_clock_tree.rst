@@ -106,7 +106,7 @@ figure         ss before  ss after   tt after   ff after
 ============== ========== ========== ========== ==========
 insertion      5.056      3.600      1.981      1.324
 mean arrival   4.628      3.287      1.805      1.204
-skew (free)    0.315      0.329      0.185      0.131
+skew (free)    0.315      0.330      0.185      0.131
 offsets out    5          0          0          0
 ============== ========== ========== ========== ==========
 

@@ -32,18 +32,19 @@ over their adjusted capacity (GRT-9010) and writes them to
 ``build/pnr/reports/route_congestion.rpt``. Each attempt was judged at global
 route and run through to the ECO from the same netlist.
 
-========================================= ========= ============================================ ===============
-attempt                                   overflow  where                                        setup after ECO
-========================================= ========= ============================================ ===============
-new outline, no change                    21 tracks gap between the band memories, north end,    +0.012 ns
-                                                    at the coefficient memory's north-east corner
-soft blockage, middle half of the gap     2 tracks  coefficient memory's south-west corner;      +0.111 ns
-                                                    north of the power memory
-soft blockage, middle three quarters      3 tracks  band north of the memories                   -0.025 ns
-blockage in front of the band memories'   41 tracks north channel mouth between N2 and N3        +0.037 ns
-control pins, with the half-gap blockage
-half-gap blockage, final layout           1 track   coefficient memory's south-west corner       +0.020 ns
-========================================= ========= ============================================ ===============
+======================== ========= ============================================ ===============
+attempt                  overflow  where                                        setup after ECO
+======================== ========= ============================================ ===============
+new outline alone        21 tracks gap between the band memories, north end, at +0.012 ns
+                                   the coefficient memory's north-east corner
+half of the gap blocked  2 tracks  coefficient memory's south-west corner;      +0.111 ns
+                                   north of the power memory
+three quarters blocked   3 tracks  band north of the memories                   -0.025 ns
+half, and pin fronts     41 tracks north channel mouth between N2 and N3        +0.037 ns
+half, final layout       1 track   coefficient memory's south-west corner       +0.020 ns
+======================== ========= ============================================ ===============
+
+"Pin fronts" is a soft blockage in front of the band memories' control pins.
 
 The first report listed nets of the channelizer's FFT and the east clock
 trunk on vertical edges at the gap's north end: every route between the
