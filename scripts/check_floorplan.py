@@ -403,12 +403,15 @@ def main():
     def mouths():
         soft = [box for is_soft, box in design["blockages"] if is_soft]
         missing = []
+        found = 0
         for names in tiers.values():
             for west, east in zip(names, names[1:]):
                 gap = (boxes[west][2], boxes[east][0])
-                if not any(abs(b[0] - gap[0]) < 0.01 and abs(b[2] - gap[1]) < 0.01 for b in soft):
+                if any(abs(b[0] - gap[0]) < 0.01 and abs(b[2] - gap[1]) < 0.01 for b in soft):
+                    found += 1
+                else:
                     missing.append(f"{west} to {east}")
-        return not missing, f"{len(soft)} soft blockages over channel mouths" if not missing else "none between " + "; ".join(missing)
+        return not missing, f"{found} soft blockages over channel mouths" if not missing else "none between " + "; ".join(missing)
     check(report, "channel mouths", mouths)
 
     # PINS
