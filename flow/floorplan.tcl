@@ -202,32 +202,102 @@ foreach west [lrange $band_memories 0 end-1] east [lrange $band_memories 1 end] 
 }
 
 # PINS
-# Scan pins share the south mouths, the low chains in the west one, so that
-# each chain's ends stay near its stretch of flops.
-proc mouth_region {side index} {
-  set found [lsearch -all -inline -index 0 $::mouths [expr {$side eq "bottom" ? "south" : "north"}]]
-  lassign [lindex $found $index] tier x0 x1
-  return [format "%s:%.2f-%.2f" $side [expr {$x0 / double($::dbu) + 5}] [expr {$x1 / double($::dbu) - 5}]]
+# Each pin stands on a track of its edge's layer. Its place follows from the
+# port lists alone: every bus in bit order, every group contiguous at a pitch
+# of pin_pitch tracks, groups pin_group_gap tracks apart. One anchor per edge
+# sets where the run of groups lies.
+set tech [ord::get_db_tech]
+set edge_layers {west {met3 y} east {met3 y} south {met2 x} north {met2 x}}
+
+proc edge_tracks {edge} {
+  lassign [dict get $::edge_layers $edge] layer axis
+  set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  return [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
 }
 
-set middle [expr {$die_height / 2}]
-place_pin -pin_name clk_smp -layer met3 -location [list 0 $middle] -force_to_die_boundary
-set_io_pin_constraint -pin_names {rst_smp_n adc_data* adc_ovr adc_atten* adc_blank} \
-  -region [format "left:%.2f-%.2f" [expr {$middle - 150}] [expr {$middle + 150}]]
-set_io_pin_constraint -pin_names {pps_in} -region [mouth_region top 0]
-set_io_pin_constraint -pin_names {clk_fab rst_fab_n rng_* clk_ring rst_ring_n ring_*} \
-  -region [format "right:%.2f-%.2f" [expr {$band_y0 + $halo}] [expr {$band_y1 - $halo}]]
+# Track offsets of every pin of a run of groups, from its first pin.
+proc pin_run {groups} {
+  set run {}
+  set offset 0
+  foreach ports $groups {
+    foreach port $ports {
+      lappend run $port $offset
+      incr offset $::pin_pitch
+    }
+    incr offset [expr {$::pin_group_gap - $::pin_pitch}]
+  }
+  return $run
+}
+
+# Places a run so that the pin offset ANCHOR falls on the track nearest to
+# POSITION (um along the edge).
+proc place_run {edge run anchor position} {
+  lassign [dict get $::edge_layers $edge] layer axis
+  set tracks [edge_tracks $edge]
+  set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set nearest [expr {round(([um $position] - [lindex $tracks 0]) / double($step))}]
+  set first [expr {round($nearest - $anchor)}]
+  foreach {port offset} $run {
+    set index [expr {$first + $offset}]
+    if {$index < 0 || $index >= [llength $tracks]} { error "floorplan: $port falls off the $edge edge" }
+    set along [expr {[lindex $tracks $index] / double($::dbu)}]
+    set location [dict get [list west [list 0 $along] east [list $::die_width $along] \
+      south [list $along 0] north [list $along $::die_height]] $edge]
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+  }
+  lassign [lrange $run 0 1] first_port
+  puts [format "floorplan: %-5s pins %s to %s, %d pins" $edge $first_port [lindex $run end-1] [expr {[llength $run] / 2}]]
+}
+
+proc offset_of {run port} {
+  return [dict get $run $port]
+}
+
+proc middle_of {run ports} {
+  return [expr {([offset_of $run [lindex $ports 0]] + [offset_of $run [lindex $ports end]]) / 2.0}]
+}
+
+# West: clk_smp stays at the middle of the edge, where the clock tree's two
+# trunks start. The ADC outputs lie south of it and the inputs north.
+set west_groups [lmap {name names} [dict get $pin_groups west] {group_ports $names}]
+set west_run [pin_run $west_groups]
+place_run west $west_run [offset_of $west_run clk_smp] [expr {$die_height / 2}]
+
+# East: the range output faces the output FIFO and the east end of range
+# compression, which fill the south half of the band by the east edge. Its
+# group is centred on that half, and the ring group lies next to it on the
+# south, toward the ring interface.
+set east_groups [dict create {*}[dict get $pin_groups east]]
+set east_run [pin_run [lmap {name names} [dict get $pin_groups east] {group_ports $names}]]
+set range_ports [group_ports [dict get $east_groups range]]
+place_run east $east_run [middle_of $east_run $range_ports] [expr {(3 * $band_y0 + $band_y1) / 4}]
+
+# North: the pulse per second in the middle of the west channel's mouth.
+proc mouth_middle {tier index} {
+  lassign [lindex [lsearch -all -inline -index 0 $::mouths $tier] $index] tier x0 x1
+  return [expr {($x0 + $x1) / 2.0 / $::dbu}]
+}
+set north_run [pin_run [lmap {name names} [dict get $pin_groups north] {group_ports $names}]]
+place_run north $north_run [middle_of $north_run [lmap {port offset} $north_run {set port}]] [mouth_middle north 0]
+
+# South: each mouth takes the chains of its half of the die, each chain's
+# scan_in and scan_out side by side in chain order, so that a chain's ends
+# stay near its stretch of flops. scan_en and test_mode lead the west mouth.
 set south_mouths [llength [lsearch -all -index 0 $mouths south]]
 set chains_per_mouth [expr {$scan_chains / $south_mouths}]
 for {set mouth 0} {$mouth < $south_mouths} {incr mouth} {
-  set names {}
+  set ports [expr {$mouth == 0 ? [group_ports $scan_controls] : {}}]
   for {set chain [expr {$mouth * $chains_per_mouth}]} {$chain < ($mouth + 1) * $chains_per_mouth} {incr chain} {
-    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
-  if {$mouth == 0} { lappend names scan_en test_mode }
-  set_io_pin_constraint -pin_names $names -region [mouth_region bottom $mouth]
+  set run [pin_run [list $ports]]
+  place_run south $run [middle_of $run $ports] [mouth_middle south $mouth]
 }
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+
+set unplaced [lmap bterm [$block getBTerms] {
+  expr {[[$bterm getNet] getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE" ? [continue] : [$bterm getName]}
+}]
+if {[llength $unplaced] > 0} { error "floorplan: ports without a place: $unplaced" }
 
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power

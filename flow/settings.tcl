@@ -82,6 +82,38 @@ set south_slots {range delay range}
 set north_slots {range delay range}
 set band_slots {coef {1 centre} power {2 west}}
 
+# PINS
+# Port groups by edge, listed from the south end of the west and east edges
+# and from the west end of the north edge. Each bus stands in bit order, bit 0
+# first. The scan ports follow the chains, one group for each south mouth.
+set pin_groups {
+  west  {adc_out {adc_atten adc_blank} smp_clock {clk_smp} adc_in {rst_smp_n adc_data adc_ovr}}
+  east  {ring {clk_ring rst_ring_n ring_in_data ring_in_valid ring_out_data ring_out_valid}
+         range {clk_fab rst_fab_n rng_data rng_lane rng_last rng_valid rng_ready}}
+  north {timing {pps_in}}
+}
+set scan_controls {scan_en test_mode}    ;# ahead of the first chain in the west mouth
+set pin_pitch 2                          ;# tracks between pins of a group
+set pin_group_gap 10                     ;# tracks between groups
+
+# A port by name, or a bus as its bits in order, bit 0 first.
+proc ports_of {name} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm $name] ne "NULL"} { return [list $name] }
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(.+)\[([0-9]+)\]$} [$bterm getName] -> base bit] && $base eq $name} {
+      lappend bits [list $bit [$bterm getName]]
+    }
+  }
+  if {[llength $bits] == 0} { error "no port $name" }
+  return [lmap item [lsort -integer -index 0 $bits] {lindex $item 1}]
+}
+
+proc group_ports {names} {
+  return [concat {*}[lmap name $names {ports_of $name}]]
+}
+
 # PLACEMENT AND ROUTING
 set signal_layers met1-met4
 set clock_layers met3-met4

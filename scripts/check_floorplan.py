@@ -150,6 +150,36 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def tcl_words(text):
+    words, depth, word = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            elif depth < 0:
+                raise Failure("unbalanced braces in a Tcl list")
+        elif char.isspace() and not depth:
+            if word:
+                words.append(word)
+            word = ""
+            continue
+        else:
+            word += char
+        if not depth and char == "}":
+            words.append(word)
+            word = ""
+    if depth:
+        raise Failure("unbalanced braces in a Tcl list")
+    if word:
+        words.append(word)
+    return words
+
+
 # GEOMETRY
 
 ORIENT = {
@@ -448,6 +478,51 @@ def main():
                 wrong.append(f"{name} at y {shapes[0]['location'][1]:.1f} outside the band")
         return not wrong, "clk_smp mid-west, north and south pins in channel mouths, east pins on the band" if not wrong else "; ".join(wrong[:5])
     check(report, "pin places", pin_places)
+
+    # Along each edge the signal pins must run exactly as the plan lists them:
+    # its groups in order, each contiguous, every bus in bit order.
+    def ports_of(name):
+        if name in design["pins"]:
+            return [name]
+        bits = sorted((int(m.group(1)), pin) for pin in design["pins"]
+                      for m in [re.fullmatch(re.escape(name) + r"\[(\d+)\]", pin)] if m)
+        if not bits:
+            raise Failure(f"the plan names {name}, which is no port")
+        return [pin for _, pin in bits]
+
+    def pin_order():
+        plan = {}
+        for edge, groups in zip(*[iter(tcl_words(settings["pin_groups"]))] * 2):
+            words = tcl_words(groups)
+            plan[edge[0].upper()] = [(group, [p for name in tcl_words(names) for p in ports_of(name)])
+                                     for group, names in zip(words[::2], words[1::2])]
+        mouths = len(tiers["south"]) - 1
+        per_mouth = int(settings["scan_chains"]) // mouths
+        plan["S"] = []
+        for mouth in range(mouths):
+            ports = [p for name in tcl_words(settings["scan_controls"]) for p in ports_of(name)] if mouth == 0 else []
+            for chain in range(mouth * per_mouth, (mouth + 1) * per_mouth):
+                ports += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+            plan["S"].append((f"scan mouth {mouth + 1}", ports))
+        wrong = []
+        summary = []
+        for side in "WENS":
+            axis = 1 if side in "WE" else 0
+            found = sorted((shapes[0]["location"][axis], name) for name, shapes in design["pins"].items()
+                           if not shapes[0]["special"] and shapes[0]["location"] and side_of(die, shapes[0]["location"]) == side)
+            found = [name for _, name in found]
+            wanted = [p for _, ports in plan.get(side, []) for p in ports]
+            summary.append(f"{side} {len(plan.get(side, []))} groups")
+            if found == wanted:
+                continue
+            index = next((i for i, (a, b) in enumerate(zip(found, wanted)) if a != b), min(len(found), len(wanted)))
+            seen = found[index] if index < len(found) else "the edge's end"
+            expected = wanted[index] if index < len(wanted) else "the edge's end"
+            group = next((g for g, ports in plan.get(side, []) if expected in ports), "no group")
+            wrong.append(f"{side} edge: pin {index + 1} from the {'south' if side in 'WE' else 'west'} end is {seen}, "
+                         f"the plan has {expected} ({group})")
+        return not wrong, ("every edge in plan order, " + ", ".join(summary)) if not wrong else "; ".join(wrong)
+    check(report, "pin order", pin_order)
 
     # LAYERS
     def layers():
