@@ -132,20 +132,54 @@ density limit is ruled out by the tap cells under it.
 Pins
 ----
 
-Signal pins are on met2 (north and south) and met3 (east and west).
+Signal pins are on met2 (north and south) and met3 (east and west). Each
+interface is one contiguous group, and every bus stands in bit order with bit
+0 at the south end of a west or east group and at the west end of a south
+group, so the chip can route each bus without crossings. Pins of a group are
+2 tracks apart (1.36 um on met3, 0.92 um on met2), and groups 10 tracks apart.
+``flow/floorplan.tcl`` computes every place from the port lists and the
+groups in ``flow/settings.tcl``, and ``scripts/check_floorplan.py`` holds the
+placed design to the same order.
 
-====== ============================================= ===============================================
-edge   ports                                         place
-====== ============================================= ===============================================
-west   ``clk_smp``                                   middle of the edge (y = 881.6 um)
-west   ``rst_smp_n``, ``adc_*``                      within 150 um of the middle
-north  ``pps_in``                                    mouth of the channel between N1 and N2
-east   ``clk_fab``, ``rst_fab_n``, ``rng_*``,        facing the band, between the tiers' halos
-       ``clk_ring``, ``rst_ring_n``, ``ring_*``
-south  ``scan_in[0..7]``, ``scan_out[0..7]``,        mouth of the channel between S1 and S2
-       ``scan_en``, ``test_mode``
-south  ``scan_in[8..15]``, ``scan_out[8..15]``       mouth of the channel between S2 and S3
-====== ============================================= ===============================================
+====== =============== ========================================================= ==========================================
+edge   group           pins, in order from the south or west end                 place
+====== =============== ========================================================= ==========================================
+west   ADC outputs     ``adc_atten[0..4]``, ``adc_blank``                        ends 10 tracks south of ``clk_smp``
+west   sample clock    ``clk_smp``                                               middle of the edge (y = 881.6 um)
+west   ADC inputs      ``rst_smp_n``, ``adc_data[0..13]``, ``adc_ovr``           starts 10 tracks north of ``clk_smp``
+east   register ring   ``clk_ring``, ``rst_ring_n``, ``ring_in_data[0..7]``,     next to the range output, on its south
+                       ``ring_in_valid``, ``ring_out_data[0..7]``,
+                       ``ring_out_valid``
+east   range output    ``clk_fab``, ``rst_fab_n``, ``rng_data[0..31]``,          centred on the south half of the band
+                       ``rng_lane[0..2]``, ``rng_last``, ``rng_valid``,
+                       ``rng_ready``
+north  timing          ``pps_in``                                                middle of the mouth between N1 and N2
+south  scan, west      ``scan_en``, ``test_mode``, then ``scan_in[k]``,          centred in the mouth between S1 and S2
+                       ``scan_out[k]`` for k = 0 to 7
+south  scan, east      ``scan_in[k]``, ``scan_out[k]`` for k = 8 to 15           centred in the mouth between S2 and S3
+====== =============== ========================================================= ==========================================
+
+The reasons for each place:
+
+* ``clk_smp`` stays at the middle of the west edge, where both trunks of its
+  tree start (section Clock tree). The two ADC groups lie on either side of
+  it, within 30 um, so the gain loop from ``adc_ovr`` to ``adc_atten`` stays
+  short.
+* The ADC budget leaves 3.4 ns inside the block on each side, so the
+  registers behind the 21 ADC data pins are placed just inside the west edge,
+  level with their pins, before timing-driven placement (``flow/place.tcl``).
+  Left to the placer, the attenuator registers stood about 630 um east of the
+  edge, beside the gain logic.
+* The output FIFO and the east end of range compression fill the south half
+  of the band next to the east edge, so the range output group is centred on
+  that half. The ring interface sits in the south-west of the band, and its
+  group lies on the south side of the range output. The ring's 20 ns
+  budgets leave room for the long wires to it.
+* Each clock and its reset lead their group, so that they stand apart from
+  the other interface's data by the group gap.
+* The scan chains are numbered from the west and start at the end nearer
+  their ``scan_in`` (section Scan), so each chain's two pins stand side by
+  side in the mouth of its half of the die.
 
 Power grid
 ----------

@@ -90,6 +90,45 @@ foreach inst $macros {
 }
 puts "place: [llength $capture_registers] capture registers placed at their dout pins"
 
+# ADC PORT REGISTERS
+# The registers behind the ADC pins stand just inside the west edge, level
+# with their pins, because the front end's budget leaves only 3.4 ns inside
+# the block on either side. Like the capture registers, they are held in
+# place until the incremental placement is done.
+proc port_flops {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {D Q}} {
+      lappend found $inst
+    } elseif {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+      set next [$inst findITerm [expr {$direction eq "in" ? "X" : "A"}]]
+      set found [concat $found [port_flops [$next getNet] $direction]]
+    }
+  }
+  return $found
+}
+
+set west_groups [dict get $pin_groups west]
+set adc_ports [group_ports [concat [dict get $west_groups adc_in] [dict get $west_groups adc_out]]]
+set inside_x [expr {[[$block getCoreArea] xMin] + round(2.0 * $dbu)}]
+set port_registers {}
+foreach port $adc_ports {
+  if {$port eq "rst_smp_n"} { continue }
+  set bterm [$block findBTerm $port]
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  set flops [port_flops [$bterm getNet] $direction]
+  if {[llength $flops] != 1} { error "place: $port reaches [llength $flops] registers, not one" }
+  set pin_box [$bterm getBBox]
+  set register [lindex $flops 0]
+  $register setLocation $inside_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $register setPlacementStatus FIRM
+  lappend port_registers $register
+}
+puts "place: [llength $port_registers] ADC port registers placed at their pins"
+
 # SCAN DOMAINS
 # A flop's domain is the clock port reached by walking back from its clock
 # pin through buffers, inverters and clock gates.
@@ -234,7 +273,7 @@ global_connect
 set start [clock milliseconds]
 global_placement -incremental -density $place_density -routability_driven -timing_driven
 stage_time "incremental placement" $start
-foreach register $capture_registers { $register setPlacementStatus PLACED }
+foreach register [concat $capture_registers $port_registers] { $register setPlacementStatus PLACED }
 
 
 # REPAIR
