@@ -84,8 +84,8 @@ def check(def_path, lef_paths, logged):
 
     share = 100.0 * hold_area / cell_area
     verdict = "PASS" if share < LIMIT_PERCENT else "FAIL"
-    print(f"{verdict}  hold buffers {hold_count} cells, {hold_area:.0f} um2, {share:.2f}% of "
-          f"{cell_area:.0f} um2 of standard cells, limit {LIMIT_PERCENT:.1f}%")
+    print(f"{verdict}  hold-buffer share {share:.2f}% of {cell_area:.0f} um2 of standard cells, "
+          f"limit {LIMIT_PERCENT:.1f}%: {hold_count} cells, {hold_area:.0f} um2")
     return not failed and verdict == "PASS"
 
 

@@ -105,6 +105,15 @@ command = "make -o build/pnr/4_place.odb check-floorplan"
 says = "FAIL macro orientation"
 needs = ["build/pnr/4_place.def"]
 
+# Two neighbouring ADC bits with their places swapped keep every other
+# floorplan figure, so only the pin order sees them.
+[[fault]]
+name = "swapped_adc_bits"
+build = '''perl -0pi -e 's/(- adc_data\[3\] \+ NET.*?FIXED \( )(\d+ \d+)(.*?- adc_data\[4\] \+ NET.*?FIXED \( )(\d+ \d+)/$1$4$3$2/s' build/pnr/4_place.def'''
+command = "make -o build/pnr/4_place.odb check-floorplan"
+says = "FAIL pin order: W edge"
+needs = ["build/pnr/4_place.def"]
+
 [[fault]]
 name = "upsized_nand"
 build = "sed -i 's/ sky130_fd_sc_hd__nand2_1 / sky130_fd_sc_hd__nand2_8 /' build/pnr/buea_crx.def"
@@ -129,6 +138,15 @@ name = "renamed_hold_buffers"
 build = "sed -i 's/^    - hold/    - hold_buffer_/' build/pnr/buea_crx.def"
 command = "make -o build/pnr/buea_crx.def check-hold"
 says = "FAIL  hold buffers by name 0,"
+needs = ["build/pnr/buea_crx.def"]
+
+# Hold buffers that keep their names but take a larger master leave the count
+# equal to the repair logs and raise the share above the limit.
+[[fault]]
+name = "upsized_hold_buffers"
+build = "sed -i -E 's/^(    - hold[0-9]+) sky130_fd_sc_hd__[a-z0-9_]+ /\\1 sky130_fd_sc_hd__buf_8 /' build/pnr/buea_crx.def"
+command = "make -o build/pnr/buea_crx.def check-hold"
+says = "FAIL  hold-buffer share"
 needs = ["build/pnr/buea_crx.def"]
 
 # The chains still trace through SCD, so only the simulation sees the open
