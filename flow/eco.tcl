@@ -191,19 +191,28 @@ if {$skew_cells > 0} {
   }
 }
 
-# TIMING
-# Only a miss starts a round of repair.
+# TIMING AND SLEW
+# Only a miss starts a round of repair. The routed wires can take a pin past
+# the slew limit that the estimate met, so slew and capacitance count too.
+proc electrical {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
 set setup [worst max]
 set hold [worst min]
-puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
-if {$setup < 0 || $hold < 0} {
+set overs [electrical]
+puts [format "eco: routed worst setup %.3f ns, worst hold %.3f ns, %d slew or capacitance misses" $setup $hold $overs]
+if {$setup < 0 || $hold < 0 || $overs > 0} {
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
+  if {$overs > 0} { repair_design }
   if {$setup < 0} { repair_timing -setup -skip_last_gasp }
   if {$hold < 0} { repair_timing -hold -hold_margin 0.02 -max_buffer_percent 2 }
   route_changes $before
-  puts [format "eco: after the round, worst setup %.3f ns, worst hold %.3f ns" [worst max] [worst min]]
+  puts [format "eco: after the round, worst setup %.3f ns, worst hold %.3f ns, %d slew or capacitance misses" \
+    [worst max] [worst min] [electrical]]
 } elseif {$skew_cells == 0} {
   puts "eco: nothing misses, the routed design stands"
 }
