@@ -1,9 +1,7 @@
 # EQUIVALENCE CHECK
 # $(call run_eqcheck,NETLIST,FOLDER): proves NETLIST equal to the RTL with
 # scan held off. scan_out is taken off the reference, and a copy of the
-# netlist keeps it as a plain wire. eqcheck refuses a path through a symbolic
-# link and inputs in its working folder, so it runs in the real folder with
-# its inputs in in/. Only exit 0 passes, because a fault can also end as 2.
+# netlist keeps it as a plain wire.
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 EQ_LIBS := $(CELL_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -20,14 +18,40 @@ define run_eqcheck
 	  $(1) > $(2)/in/net.v
 	@grep -Eq '^ *wire (\[[0-9]+:[0-9]+\] )?scan_out;' $(2)/in/net.v || { echo "eqcheck: scan_out not found as a port of $(1)"; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
-	@libs=$$(printf "'%s', " $(EQ_LIBS)); sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$${libs%, }|" \
-	  -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' tools/eqcheck_job.tpl > $(2)/job.yaml
+	$(call write_eqcheck_job,tools/eqcheck_job.tpl,$(2))
 	@echo "eqcheck: $(1) against the RTL"
-	@cd "$$(realpath $(2))" || exit 1; start=$$(date +%s); status=0; \
+	$(call run_eqcheck_job,$(2))
+endef
+
+# ROUTED NETLIST
+# $(call run_eqcheck_routed,PLACED,ROUTED,FOLDER): proves the routed netlist
+# equal to the placed one register by register, with the scan chains free in
+# both. Together with the placed netlist's proof against the RTL this covers
+# the routed netlist.
+define run_eqcheck_routed
+	@rm -rf $(3)/in && mkdir -p $(3)/in
+	cp $(1) $(3)/in/placed.v
+	cp $(2) $(3)/in/routed.v
+	$(call write_eqcheck_job,tools/eqcheck_routed.tpl,$(3))
+	@echo "eqcheck: $(2) against $(1)"
+	$(call run_eqcheck_job,$(3))
+endef
+
+# JOB FILE AND VERDICT
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with its inputs in in/. Only exit 0
+# passes, because a difference can also end as 2.
+define write_eqcheck_job
+	@libs=$$(printf "'%s', " $(EQ_LIBS)); sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$${libs%, }|" \
+	  -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' $(1) > $(2)/job.yaml
+endef
+
+define run_eqcheck_job
+	@cd "$$(realpath $(1))" || exit 1; start=$$(date +%s); status=0; \
 	  $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  grep -h 'Verdict:' run.log | tail -n 1; \
 	  echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
-	  test $$status -eq 0
+	  test $$status -eq 0 || { echo "FAIL  equivalence in $(1): not proved"; exit 1; }
 endef
 
 # PLACED NETLIST
