@@ -130,7 +130,7 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 ci: bench reset-x synth gds early check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
 	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
 	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
@@ -143,7 +143,7 @@ signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-x check-floorplan
 	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
 	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
 	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
@@ -152,26 +152,35 @@ signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 
 # NETLIST CHECKS
 # The equivalence check takes the placed netlist once a placement exists,
-# else the synthesized one, and EQ_NETLIST can name another. The clock tree
-# copies the clock gates, and the routed netlist with its 57 copies was not
-# decided within 30 minutes, so the sign-off's equiv check, which proves
-# clock gates as enables, covers the netlist from the placement on. The scan flush
-# shifts a pattern through every chain of the placed netlist.
+# else the synthesized one, and EQ_NETLIST can name another. The routed
+# netlist, with the clock tree's copies of the clock gates, is proved equal
+# to the placed one, and equivalence runs both proofs on the same placed
+# netlist. The scan flush shifts a pattern through every chain of the placed
+# netlist.
 include tools/eqcheck.mk
 
 PLACED_NETLIST := $(PLACED_ODB:.odb=.v)
+ROUTED_NETLIST := $(PNR_DIR)/$(TOP).v
 EQ_NETLIST ?= $(if $(wildcard $(PLACED_ODB)),$(PLACED_NETLIST),$(NETLIST))
 EQ_DIR := $(BUILD)/eq
+EQ_ROUTED_DIR := $(EQ_DIR)/routed
 SCAN_FLUSH_NETLIST ?= $(PLACED_NETLIST)
 SCAN_FLUSH_DIR := $(BUILD)/scan_flush
 
-.PHONY: eqcheck scan-flush
+.PHONY: eqcheck equivalence equivalence-routed scan-flush
 
 $(PLACED_NETLIST): $(PLACED_ODB)
 	$(call write_placed_netlist,$<,$@)
 
 eqcheck: $(EQ_NETLIST) $(NETLIST)
 	$(call run_eqcheck,$(EQ_NETLIST),$(EQ_DIR))
+
+equivalence-routed: $(PLACED_NETLIST) $(ROUTED_NETLIST)
+	$(call run_eqcheck_routed,$(PLACED_NETLIST),$(ROUTED_NETLIST),$(EQ_ROUTED_DIR))
+
+equivalence:
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equivalence-routed
 
 scan-flush: $(SCAN_FLUSH_NETLIST)
 	@rm -rf $(SCAN_FLUSH_DIR)

@@ -119,3 +119,13 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 1.061
      - release.rst
+   * - routed netlist proved against the placed one, chained to the RTL
+     - ``8333017`` layout
+     - equivalence, routed netlist
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - equivalence_routed.rst
