@@ -149,6 +149,16 @@ command = "make -o build/pnr/buea_crx.def check-hold"
 says = "FAIL  hold-buffer share"
 needs = ["build/pnr/buea_crx.def"]
 
+# The routed netlist is proved against the placed one, which the command
+# writes from the placed database first. A swapped gate leaves a register
+# whose data differs.
+[[fault]]
+name = "swapped_routed_gate"
+build = "sed -i '0,/ sky130_fd_sc_hd__nand2_1 /s// sky130_fd_sc_hd__nor2_1 /' build/pnr/buea_crx.v"
+command = "make -o build/pnr/4_place.odb -o build/pnr/buea_crx.v equivalence-routed THREADS=1"
+says = "FAIL  equivalence in build/eq/routed: not proved"
+needs = ["build/pnr/buea_crx.v", "build/pnr/4_place.odb"]
+
 # The chains still trace through SCD, so only the simulation sees the open
 # scan enable.
 [[fault]]
