@@ -280,7 +280,8 @@ Placement
 
 ``flow/place.tcl`` runs a routability-driven global placement, then moves
 every SRAM capture register to just outside the halo, level with the dout
-pin that feeds it, and holds it there. It stitches the chains and places
+pin that feeds it, and every ADC port register to just inside the west edge,
+level with its pin, and holds them there. It stitches the chains and places
 again from there, timing-driven. ``repair_design`` then
 fixes slew, capacitance and fanout before detailed placement. The first
 placement is not timing-driven because it only serves the chain order, and

@@ -1,7 +1,7 @@
 Buea-CRX integration
 ====================
 
-Buea-CRX goes into the chip as one hard block of 2482.82 x 1773.44 um with 118
+Buea-CRX goes into the chip as one hard block of 2467.58 x 1762.56 um with 118
 signal pins and two supplies. The ADC front end meets it on the west edge, the
 GPS timing unit on the north edge, and the host fabric and the register ring on
 the east edge. The scan ports are on the south edge. The abstract blocks every
@@ -74,8 +74,8 @@ pin edge, while the block's output registers only see that edge L later:
 
 The table ADC front end clocked from the pin works this out at each corner and
 sets the block's own ADC output arrival against both limits. On the final layout
-the outputs keep less than nothing at ss, so the ADC port only works with a
-balanced front end. The same holds for the host and the ring, whose budgets
+the outputs miss the limit from the pin at ss and tt, so the ADC port only works
+with a balanced front end. The same holds for the host and the ring, whose budgets
 leave more room but whose registers see the same shift by their clock's mean.
 
 Resets
@@ -174,7 +174,25 @@ Pins
 ----
 
 Signal pins are on met3 on the west and east edges and on met2 on the north
-and south edges. The abstract LEF holds their exact shapes.
+and south edges. The abstract LEF holds their exact shapes. Each interface is
+one contiguous group, and every bus stands in bit order, bit 0 at the south end
+of a west or east group and at the west end of a south group:
+
+* west, from the south: ``adc_atten[0..4]`` and ``adc_blank``, then
+  ``clk_smp`` at the middle of the edge, then ``rst_smp_n``,
+  ``adc_data[0..13]`` and ``adc_ovr``,
+* east, from the south: the ring (``clk_ring``, ``rst_ring_n``,
+  ``ring_in_data[0..7]``, ``ring_in_valid``, ``ring_out_data[0..7]``,
+  ``ring_out_valid``), then the range output (``clk_fab``, ``rst_fab_n``,
+  ``rng_data[0..31]``, ``rng_lane[0..2]``, ``rng_last``, ``rng_valid``,
+  ``rng_ready``),
+* north: ``pps_in``,
+* south, from the west: ``scan_en`` and ``test_mode``, then ``scan_in[k]`` and
+  ``scan_out[k]`` side by side for each chain k in order, chains 0 to 7 in the
+  west mouth and 8 to 15 in the east mouth.
+
+Pins of a group are 1.36 um apart on met3 and 0.92 um on met2, and groups stand
+at least 6.8 um apart on met3 (Buea-CRX floorplan, section Pins).
 
 .. include:: pins.rst
 

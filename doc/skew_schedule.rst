@@ -157,7 +157,10 @@ the clock check does but over every eighth free register, and a branch that
 is more than 0.1 ns ahead of its plan gets the delay cell in front of its
 root that brings it nearest to the plan without passing it by more than
 80 ps. The round routes and extracts the changed nets again. In the final
-layout it put one cell in front of each of five branches.
+layout it put a ``clkbuf_4`` in front of each of the four range buffers'
+branches. The smallest cell adds about 0.21 ns, so a branch between 0.1 and
+0.13 ns ahead of its plan keeps its offset (``g_line[0]`` in the table
+below).
 
 Hold buffers
 ------------

@@ -232,10 +232,10 @@ def write(arguments, corners, clocks, models, period, outside, chains, scan_flop
     for corner in corners:
         mean = clocks[("clk_smp", corner)][0]
         arrival, port = models[corner]["adc_output"]
-        rows.append([corner, f"{mean:.3f}", f"{arrival:.3f} (``{port}``)", f"{inside + mean:.3f}", f"{inside:.3f}",
-                     f"{inside - mean:+.3f}"])
-    lines += table(["corner", "L (ns)", "ADC output arrival (ns)", "limit, balanced (ns)", "limit, from the pin (ns)",
-                    "left inside, from the pin (ns)"], rows)
+        rows.append([corner, f"{mean:.3f}", f"{arrival:.3f} (``{port}``)", f"{inside + mean:.3f}",
+                     f"{inside + mean - arrival:+.3f}", f"{inside:.3f}", f"{inside - arrival:+.3f}"])
+    lines += table(["corner", "L (ns)", "ADC output arrival (ns)", "limit, balanced (ns)", "margin, balanced (ns)",
+                    "limit, from the pin (ns)", "margin, from the pin (ns)"], rows)
 
     lines += heading("Liberty model against the block")
     lines += ["Setup and clock-to-output of the Liberty model minus the block's own timing with its SPEF and",
