@@ -3,6 +3,9 @@ THREADS ?= 8
 LANES ?=
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+# The GDS merge needs a Python with the klayout module; the machine names it
+# in PYTHON_EXE, and python3 stands in where that is unset.
+PYTHON_EXE ?= $(firstword $(wildcard /opt/eda/bin/python3) python3)
 
 TOP := buea_crx
 BUILD := build
