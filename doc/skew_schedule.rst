@@ -55,25 +55,25 @@ without the offset is that arithmetic, not a separate run.
 ================================ ============== ============== ============== ==============
 wrapper                          into the SRAM  out of capture into, at mean  out, at mean
 ================================ ============== ============== ============== ==============
-``u_range.g_buffer[0]``          +1.917         +5.305         +2.917         +4.305
-``u_range.g_buffer[1]``          +3.516         +5.481         +4.516         +4.481
-``u_range.g_buffer[2]``          +1.406         +4.682         +2.406         +3.682
-``u_range.g_buffer[3]``          +2.441         +3.932         +3.441         +2.932
-``u_chan.u_mac.g_line[0]``       +3.629         +5.939         +4.629         +4.939
-``u_chan.u_mac.g_line[1]``       +2.404         +6.189         +3.404         +5.189
-``u_chan.u_mac.u_coef``          +4.881         +6.521         +5.881         +5.521
-``u_exc.u_power``                +6.588         +0.151         +7.588         -0.849
+``u_range.g_buffer[0]``          +2.281         +3.997         +3.281         +2.997
+``u_range.g_buffer[1]``          +3.137         +5.894         +4.137         +4.894
+``u_range.g_buffer[2]``          +1.467         +3.893         +2.467         +2.893
+``u_range.g_buffer[3]``          +2.933         +4.095         +3.933         +3.095
+``u_chan.u_mac.g_line[0]``       +3.561         +4.725         +4.561         +3.725
+``u_chan.u_mac.g_line[1]``       +3.805         +6.234         +4.805         +5.234
+``u_chan.u_mac.u_coef``          +4.597         +6.636         +5.597         +5.636
+``u_exc.u_power``                +6.440         +0.605         +7.440         -0.395
 ================================ ============== ============== ============== ==============
 
-Slacks in ns, ss_100C_1v60, layout of commit ``095bae4``. The power memory
-needs its offset. Its capture registers start the noise-floor estimate,
-whose compare, clip, subtract and add run in one cycle, and without the
-offset that path would miss by 0.85 ns. Every other memory has more than
-1.4 ns on both sides either way, so its offset neither helps nor harms
-setup. We keep those at the same -1.0 ns because they share the branch
-structure and its cross-corner scaling with the power memory, and the
-check of the read data against the SRAM model holds at that offset. A
-smaller offset would serve them as well.
+Slacks in ns, ss_100C_1v60, layout of commit ``1c70bbd`` (release 1.1). The
+power memory needs its offset. Its capture registers start the noise-floor
+estimate, whose compare, clip, subtract and add run in one cycle, and
+without the offset that path would miss by 0.40 ns. Every other memory has
+more than 1.4 ns on both sides either way, so its offset neither helps nor
+harms setup. We keep those at the same -1.0 ns because they share the branch
+structure and its cross-corner scaling with the power memory, and the check
+of the read data against the SRAM model holds at that offset. A smaller
+offset would serve them as well.
 
 ``flow/cts.tcl`` makes no other register offset. The clock gates are copied
 to the clusters they feed, and their registers are balanced to the latest
@@ -201,9 +201,9 @@ out exceptions with ``-through`` or ``-to``, so the crossing bounds of
 Schedule as delivered
 ---------------------
 
-Measured by ``make check-clocks`` on the final layout of commit ``095bae4``,
-which commit ``8333017`` rebuilds unchanged and signs off
-(``runs/signoff_third.rst``). Each value is the middle arrival minus the mean
+Measured by ``make check-clocks`` on the final layout of release 1.1, in
+the clean-checkout ``make signoff`` of commit ``1c70bbd``
+(``runs/release_1_1.rst``). Each value is the middle arrival minus the mean
 of the free registers, in ns. For the capture registers it is the register
 farthest from the plan. The reason of each offset is in the section Reasons
 from the paths.
@@ -211,28 +211,30 @@ from the paths.
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 wrapper, pins                   ss plan  ss     tt plan  tt     ff plan  ff     reason
 =============================== ======== ====== ======== ====== ======== ====== ========================================
-``u_range.g_buffer[0]`` clk0    -1.00    -0.980 -0.58    -0.540 -0.41    -0.360 shared branch scheme, no setup need
-``u_range.g_buffer[0]`` capture -1.00    -0.981 -0.58    -0.538 -0.41    -0.357
-``u_range.g_buffer[1]`` clk0    -1.00    -0.929 -0.58    -0.504 -0.41    -0.341 shared branch scheme, no setup need
-``u_range.g_buffer[1]`` capture -1.00    -0.930 -0.58    -0.502 -0.41    -0.338
-``u_range.g_buffer[2]`` clk0    -1.00    -0.960 -0.58    -0.532 -0.41    -0.355 shared branch scheme, no setup need
-``u_range.g_buffer[2]`` capture -1.00    -0.962 -0.58    -0.529 -0.41    -0.351
-``u_range.g_buffer[3]`` clk0    -1.00    -1.107 -0.58    -0.599 -0.41    -0.405 shared branch scheme, no setup need
-``u_range.g_buffer[3]`` capture -1.00    -1.114 -0.58    -0.600 -0.41    -0.401
-``g_line[0]`` clk0              -1.00    -0.915 -0.58    -0.508 -0.41    -0.343 shared branch scheme, no setup need
-``g_line[0]`` capture           -1.00    -0.950 -0.58    -0.528 -0.41    -0.359
-``g_line[1]`` clk0              -1.00    -1.086 -0.58    -0.610 -0.41    -0.419 shared branch scheme, no setup need
-``g_line[1]`` capture           -1.00    -1.054 -0.58    -0.591 -0.41    -0.404
-``u_coef`` clk0                 -1.00    -1.059 -0.58    -0.597 -0.41    -0.401 shared branch scheme, no setup need
-``u_coef`` capture              -1.00    -1.072 -0.58    -0.603 -0.41    -0.404
-``u_power`` clk0                -1.00    -1.031 -0.58    -0.587 -0.41    -0.410 noise-floor path: +0.151 ns with the
-``u_power`` clk1                -1.00    -1.049 -0.58    -0.593 -0.41    -0.411 offset, -0.849 ns without
-``u_power`` capture             -1.00    -1.050 -0.58    -0.593 -0.41    -0.408
+``u_range.g_buffer[0]`` clk0    -1.00    -0.956 -0.58    -0.525 -0.41    -0.346 shared branch scheme, no setup need
+``u_range.g_buffer[0]`` capture -1.00    -0.966 -0.58    -0.529 -0.41    -0.346
+``u_range.g_buffer[1]`` clk0    -1.00    -0.984 -0.58    -0.536 -0.41    -0.362 shared branch scheme, no setup need
+``u_range.g_buffer[1]`` capture -1.00    -0.986 -0.58    -0.534 -0.41    -0.359
+``u_range.g_buffer[2]`` clk0    -1.00    -1.031 -0.58    -0.572 -0.41    -0.382 shared branch scheme, no setup need
+``u_range.g_buffer[2]`` capture -1.00    -1.039 -0.58    -0.568 -0.41    -0.378
+``u_range.g_buffer[3]`` clk0    -1.00    -0.923 -0.58    -0.505 -0.41    -0.345 shared branch scheme, no setup need
+``u_range.g_buffer[3]`` capture -1.00    -0.932 -0.58    -0.507 -0.41    -0.343
+``g_line[0]`` clk0              -1.00    -1.149 -0.58    -0.649 -0.41    -0.445 shared branch scheme, no setup need
+``g_line[0]`` capture           -1.00    -1.121 -0.58    -0.632 -0.41    -0.433
+``g_line[1]`` clk0              -1.00    -1.079 -0.58    -0.587 -0.41    -0.396 shared branch scheme, no setup need
+``g_line[1]`` capture           -1.00    -1.104 -0.58    -0.605 -0.41    -0.411
+``u_coef`` clk0                 -1.00    -1.105 -0.58    -0.630 -0.41    -0.425 shared branch scheme, no setup need
+``u_coef`` capture              -1.00    -1.127 -0.58    -0.642 -0.41    -0.431
+``u_power`` clk0                -1.00    -1.133 -0.58    -0.637 -0.41    -0.440 noise-floor path: +0.605 ns with the
+``u_power`` clk1                -1.00    -1.068 -0.58    -0.595 -0.41    -0.405 offset, -0.395 ns without
+``u_power`` capture             -1.00    -1.097 -0.58    -0.614 -0.41    -0.422
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 
 ``g_line[i]`` stands for ``u_chan.u_mac.g_line[i].u_line``, ``u_coef`` for
 ``u_chan.u_mac.u_coef`` and ``u_power`` for ``u_exc.u_power``. Every offset
-lies within 0.115 ns of its plan at every corner, against the 0.15 ns
-allowed. The insertion at ss is 3.600 ns, and the skew of the free registers
-is 0.330, 0.185 and 0.131 ns at ss, tt and ff.
+lies within 0.149 ns of its plan at every corner, against the 0.15 ns
+allowed. The one nearest the tolerance is ``g_line[0]``'s ``clk0`` at ss,
+whose branch the ECO round leaves as it is (section Setting the branches on
+the routed layout). The insertion at ss is 3.719 ns, and the skew of the
+free registers is 0.320, 0.178 and 0.123 ns at ss, tt and ff.
 
