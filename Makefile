@@ -160,7 +160,7 @@ signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 # to the placed one, and equivalence runs both proofs on the same placed
 # netlist. The scan flush shifts a pattern through every chain of the placed
 # netlist.
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 PLACED_NETLIST := $(PLACED_ODB:.odb=.v)
 ROUTED_NETLIST := $(PNR_DIR)/$(TOP).v
@@ -170,19 +170,19 @@ EQ_ROUTED_DIR := $(EQ_DIR)/routed
 SCAN_FLUSH_NETLIST ?= $(PLACED_NETLIST)
 SCAN_FLUSH_DIR := $(BUILD)/scan_flush
 
-.PHONY: eqcheck equivalence equivalence-routed scan-flush
+.PHONY: equivalence-placed equivalence equivalence-routed scan-flush
 
 $(PLACED_NETLIST): $(PLACED_ODB)
 	$(call write_placed_netlist,$<,$@)
 
-eqcheck: $(EQ_NETLIST) $(NETLIST)
-	$(call run_eqcheck,$(EQ_NETLIST),$(EQ_DIR))
+equivalence-placed: $(EQ_NETLIST) $(NETLIST)
+	$(call run_equivalence,$(EQ_NETLIST),$(EQ_DIR))
 
 equivalence-routed: $(PLACED_NETLIST) $(ROUTED_NETLIST)
-	$(call run_eqcheck_routed,$(PLACED_NETLIST),$(ROUTED_NETLIST),$(EQ_ROUTED_DIR))
+	$(call run_equivalence_routed,$(PLACED_NETLIST),$(ROUTED_NETLIST),$(EQ_ROUTED_DIR))
 
 equivalence:
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equivalence-placed EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) equivalence-routed
 
 scan-flush: $(SCAN_FLUSH_NETLIST)

@@ -28,7 +28,7 @@ Global-route overflow
 ---------------------
 
 Detailed routing starts from the global route, which reports the gcell edges
-over their adjusted capacity (GRT-9010) and writes them to
+over their adjusted capacity and writes them to
 ``build/pnr/reports/route_congestion.rpt``. Each attempt was judged at global
 route and run through to the ECO from the same netlist.
 

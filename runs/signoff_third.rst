@@ -28,14 +28,15 @@ sign-off took 27 minutes and the whole target 32 minutes. Verdict:
      power_mw=194.85 period_ns=9.7656 setup_slack_ns=0.21671 hold_slack_ns=0.17632
    SIGNOFF PASS buea_crx: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-The own checks that followed in the same target:
+The own checks that followed in the same target (the placed-netlist
+equivalence proof passed in 26 s, exit 0, between the floorplan and scan
+checks):
 
 .. code-block:: text
 
    RESETX PASS
    PASS utilization: 53.1% (1.016 mm2 of cells over 1.912 mm2 outside macros and halos), placed window 50.0..54.0%
    PASS utilization: 55.5% (1.061 mm2 of cells over 1.912 mm2 outside macros and halos), final window 54.0..56.0%
-   eqcheck: exit 0 after 26 s          (placed netlist against the RTL)
    scan flush: 17 passed, 0 failed
    PASS  hold buffers 2073 cells, 10646 um2, 1.00% of 1061063 um2 of standard cells, limit 2.0%
    PASS  ss_100C_1v60  insertion, limit 4.000 ns      3.600 ns
@@ -97,7 +98,7 @@ scan-in paths carry the 40% budget that the scan ports keep in ``func``.
 Not checked here
 ----------------
 
-The routed netlist was not proved by ``make eqcheck``, which takes the
-placed netlist (``tools/README.rst``, section Equivalence); the sign-off's
+The routed netlist was not proved by the own equivalence check, which then
+took the placed netlist (``tools/README.rst``, section Equivalence); the sign-off's
 equiv and rtl checks passed on it. Global routing left one track of
 overflow, which detailed routing cleared.
