@@ -60,9 +60,10 @@ a core width of 5317 sites (2445.82 um), so the die is 2467.58 x 1762.56 um,
 4.349 mm2 at 1.400:1. Its core is 2445.82 x 1740.80 um (4.258 mm2), which
 leaves 1.912 mm2 outside the macros and halos, so 1.057 mm2 reads 55.3%.
 
-The final layout of this outline measures 1.065 mm2 of cells, 55.7%. The
-placed design measures 1.015 mm2, 53.1%, and the clock tree, hold buffers
-and timing repair add about 5% to it. The check holds a placed design to 50%
+The final layout of this outline in release 1.1 (commit ``1c70bbd``)
+measures 1.069 mm2 of cells, 55.9%. Its placed design measures 1.016 mm2,
+53.2%, and the clock tree, hold buffers and timing repair add about 5% to
+it. The check holds a placed design to 50%
 to 54% and a final one to 54% to 56%.
 
 The south tier sits 1.18 um above the core bottom and the north tier 5.18 um

@@ -73,10 +73,13 @@ pin edge, while the block's output registers only see that edge L later:
   hold its data L longer after its edge.
 
 The table ADC front end clocked from the pin works this out at each corner and
-sets the block's own ADC output arrival against both limits. On the final layout
-the outputs miss the limit from the pin at ss and tt, so the ADC port only works
-with a balanced front end. The same holds for the host and the ring, whose budgets
-leave more room but whose registers see the same shift by their clock's mean.
+sets the block's own ADC output arrival against both limits, before the 0.293 ns
+clock uncertainty of ``func.sdc``. On the layout of release 1.1 the outputs
+arrive 4.977 ns after the pin edge at ss and miss the limit from the pin by
+1.561 ns, while they meet the balanced limit by 1.847 ns. At tt and ff they meet
+both. At the slow corner the ADC port therefore only works with a balanced front
+end. The same holds for the host and the ring, whose budgets leave more room but
+whose registers see the same shift by their clock's mean.
 
 Resets
 ------
@@ -271,8 +274,9 @@ Open items
 * The IR drop was measured with every strap end ideal. A drop with the chip's
   ring, or with one edge fed, has not been run.
 * The views were read back only by the router's timer, which wrote them.
-* Global routing of the final layout leaves one track of overflow at the
-  coefficient memory's south-west corner, which detailed routing clears.
+* Global routing of the final layout leaves 4 tracks of overflow, one at the
+  coefficient memory's south-west corner and three on the channelizer's FFT
+  nets in the band gap and between N2 and N3, which detailed routing clears.
 
 Layout figures
 --------------

@@ -129,3 +129,34 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - ``-``
      - ``-``
      - equivalence_routed.rst
+   * - pin plan by interface and bit order, ADC registers at the pins,
+       slew repair in the ECO
+     - ``8feca8d`` to ``04109f8``
+     - GDS
+     - +0.079 (ss, after ECO, flow's extraction)
+     - 0
+     - +0.157 (ff)
+     - 4 tracks
+     - 0
+     - ``-``
+     - closure_pins.rst
+   * - release 1.1 whole sign-off, SIGNOFF PASS, ``--record``
+     - ``1c70bbd``, clean checkout
+     - GDS, sign-off
+     - +0.246 (ss)
+     - 0
+     - +0.163 (ff)
+     - 4 tracks (cleared by the router)
+     - 0
+     - 1.069
+     - release_1_1.rst
+   * - release 1.1, ``--release``
+     - ``cad2d87`` (layout of ``1c70bbd``)
+     - GDS, sign-off
+     - +0.246 (ss)
+     - 0
+     - +0.163 (ff)
+     - 4 tracks (cleared by the router)
+     - 0
+     - 1.069
+     - release_1_1.rst
