@@ -262,7 +262,7 @@ DAMAGED_CORNER := tt_025C_1v80
 PIN_TABLE := doc/pins.rst
 INTEGRATION_FIGURES := doc/integration_figures.rst
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
-SIGNOFF_RUN ?= the whole sign-off of the layout of commit 75bd66f
+SIGNOFF_RUN ?= the whole sign-off of this layout
 
 .PHONY: check-views check-views-damaged pin-table integration-figures
 
@@ -296,7 +296,8 @@ pin-table: $(FINAL_DEF)
 
 integration-figures:
 	python3 scripts/integration_figures.py --clocks $(CLOCKS_DIR) --views-check $(VIEW_CHECK_DIR) \
-	  --netlist $(FINAL_NETLIST) --sdc $(SDC_FUNC) --signoff $(SIGNOFF_DIR) --run "$(SIGNOFF_RUN)" \
+	  --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --lef $(VIEWS_DIR)/$(TOP).lef \
+	  --sdc $(SDC_FUNC) --signoff $(SIGNOFF_DIR) --run "$(SIGNOFF_RUN)" \
 	  --corners "$(VIEW_CORNERS)" --output $(INTEGRATION_FIGURES)
 
 # FAULT DAMAGE

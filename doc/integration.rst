@@ -1,12 +1,13 @@
 Buea-CRX integration
 ====================
 
-Buea-CRX goes into the chip as one hard block of 2467.58 x 1762.56 um with 118
-signal pins and two supplies. The ADC front end meets it on the west edge, the
-GPS timing unit on the north edge, and the host fabric and the register ring on
-the east edge. The scan ports are on the south edge. The abstract blocks every
-layer from li1 to met5 over the whole block, so the chip routes around it and
-feeds it at the ends of its met5 straps on the west and east edges.
+Buea-CRX goes into the chip as one hard block with 118 signal pins and two
+supplies. Its outline, taken from the final layout, heads the Layout figures at
+the end. The ADC front end meets it on the west edge, the GPS timing unit on
+the north edge, and the host fabric and the register ring on the east edge. The
+scan ports are on the south edge. The abstract blocks every layer from li1 to
+met5 over the whole block, so the chip routes around it and feeds it at the
+ends of its met5 straps on the west and east edges.
 
 These notes give what the chip team needs to place, clock, reset, test and feed
 the block. Figures that come from the layout are collected under Layout figures
