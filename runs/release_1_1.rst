@@ -204,6 +204,13 @@ both equivalence proofs (33 s and 3 s), the scan flush, the hold-buffer and
 clock checks, and the sign-off's routing, antenna, slack, electrical and
 clock checks.
 
+The same ran again, alone on the machine, in a clean checkout of
+``b29db33``, after the placed-netlist proof's make target was renamed. It
+passed in 13 minutes with exit 0, with the two proofs in 22 s and 2 s. On
+that build, ``signoff run signoff/buea_crx.toml --only faults`` with its
+own ``--out`` then passed 9 of 9 faults, ``swapped_routed_gate`` through
+the renamed make include among them.
+
 A first attempt on ``1c70bbd`` in the same empty environment stopped at
 the GDS merge, because ``PYTHON_EXE`` was unset and the recipe ran
 ``flow/gds.py`` as a command. Since ``cad432f`` the Makefile falls back to
