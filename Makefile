@@ -22,7 +22,7 @@ RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_L
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench gain-bench reset-x early ci signoff signoff-1.1 signoff-1.2 clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -129,20 +129,38 @@ reset-x:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench
 
+gain-bench: gain-src
+	signoff run $(GAIN_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_gain_bench
+
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-ci: bench reset-x synth gds early check-floorplan
-	$(MAKE) equivalence
-	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
-	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
-	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
-	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,slack,electrical,clocks --out $(BUILD)/signoff_layout
+# CI checks the ECO of release 1.2: its bench, mutants and coverage, the
+# release 1.1 flow through routing, the ECO layout, the two-step proof, the
+# own checks and the layout's sign-off checks.
+ci: gain-bench synth route early check-floorplan
+	$(MAKE) gain-gds
+	$(MAKE) gain-equivalence
+	$(MAKE) gain-checks
+	signoff run $(GAIN_CONFIG) --only routing,antenna,slack,electrical,clocks,frozen --out $(BUILD)/signoff_gain_layout
 
 # The whole sign-off, then the project's own checks of what it does not
 # measure. A miss of an own check passes only while signoff/pending lists it.
-# SIGNOFF_FLAGS can add --record or --release.
-signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
+# SIGNOFF_FLAGS can add --record or --release. SIGNOFF_RELEASE picks the
+# release: 1.2, the GAIN.headroom ECO on the release 1.1 layout, or 1.1
+# alone.
+SIGNOFF_RELEASE ?= 1.2
+
+signoff: signoff-$(SIGNOFF_RELEASE)
+
+signoff-1.2: $(NETLIST) $(PNR_DIR)/$(TOP).def gain-gds
+	signoff run $(GAIN_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) gain-equivalence
+	$(MAKE) gain-checks
+	$(MAKE) $(GAIN_MADE) views $(GAIN_CHECK_VARS)
+	$(MAKE) $(GAIN_MADE) check-views $(GAIN_CHECK_VARS)
+
+signoff-1.1: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-x check-floorplan
 	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
@@ -308,3 +326,5 @@ integration-figures:
 fault-sram-clock-delay:
 	$(call run_layout,tests/faults/delay_sram_clock.tcl,$(PNR_DIR)/fault_damage.log,ODB_IN=$(FINAL_ODB) ODB_OUT=$(FINAL_ODB).damaged)
 	mv $(FINAL_ODB).damaged $(FINAL_ODB)
+
+include eco/eco.mk

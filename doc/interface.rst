@@ -54,6 +54,13 @@ block is out of reset. ``adc_ovr`` is sampled the same way. A change of
 for that one cycle. During ``rst_smp_n`` and in the two cycles after its
 release both outputs are 0 and the samples are ignored.
 
+With ``GAIN.headroom`` (``h``) from 1 to 3, a sample that does not fit in
+``14 - h`` signed bits holds the attenuation like an overrange. It restarts
+the decay count, and a step down that was due at the edge after it does not
+come. It never steps the attenuation up and is not counted in ``ADC_OVR``.
+The exact cycles are in the specification, sections Decay count and
+Headroom.
+
 Range output
 ------------
 

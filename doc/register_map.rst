@@ -69,7 +69,8 @@ address        name             acc  default      content
 0x0102         PPS_PERIOD       RW   102400000    bits 26:0 nominal clk_smp cycles per PPS
 0x0103         PPS_TOL          RW   256          bits 15:0 accepted deviation in cycles
 0x0104         EXCISION         RW   0x00000144   bits 3:0 ASHIFT, 7:4 TH, 8 BLANK_EN
-0x0105         GAIN             RW   0x00011410   bits 7:0 hold, 12:8 decay, 16 enable
+0x0105         GAIN             RW   0x00011410   bits 7:0 hold, 12:8 decay, 16 enable,
+                                                  21:20 headroom
 0x0180         STATUS           R    0            bit 0 time valid, bit 1 settings loaded,
                                                   bit 8 + s lane ``s`` busy (sweeping, or holding
                                                   samples that the channelizer has not taken)
@@ -92,6 +93,9 @@ address        name             acc  default      content
 ``s`` runs from 0 to ``LANES - 1``, that is 0 to 3 in the built design, so
 the slot registers lie in 0x0200 to 0x0233. Slot addresses of absent lanes
 are unmapped. With ``GAIN.enable`` at 0 the attenuation stays at 0.
+``GAIN.headroom`` (from release 1.2) holds the attenuation while samples are
+near full scale, as the specification defines in its section Headroom. At 0,
+its default, the loop behaves as in release 1.1.
 
 Status registers 0x0180 to 0x0184 and 0x0186 are kept in ``clk_smp`` and
 copied to the ring side continuously through a second handshake, so a read

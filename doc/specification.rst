@@ -595,11 +595,12 @@ Gain loop and blanking strobe
 
 ``adc_atten`` starts at 0. When the registered ``adc_ovr`` is 1 and
 ``adc_atten`` is below 31, the attenuation steps up by one, at most once in
-``GAIN.hold`` cycles. After ``2**GAIN.decay`` cycles without overrange it
-steps down by one, down to 0. A change of ``adc_atten`` leaves the block
-two edges after the edge that samples ``adc_ovr`` high, within the
-requirement of four cycles. ``adc_blank`` is high in the cycle in which
-``adc_atten`` changes. During ``rst_smp_n`` both outputs are 0.
+``GAIN.hold`` cycles. After ``2**GAIN.decay`` cycles without overrange (and,
+from release 1.2, without a near-full sample) it steps down by one, down to
+0. A change of ``adc_atten`` leaves the block two edges after the edge that
+samples ``adc_ovr`` high, within the requirement of four cycles.
+``adc_blank`` is high in the cycle in which ``adc_atten`` changes. During
+``rst_smp_n`` both outputs are 0.
 
 The two edges come from the port registers at both ends of the loop. Every
 west-edge port keeps 6.35 ns of its 9.77 ns period outside the block, which
@@ -619,6 +620,61 @@ Counted at the pins, ``adc_ovr`` is valid 3.4 ns before ``E0`` and the new
 ``3.4 + 2 * 9.77 + 3.4 = 26.4`` ns, 2.7 cycles against the 4 allowed. Note
 that the front end's own registers see four cycles, from the edge ``E0 - 1``
 that launches ``adc_ovr`` to the edge ``E2 + 1`` that captures the step.
+
+Decay count
+~~~~~~~~~~~
+
+The decay count restarts at the edge after a sample taken with ``adc_ovr``
+high or near full scale, and at the edge of every step down. Let ``E`` be
+such an edge, and ``d`` the working ``GAIN.decay``. When the samples taken
+at edges ``E`` to ``E + 2**d - 1`` are all free of overrange and near-full
+values, the attenuation register steps down at edge ``E + 2**d`` and
+``adc_atten`` changes at ``E + 2**d + 1``, with ``adc_blank`` high for that
+cycle. The sample taken at ``E + 2**d - 1`` is the one that arrives in the
+cycle in which the count reaches its limit. If it is near full, nothing
+steps at ``E + 2**d``, the count restarts there, and the next step down can
+come at ``E + 2 * 2**d`` at the earliest. With the attenuation at 0 the
+count still restarts at ``E + 2**d``, with nothing to step.
+
+Headroom
+~~~~~~~~
+
+A steady carrier that overranges at attenuation ``k`` and not at ``k + 1``
+makes the loop hunt. It steps up to ``k + 1``, steps down after ``2**d``
+quiet cycles, overranges and steps up again, so every decay period costs a
+clipped sample and two blanked cycles. ``GAIN.headroom`` (``h``, bits 21:20)
+keeps the loop from stepping down while the signal is still near full
+scale.
+
+With ``h`` from 1 to 3, the sample ``x`` in the ADC input port register is
+near full scale when it does not fit in ``14 - h`` signed bits, that is
+when ``x >= 2**(13-h)`` or ``x < -2**(13-h)``. The port register is the one
+that takes ``adc_data`` at the same edge as the overrange port register
+takes ``adc_ovr``.
+
+=== ================================ ================================
+h   near full                        largest values that are not
+=== ================================ ================================
+0   never                            all
+1   ``x >= 4096`` or ``x <= -4097``  4095 and -4096
+2   ``x >= 2048`` or ``x <= -2049``  2047 and -2048
+3   ``x >= 1024`` or ``x <= -1025``  1023 and -1024
+=== ================================ ================================
+
+A near-full sample restarts the decay count as an overrange does and blocks
+a step down at the edge after it. It never steps the attenuation up and is
+not counted in ``ADC_OVR``. A sample with ``adc_ovr`` high that is also near
+full acts as an overrange alone. With ``h = 0``, or with ``GAIN.enable`` at 0,
+the field has no effect, and the block behaves at every port as it did
+without the field.
+
+The working ``h`` is taken from the ``clk_smp`` copy of ``GAIN``, as ``hold``
+and ``decay`` are. A write that changes it applies from the cycle in which
+the working copy changes. The sample taken at the edge that loads the new
+copy is the first judged with the new ``h``, and the decay count carries on
+across the write. ``rst_ring_n`` sets the ring-side field to 0 and leaves
+the working copy. ``rst_smp_n`` sets the working copy to 0, and the reload
+that follows copies the ring-side field again.
 
 Clock gating and scan
 ---------------------
