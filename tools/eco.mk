@@ -22,3 +22,6 @@ define run_register_changes
 	  open(sys.argv[2], "w").write("".join(point + "\n" for point in points)); \
 	  print(f"register changes: {len(points)} points differ")' $(3)/report.json $(3)/points.txt
 endef
+
+# Files of the job above, for the stamp of the stage that runs it.
+REGISTER_CHANGES_FILES := tools/eco.mk tools/eqcheck_changes.tpl
