@@ -57,7 +57,7 @@ gain-synth: gain-src
 # lists every register whose next state differs, and eco/registers.py takes
 # the cones of those and of the new registers from the patched netlist.
 $(GAIN_CHANGES)/inputs.sha256: FORCE | gain-synth $(GAIN_FROZEN_NETLIST)
-	$(call stamp,eco/registers.py tools/eco.mk tools/eqcheck_changes.tpl $(GAIN_FROZEN_NETLIST) $(GAIN_FROZEN_SYNTH)/registers.tsv $(GAIN_NETLIST) $(GAIN_SYNTH_DIR)/registers.tsv,'$(TOOL_VERSIONS)')
+	$(call stamp,eco/registers.py $(REGISTER_CHANGES_FILES) $(GAIN_FROZEN_NETLIST) $(GAIN_FROZEN_SYNTH)/registers.tsv $(GAIN_NETLIST) $(GAIN_SYNTH_DIR)/registers.tsv,'$(TOOL_VERSIONS)')
 
 $(GAIN_CHANGES)/points.txt: $(GAIN_CHANGES)/inputs.sha256
 	@mkdir -p $(GAIN_CHANGES)
