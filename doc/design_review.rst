@@ -7,7 +7,8 @@ severe it was, the fix as it stands in the built design, and the run or
 check that covers it now. Rows 1 to 16 were worked on the plan with six
 lanes, and their failing cases keep the six-lane figures. Rows 10 to 14 come
 from a second reading of the plan. Row 17 comes from the lane count that the
-first synthesis set, which changed the memories and the floorplan.
+first synthesis set, which changed the memories and the floorplan. Rows 18
+to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,39 @@ first synthesis set, which changed the memories and the floorplan.
      - ``size`` check on the synthesized netlist, ``record`` check against
        its 85,021 cells, and ``make check-floorplan`` (macro count and
        slots)
+   * - 18
+     - The routed ECO netlist cannot be proved against the patched RTL
+       directly. Against the RTL, the routed release 1.1 netlist was
+       still undecided after 900 s.
+     - high
+     - Two steps, as for release 1.1. The cone copy is applied to the
+       placed release 1.1 database too, and that netlist, without copies
+       of the clock gates, is proved against the patched RTL. The routed
+       ECO netlist is then proved against it register by register.
+     - ``make gain-equivalence`` in CI and in ``make signoff``, and the
+       fault ``broken_copied_cone``
+   * - 19
+     - Both new ``clk_smp`` registers in one chain give it 1218 flops while
+       others hold 1216, a spread of two within the domain.
+     - medium
+     - Each new register joins a shortest chain of its domain, so chains 7
+       and 10 take one each. The plan stage stops on a spread over one.
+     - ``make gain-checks``: floorplan check (scan domains) and the scan
+       flush through all 16 chains
+   * - 20
+     - At ``h = 1``, ``x = -4096`` fits in 13 signed bits and is not near
+       full, while ``x = -4097`` is. A threshold on ``|x| >= 4096`` would
+       hold the loop on -4096.
+     - medium
+     - The specification defines near full as not fitting in ``14 - h``
+       signed bits, with a table of the values on both sides, and the RTL
+       compares the sample's top ``h + 1`` bits.
+     - bench run ``gain`` (limits at each ``h``), model self-test
+   * - 21
+     - Goals that count only the new gates would fail, because whole cones
+       are replaced: 484 gates are copied and 286 cells removed, for 4 new
+       registers.
+     - medium
+     - The cell and net goals are estimated from the whole cones that
+       ``eco/registers.py`` counts (ECO note, section Estimates).
+     - ``goals`` and ``frozen`` checks of the ECO's sign-off

@@ -201,9 +201,8 @@ out exceptions with ``-through`` or ``-to``, so the crossing bounds of
 Schedule as delivered
 ---------------------
 
-Measured by ``make check-clocks`` on the final layout of release 1.1, in
-the clean-checkout ``make signoff`` of commit ``1c70bbd``
-(``runs/release_1_1.rst``). Each value is the middle arrival minus the mean
+Measured by ``make check-clocks`` on the ECO layout of release 1.2
+(``make gain-checks``, ``runs/release_1_2.rst``). Each value is the middle arrival minus the mean
 of the free registers, in ns. For the capture registers it is the register
 farthest from the plan. The reason of each offset is in the section Reasons
 from the paths.
@@ -213,28 +212,31 @@ wrapper, pins                   ss plan  ss     tt plan  tt     ff plan  ff     
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 ``u_range.g_buffer[0]`` clk0    -1.00    -0.956 -0.58    -0.525 -0.41    -0.346 shared branch scheme, no setup need
 ``u_range.g_buffer[0]`` capture -1.00    -0.966 -0.58    -0.529 -0.41    -0.346
-``u_range.g_buffer[1]`` clk0    -1.00    -0.984 -0.58    -0.536 -0.41    -0.362 shared branch scheme, no setup need
-``u_range.g_buffer[1]`` capture -1.00    -0.986 -0.58    -0.534 -0.41    -0.359
-``u_range.g_buffer[2]`` clk0    -1.00    -1.031 -0.58    -0.572 -0.41    -0.382 shared branch scheme, no setup need
-``u_range.g_buffer[2]`` capture -1.00    -1.039 -0.58    -0.568 -0.41    -0.378
-``u_range.g_buffer[3]`` clk0    -1.00    -0.923 -0.58    -0.505 -0.41    -0.345 shared branch scheme, no setup need
-``u_range.g_buffer[3]`` capture -1.00    -0.932 -0.58    -0.507 -0.41    -0.343
-``g_line[0]`` clk0              -1.00    -1.149 -0.58    -0.649 -0.41    -0.445 shared branch scheme, no setup need
-``g_line[0]`` capture           -1.00    -1.121 -0.58    -0.632 -0.41    -0.433
-``g_line[1]`` clk0              -1.00    -1.079 -0.58    -0.587 -0.41    -0.396 shared branch scheme, no setup need
-``g_line[1]`` capture           -1.00    -1.104 -0.58    -0.605 -0.41    -0.411
-``u_coef`` clk0                 -1.00    -1.105 -0.58    -0.630 -0.41    -0.425 shared branch scheme, no setup need
-``u_coef`` capture              -1.00    -1.127 -0.58    -0.642 -0.41    -0.431
-``u_power`` clk0                -1.00    -1.133 -0.58    -0.637 -0.41    -0.440 noise-floor path: +0.605 ns with the
-``u_power`` clk1                -1.00    -1.068 -0.58    -0.595 -0.41    -0.405 offset, -0.395 ns without
-``u_power`` capture             -1.00    -1.097 -0.58    -0.614 -0.41    -0.422
+``u_range.g_buffer[1]`` clk0    -1.00    -0.985 -0.58    -0.537 -0.41    -0.363 shared branch scheme, no setup need
+``u_range.g_buffer[1]`` capture -1.00    -0.987 -0.58    -0.535 -0.41    -0.360
+``u_range.g_buffer[2]`` clk0    -1.00    -1.032 -0.58    -0.572 -0.41    -0.383 shared branch scheme, no setup need
+``u_range.g_buffer[2]`` capture -1.00    -1.039 -0.58    -0.569 -0.41    -0.378
+``u_range.g_buffer[3]`` clk0    -1.00    -0.925 -0.58    -0.506 -0.41    -0.345 shared branch scheme, no setup need
+``u_range.g_buffer[3]`` capture -1.00    -0.933 -0.58    -0.508 -0.41    -0.344
+``g_line[0]`` clk0              -1.00    -1.144 -0.58    -0.646 -0.41    -0.444 shared branch scheme, no setup need
+``g_line[0]`` capture           -1.00    -1.116 -0.58    -0.629 -0.41    -0.432
+``g_line[1]`` clk0              -1.00    -1.083 -0.58    -0.589 -0.41    -0.398 shared branch scheme, no setup need
+``g_line[1]`` capture           -1.00    -1.108 -0.58    -0.607 -0.41    -0.412
+``u_coef`` clk0                 -1.00    -1.105 -0.58    -0.631 -0.41    -0.425 shared branch scheme, no setup need
+``u_coef`` capture              -1.00    -1.129 -0.58    -0.643 -0.41    -0.432
+``u_power`` clk0                -1.00    -1.134 -0.58    -0.638 -0.41    -0.440 noise-floor path: +0.605 ns with the
+``u_power`` clk1                -1.00    -1.069 -0.58    -0.596 -0.41    -0.406 offset, -0.395 ns without
+``u_power`` capture             -1.00    -1.099 -0.58    -0.615 -0.41    -0.422
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 
 ``g_line[i]`` stands for ``u_chan.u_mac.g_line[i].u_line``, ``u_coef`` for
 ``u_chan.u_mac.u_coef`` and ``u_power`` for ``u_exc.u_power``. Every offset
-lies within 0.149 ns of its plan at every corner, against the 0.15 ns
+lies within 0.144 ns of its plan at every corner, against the 0.15 ns
 allowed. The one nearest the tolerance is ``g_line[0]``'s ``clk0`` at ss,
 whose branch the ECO round leaves as it is (section Setting the branches on
-the routed layout). The insertion at ss is 3.719 ns, and the skew of the
-free registers is 0.320, 0.178 and 0.123 ns at ss, tt and ff.
+the routed layout). It read -1.149 ns on release 1.1, and the ECO of
+release 1.2, which holds the clock wiring (ECO note, section Routing and
+held wiring), moved every offset by 5 ps at most. The insertion at ss is
+3.724 ns, and the skew of the free registers is 0.321, 0.178 and 0.124 ns
+at ss, tt and ff.
 

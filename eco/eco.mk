@@ -144,3 +144,19 @@ gain-checks: $(GAIN_ODB) $(GAIN_GDS)
 	$(MAKE) --no-print-directory $(GAIN_MADE) scan-flush SCAN_FLUSH_NETLIST=$(GAIN_ROUTED) SCAN_FLUSH_DIR=$(GAIN_DIR)/scan_flush
 	scripts/pending_gate.sh check_hold -- $(MAKE) --no-print-directory $(GAIN_MADE) check-hold $(GAIN_CHECK_VARS)
 	scripts/pending_gate.sh check_clocks -- $(MAKE) --no-print-directory $(GAIN_MADE) check-clocks $(GAIN_CHECK_VARS)
+
+# PICTURE, PIN TABLE AND INTEGRATION FIGURES OF THE ECO LAYOUT
+GAIN_PICTURE := $(GAIN_DIR)/$(TOP).png
+
+.PHONY: gain-picture gain-pin-table gain-integration-figures
+
+gain-picture: $(GAIN_DEF)
+	BUILD_DIR=$(GAIN_PNR) DEF_IN=$(GAIN_DEF) PICTURE=$(GAIN_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(GAIN_PNR)/picture.log 2>&1 \
+	  || { tail -n 20 $(GAIN_PNR)/picture.log; exit 1; }
+
+gain-pin-table:
+	$(MAKE) --no-print-directory $(GAIN_MADE) pin-table $(GAIN_CHECK_VARS)
+
+gain-integration-figures:
+	$(MAKE) --no-print-directory $(GAIN_MADE) integration-figures $(GAIN_CHECK_VARS) SIGNOFF_DIR=$(BUILD)/signoff/buea_crx-gain
