@@ -138,8 +138,9 @@ the layout's list, and ``make gain-checks`` fails where the two part.
 Estimates
 ---------
 
-The cell and net goals of the ECO's sign-off were set from the counts of
-``eco/registers.py`` before the layout ran.
+The cell goals of the ECO's sign-off were set from the counts of
+``eco/registers.py`` before the layout ran, and the net goal after the first
+whole sign-off, as said below the table.
 
 ================= ========= ========= =====================================================
 figure            min       max       derivation
@@ -150,11 +151,23 @@ cells_removed     265       400       265 frozen gates that only the replaced co
                                       and up to half again for the repair and hold buffers
                                       that the layout added to them
 cells_moved       0         0         every start cell is locked
-nets_rerouted     600       1000      488 nets inside the cones, 139 that enter them and
-                                      about 16 for the new registers' clock, reset, scan
-                                      enable and chain links, and up to half again for
-                                      repair and for wires that the router moves
+nets_rerouted     1000      1600      515 new nets, 286 nets of removed cells, 232 nets
+                                      whose pins changed and 363 that the router moved
+                                      beside the changes, and up to 15% more
 ================= ========= ========= =====================================================
+
+The first estimate of ``nets_rerouted`` was 600 to 1000: 488 nets inside the
+cones, 139 that enter them, about 16 for the new registers' clock, reset,
+scan enable and chain links, and half again. The first whole sign-off of
+the ECO layout read 1413 and failed the goal. A count of the layout's wires
+against the start database found what the estimate had left out: the 286
+nets of the removed cells, which count as rerouted once their wires are
+gone, and 363 nets whose pins did not change but whose wires the router
+moved to clear its own violations beside the new wires (349 signal nets and
+14 clock leaves). The bounds above are the second estimate, from those
+counts. Holding every unchanged net, and not only the clock nets, cut the
+moved nets from 363 to 279 and was not kept, since it gains little for the
+time that copying 105,000 nets takes.
 
 Proof
 -----

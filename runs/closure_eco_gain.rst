@@ -89,6 +89,26 @@ locked only around the first legalization. The ``frozen`` check's placement
 item forbids both. Locking every start cell but the fillers for the whole
 run fixed that.
 
+First whole sign-off
+--------------------
+
+The whole sign-off of the ECO configuration on this layout passed every
+check but two. ``record`` had no row for the configuration yet, and the goal
+on rerouted nets failed::
+
+   FAIL  goals        12 of 13 items passed, 0 s
+           fail nets_rerouted/max: 1413 (at most 1000)
+
+The other figures: cells added 515, removed 286, resized 0, moved 0, setup
++0.246 ns at ss and hold +0.160 ns at ff, faults 9 of 9. A comparison of
+every net's wires with the start database counted 515 new nets, 286 nets
+gone with the removed cells, 232 nets whose pins changed and 363 whose pins
+did not change but whose wires the router moved, 14 of them clock leaves.
+The estimate had left out the second and the fourth kind, and the goal now
+takes them (ECO note, section Estimates). A run that held every unchanged
+net as a special wire, not only the clock nets, moved 279 such nets instead
+of 363, and was dropped.
+
 Checks seen to fail
 -------------------
 

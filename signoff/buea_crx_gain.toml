@@ -415,10 +415,13 @@ max = 400
 figure = "cells_moved"
 max = 0
 
+# The first estimate of rerouted nets, 600 to 1000, left out the nets of the
+# removed cells and the nets that the router moves beside the changes; the
+# first whole run read 1413 (ECO note, section Estimates).
 [[goal]]
 figure = "nets_rerouted"
-min = 600
-max = 1000
+min = 1000
+max = 1600
 
 # FAULTS
 # One fault for each own check that runs on the ECO layout, and one for the
