@@ -153,7 +153,7 @@ SIGNOFF_RELEASE ?= 1.2
 
 signoff: signoff-$(SIGNOFF_RELEASE)
 
-signoff-1.2: $(NETLIST) $(PNR_DIR)/$(TOP).def gain-gds $(GAIN_PLACED)
+signoff-1.2: $(NETLIST) $(PNR_DIR)/$(TOP).def gain-gds gain-placed
 	signoff run $(GAIN_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) gain-equivalence
 	$(MAKE) gain-checks

@@ -32,7 +32,7 @@ GAIN_COPIED := rtl model tb tests
 GAIN_REGISTER_ARGS = $(addprefix --liberty ,$(EQ_LIBS)) --frozen $(GAIN_FROZEN_NETLIST) --frozen-registers $(GAIN_FROZEN_SYNTH)/registers.tsv \
   --patched $(GAIN_NETLIST) --patched-registers $(GAIN_SYNTH_DIR)/registers.tsv
 
-.PHONY: gain-src gain-synth gain-layout gain-gds gain-equivalence gain-equivalence-placed gain-equivalence-routed gain-checks gain-frozen-list
+.PHONY: gain-src gain-synth gain-layout gain-gds gain-placed gain-equivalence gain-equivalence-placed gain-equivalence-routed gain-checks gain-frozen-list
 
 # PATCHED SOURCES
 # The copy holds the frozen RTL, model, testbench and test cases with every
@@ -118,6 +118,8 @@ $(GAIN_PLACED): $(GAIN_DIR)/placed.sha256
 # The sub-makes below take the ECO's files as made, with -o, so that
 # their overrides never rebuild a stage of the release 1.1 flow.
 GAIN_MADE := $(addprefix -o ,$(GAIN_NETLIST) $(GAIN_PLACED) $(GAIN_ODB) $(GAIN_DEF) $(GAIN_ROUTED) $(GAIN_GDS))
+
+gain-placed: $(GAIN_PLACED)
 
 gain-equivalence-placed: $(GAIN_PLACED) gain-synth
 	$(MAKE) --no-print-directory $(GAIN_MADE) equivalence-placed EQ_NETLIST=$(GAIN_PLACED) NETLIST=$(GAIN_NETLIST) \
