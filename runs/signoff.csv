@@ -14,3 +14,22 @@ buea_crx,setup_slack_ns,0.245955
 buea_crx,synth_cells,85021
 buea_crx,timed_endpoints,74520
 buea_crx,wire_length_um,4.35456e+06
+buea_crx-gain,bench_block_cycles,406
+buea_crx-gain,bench_hunt_blanks_h0,28
+buea_crx-gain,bench_hunt_blanks_h1,0
+buea_crx-gain,bench_hunt_blanks_h2,0
+buea_crx-gain,bench_hunt_blanks_h3,0
+buea_crx-gain,cell_area_um2,1.07039e+06
+buea_crx-gain,core_area_um2,4.25688e+06
+buea_crx-gain,die_area_um2,4.34926e+06
+buea_crx-gain,die_aspect_ratio,1.4
+buea_crx-gain,excepted_endpoints,890
+buea_crx-gain,exceptions,25
+buea_crx-gain,hold_slack_ns,0.159663
+buea_crx-gain,max_delays_ns,9.76562
+buea_crx-gain,period_ns,9.76562
+buea_crx-gain,power_mw,196.086
+buea_crx-gain,setup_slack_ns,0.245954
+buea_crx-gain,synth_cells,84147
+buea_crx-gain,timed_endpoints,74540
+buea_crx-gain,wire_length_um,4.38535e+06
