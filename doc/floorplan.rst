@@ -63,8 +63,9 @@ leaves 1.912 mm2 outside the macros and halos, so 1.057 mm2 reads 55.3%.
 The final layout of this outline in release 1.1 (commit ``1c70bbd``)
 measures 1.069 mm2 of cells, 55.9%. Its placed design measures 1.016 mm2,
 53.2%, and the clock tree, hold buffers and timing repair add about 5% to
-it. The check holds a placed design to 50%
-to 54% and a final one to 54% to 56%.
+it. The ECO of release 1.2 adds 1,309 um2 net, for 1.070 mm2 and 55.99%,
+which leaves about 270 um2 under the window's top (ECO note). The check
+holds a placed design to 50% to 54% and a final one to 54% to 56%.
 
 The south tier sits 1.18 um above the core bottom and the north tier 5.18 um
 under the core top, both inside their halos, as the SRAM edge rule below

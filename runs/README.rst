@@ -160,3 +160,33 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 1.069
      - release_1_1.rst
+   * - ECO layout of release 1.2, first whole sign-off
+     - ``dc4389e``
+     - ECO, GDS, sign-off (goal on rerouted nets failed)
+     - +0.246 (ss)
+     - 0
+     - +0.160 (ff)
+     - ``-`` (incremental)
+     - 0
+     - 1.070
+     - closure_eco_gain.rst
+   * - release 1.2, ``--record``, first attempt
+     - ``8d1c232``
+     - GDS, sign-off (one fault's clean pass failed)
+     - +0.246 (ss)
+     - 0
+     - +0.160 (ff)
+     - ``-`` (incremental)
+     - 0
+     - 1.070
+     - release_1_2.rst
+   * - release 1.2, ``--record``
+     - ``38f2c4e``
+     - GDS, sign-off, own checks, views
+     - +0.246 (ss)
+     - 0
+     - +0.160 (ff)
+     - ``-`` (incremental)
+     - 0
+     - 1.070
+     - release_1_2.rst
