@@ -18,8 +18,8 @@ The record run gave SIGNOFF PASS in 2200 s for the whole target::
    PASS  faults       9 of 9 items passed, 74 s
    SIGNOFF PASS buea_crx-gain: 31 passed; not applicable: rebuilt, levels, record
 
-and every own check on the ECO layout passed: both proofs (``eqcheck: exit
-0`` after 32 s and 2 s), ``RESETX PASS`` on the patched RTL, the floorplan
+and every own check on the ECO layout passed: both proofs (in 32 s and
+2 s), ``RESETX PASS`` on the patched RTL, the floorplan
 check (0 failed, utilization 55.99%), the removed-cell list, the scan flush
 of all 17,877 flops, the hold-buffer share (1.05%), the clock check at
 three corners, and the read-back of the hand-off views. ``runs/signoff.csv``
