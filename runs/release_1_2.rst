@@ -23,9 +23,12 @@ and every own check on the ECO layout passed: both proofs (in 32 s and
 check (0 failed, utilization 55.99%), the removed-cell list, the scan flush
 of all 17,877 flops, the hold-buffer share (1.05%), the clock check at
 three corners, and the read-back of the hand-off views. ``runs/signoff.csv``
-as it wrote it is commit ``da65f0d``. The ``--release`` run on ``da65f0d``
-was started on the same build and had not ended when this record was
-written.
+as it wrote it is commit ``da65f0d``. ``signoff run
+signoff/buea_crx_gain.toml --release`` on ``da65f0d``, in the same checkout
+under ``/work`` so that the lock was compared, then gave::
+
+   SIGNOFF PASS buea_crx-gain: 32 passed; not applicable: rebuilt, levels
+
 
 A first attempt at ``8d1c232`` failed one fault's clean pass::
 
