@@ -4,9 +4,8 @@ verilog_design2_top: '@TOP@'
 liberty_files: [@LIBS@]
 
 # CLAIM
-# Registers are paired by name and compared from the first frame, so every
-# register whose next state differs is listed, however synthesis rebuilt the
-# logic in front of it.
+# Registers are paired by name and compared from the first frame. Each
+# difference that this comparison proves must be on the sweep's list.
 registers: paired
 max_reported_differences: 100000
 
