@@ -32,7 +32,7 @@ GAIN_COPIED := rtl model tb tests
 GAIN_REGISTER_ARGS = $(addprefix --liberty ,$(EQ_LIBS)) --frozen $(GAIN_FROZEN_NETLIST) --frozen-registers $(GAIN_FROZEN_SYNTH)/registers.tsv \
   --patched $(GAIN_NETLIST) --patched-registers $(GAIN_SYNTH_DIR)/registers.tsv
 
-.PHONY: gain-src gain-synth gain-layout gain-gds gain-placed gain-equivalence gain-equivalence-placed gain-equivalence-routed gain-checks gain-frozen-list
+.PHONY: gain-register-changes-again gain-plan-again gain-src gain-synth gain-layout gain-gds gain-placed gain-equivalence gain-equivalence-placed gain-equivalence-routed gain-checks gain-frozen-list
 
 # PATCHED SOURCES
 # The copy holds the frozen RTL, model, testbench and test cases with every
@@ -64,6 +64,12 @@ $(GAIN_CHANGES)/points.txt: $(GAIN_CHANGES)/inputs.sha256
 	python3 eco/registers.py $(GAIN_REGISTER_ARGS) placeholders $(GAIN_CHANGES)/frozen_placeholders.v
 	$(call run_register_changes,$(GAIN_CHANGES)/frozen_placeholders.v,$(GAIN_NETLIST),$(GAIN_CHANGES))
 
+# The job alone, on the netlists as they stand, into a folder of its own.
+# The sign-off's faults run it with a step budget too small to decide every
+# point.
+gain-register-changes-again:
+	$(call run_register_changes,$(GAIN_CHANGES)/frozen_placeholders.v,$(GAIN_NETLIST),$(GAIN_DIR)/changes_again)
+
 $(GAIN_CONES)/inputs.sha256: FORCE | $(GAIN_CHANGES)/points.txt
 	$(call stamp,eco/registers.py $(GAIN_CHANGES)/points.txt,)
 
@@ -80,6 +86,13 @@ $(GAIN_PNR)/plan.sha256: FORCE | $(GAIN_CONES)/cones.tcl $(GAIN_START_ODB)
 $(GAIN_PLAN): $(GAIN_PNR)/plan.sha256
 	$(call run_layout,eco/plan.tcl,$(GAIN_PNR)/plan.log,BUILD_DIR=$(GAIN_PNR) ODB_IN=$(GAIN_START_ODB) CONES=$(GAIN_CONES)/cones.tcl PLAN_OUT=$@)
 	@grep '^plan: ' $(GAIN_PNR)/plan.log
+
+# The plan alone, on the databases as they stand, into a folder of its own.
+# The sign-off's faults run it on a start database whose chains are out of
+# balance.
+gain-plan-again:
+	$(call run_layout,eco/plan.tcl,$(GAIN_DIR)/plan_again.log,BUILD_DIR=$(GAIN_PNR) ODB_IN=$(GAIN_START_ODB) CONES=$(GAIN_CONES)/cones.tcl PLAN_OUT=$(GAIN_DIR)/plan_again.tcl)
+	@grep '^plan: ' $(GAIN_DIR)/plan_again.log
 
 $(GAIN_PNR)/9_gain.sha256: FORCE | $(GAIN_PLAN)
 	$(call stamp,eco/layout.tcl eco/apply.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(GAIN_CONES)/cones.tcl $(GAIN_PLAN) $(GAIN_START_ODB),'$(TOOL_VERSIONS)')

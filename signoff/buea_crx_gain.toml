@@ -487,6 +487,25 @@ command = "make -o build/eco/pnr/buea_crx.v scan-flush SCAN_FLUSH_NETLIST=build/
 says = "no match FAIL"
 needs = ["build/eco/pnr/buea_crx.v"]
 
+# A step budget far too small for the register sweep leaves points
+# undecided, and the register list must then fail rather than come out short.
+[[fault]]
+name = "starved_register_sweep"
+build = "echo 'budget_steps: 1000' >> tools/eqcheck_sweep.tpl"
+command = "make gain-register-changes-again THREADS=1"
+says = "points not decided"
+needs = ["build/eco/changes/frozen_placeholders.v", "build/eco/synth/buea_crx.v"]
+
+# Three flops taken out of chain 0 of the start database leave the clk_smp
+# chains two flops apart after the ECO's registers join, and the plan must
+# stop.
+[[fault]]
+name = "unbalanced_start_chain"
+build = "make fault-unbalanced-chain FINAL_ODB=build/pnr/8_eco.odb THREADS=1"
+command = "make gain-plan-again THREADS=1"
+says = "plan: the clk_smp chains would differ by 2 flops"
+needs = ["build/pnr/8_eco.odb", "build/eco/cones/cones.tcl"]
+
 [[fault]]
 name = "unreset_attenuator"
 patch = "tests/faults/unreset_attenuator.patch"
