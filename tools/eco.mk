@@ -5,8 +5,11 @@
 # frozen netlist must already hold the patch's new registers.
 # The sweep (search: points) decides every compare point and ends with exit 2
 # and a verdict that counts the points that differ and those left undecided.
-# The list passes only when none is left undecided and the report names
-# exactly as many points as the verdict counts. The comparison (the default
+# The list is the verdict's own (the report's points-left reason), and
+# passes only when none is left undecided and it names exactly as many
+# points as the verdict counts. The sweep calls a register's asynchronous
+# control point "clear or preset", which the list writes as "clear", the
+# comparison's name for it. The comparison (the default
 # search) must then end with exit 1, and each difference that it proves must
 # be on the list.
 define run_register_changes
@@ -31,7 +34,13 @@ define run_register_changes
 	  sys.exit("FAIL  register changes: the sweep gave no count of points, see " + sys.argv[1]) if not counts else None; \
 	  differ, open_points = int(counts.group(1)), int(counts.group(2)); \
 	  sys.exit(f"FAIL  register changes: {open_points} points not decided") if open_points else None; \
-	  points = sorted({item["candidate"] for item in sweep["diagnosis"]["failing"]}); \
+	  reasons = [reason for reason in sweep.get("reasons", []) if reason.get("code") == "points-left"]; \
+	  sys.exit("FAIL  register changes: the sweep report has no list of points") if len(reasons) != 1 else None; \
+	  objects, named = reasons[0]["objects"], reasons[0]["objects_count"]; \
+	  sys.exit(f"FAIL  register changes: the sweep names {len(objects)} of {named} points") if len(objects) != named else None; \
+	  kinds = {item.split(" ", 1)[0] for item in objects}; \
+	  sys.exit("FAIL  register changes: points neither differ nor hold: " + " ".join(sorted(kinds - {"differs"}))) if kinds - {"differs"} else None; \
+	  points = sorted({item.split(" ", 1)[1].replace(":clear or preset", ":clear") for item in objects}); \
 	  sys.exit(f"FAIL  register changes: the verdict counts {differ} points and the report names {len(points)}") if len(points) != differ else None; \
 	  sys.exit("FAIL  register changes: no difference listed") if not points else None; \
 	  proved = {item["candidate"] for item in comparison["comparison"]["differences"]}; \
