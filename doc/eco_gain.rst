@@ -38,7 +38,10 @@ proof netlist    ``eco/logic.tcl``          the same cone copy on the placed
 The register list is not typed. The frozen netlist gets the four new
 registers as placeholders with their data tied low, so that every register
 pairs by name, and the comparison lists each register whose next state
-reads a new one or otherwise differs. The patched synthesis rebuilt the
+reads a new one or otherwise differs. A sweep decides every compare point
+of the pair, and the list holds only when none is left undecided. A second
+comparison must then find no difference off the list, so a list cut short
+by the search fails the stage (Tools, section Register changes of the ECO). The patched synthesis rebuilt the
 logic in front of 16,249 of the 17,873 registers in another form, so a
 structural comparison would list nearly all of them.
 
@@ -94,7 +97,11 @@ and joins a shortest chain of its own domain. The 14 ``clk_smp`` chains held
 1216 or 1217 flops, so the two ``clk_smp`` registers join two of the
 1216-flop chains, 7 and 10, and every chain of the domain then holds 1217
 except chains 0 and 3. Both ``clk_ring`` registers join the one
-``clk_ring`` chain, now 773 flops.
+``clk_ring`` chain, now 773 flops. The plan stops where a domain's chains
+would then differ by more than one flop. The sign-off's fault
+``unbalanced_start_chain`` takes three flops out of chain 0 of the start
+database, and the plan then stops with ``the clk_smp chains would differ by
+2 flops``.
 
 Routing and held wiring
 -----------------------
