@@ -28,7 +28,7 @@ define run_register_changes
 	  $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  grep -h 'Verdict:' run.log | tail -n 1; \
 	  test $$status -eq 1 || { echo "FAIL  register changes in $(3)/comparison: eqcheck exit $$status, expected 1 (differences found)"; exit 1; }
-	python3 -c 'import json, re, sys; \
+	@python3 -c 'import json, re, sys; \
 	  sweep = json.load(open(sys.argv[1])); comparison = json.load(open(sys.argv[2])); \
 	  counts = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", sweep.get("why") or ""); \
 	  sys.exit("FAIL  register changes: the sweep gave no count of points, see " + sys.argv[1]) if not counts else None; \
