@@ -149,7 +149,8 @@ Failed or unchecked
 * 363 nets whose pins did not change have new wires, among them 14 clock
   leaves. Held as special wires, every unchanged net still left 279.
 * The routed ECO netlist was not tried against the patched RTL directly.
-* The plan stage's stop on a chain spread over one was not provoked.
+* The plan stage's stop on a chain spread over one was not provoked in this
+  run. It was later (section Clean checkout on the installed tools).
 * The new bench sections ran at gate level only inside the run ``gain`` of
   the sign-off's gate simulation, on the patched synthesized netlist and on
   the final ECO netlist. Both passed.
@@ -165,3 +166,45 @@ last lines::
    PASS  clocks       22 of 22 items passed, 299 s
    PASS  routing      6 of 6 items passed, 351 s
    SIGNOFF PARTIAL buea_crx-gain (not signed off): 6 passed; not run: ...
+
+Clean checkout on the installed tools
+-------------------------------------
+
+A later ``make signoff`` from a clean clone of ``9cedf7f`` with an empty
+``build/`` stopped at the register list::
+
+   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+   FAIL  register changes: the list of differences is cut short
+
+The comparison's default search ends once it has found differences, and how
+many it has found by then varies from run to run (46 of 49 there, 47 and
+49 in repeats here). The job now lists the points by a sweep that decides
+every compare point and fails on any point left undecided, and a second
+comparison must prove no difference off that list (Tools, section Register
+changes of the ECO). Two faults were added to the ECO configuration:
+``starved_register_sweep`` (a step budget of 1000 leaves 14,973 points
+undecided, and the list fails) and ``unbalanced_start_chain`` (three flops
+taken out of chain 0 of the start database, and the plan stops with ``the
+clk_smp chains would differ by 2 flops``).
+
+``make signoff SIGNOFF_FLAGS=--record`` ran under ``env -i`` with an empty
+``HOME``, first in a clean clone of ``ac62baf`` with ``build/`` empty. The
+register list held 49 points, the same as the release record, and the final
+ECO DEF came out equal to the recorded one (SHA-256 starting
+``984d776d25d84aa1c6a9``). That run and one at ``b4866c7`` failed only the
+clean pass of the new fault ``starved_register_sweep``: the first because the
+report's diagnosis list named 46 of the 49 points at one thread, the second
+because make echoed the checking script, whose text held the words the fault
+looks for. Both were mended in ``tools/eco.mk``. The third run, in a clean
+clone of ``c8d6b41`` under ``/work`` so that the lock was compared, on the
+build of the first (its stamps rebuilt only the register list, which came
+out equal), gave::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 86 s
+   SIGNOFF PASS buea_crx-gain: 31 passed; not applicable: rebuilt, levels, record
+
+and every own check on the ECO layout passed. It wrote ``runs/signoff.csv``
+unchanged, so the release figures above stand.
+
