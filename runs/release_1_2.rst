@@ -208,3 +208,12 @@ out equal), gave::
 and every own check on the ECO layout passed. It wrote ``runs/signoff.csv``
 unchanged, so the release figures above stand.
 
+``signoff run signoff/buea_crx_gain.toml --release`` on ``93ea252``, in the
+checkout under ``/work`` on the same build, then gave::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS buea_crx-gain: 32 passed; not applicable: rebuilt, levels
+
+Release 1.2 is built and signed off from ``93ea252``.
+
