@@ -9,6 +9,7 @@ module adc_if #(
   input  logic [7:0]              gain_hold,
   input  logic [4:0]              gain_decay,
   input  logic                    gain_enable,
+  input  logic [1:0]              gain_headroom,
   output logic [4:0]              adc_atten,
   output logic                    adc_blank,
   output logic [LANES-1:0][13:0]  lane_sample,
@@ -68,10 +69,22 @@ module adc_if #(
   logic [30:0] quiet_limit;
   logic        step_up;
   logic        step_down;
+  logic        near_full;
+
+  // A sample that does not fit in 14 - headroom signed bits is near full
+  // scale. It holds the attenuation like an overrange but never steps it up.
+  always_comb begin
+    case (gain_headroom)
+      2'd1: near_full = data_port[12] != data_port[13];
+      2'd2: near_full = data_port[12:11] != {2{data_port[13]}};
+      2'd3: near_full = data_port[12:10] != {3{data_port[13]}};
+      default: near_full = 1'b0;
+    endcase
+  end
 
   assign quiet_limit = 31'((32'd1 << gain_decay) - 32'd1);
   assign step_up = ovr_port && atten_state != 5'd31 && hold_count == 8'd0;
-  assign step_down = !ovr_port && quiet_count >= quiet_limit && atten_state != 5'd0;
+  assign step_down = !ovr_port && !near_full && quiet_count >= quiet_limit && atten_state != 5'd0;
 
   always_comb begin
     atten_next = atten_state;
@@ -103,8 +116,8 @@ module adc_if #(
         hold_count <= hold_count - 8'd1;
       end
 
-      // cycles without overrange since the last overrange or step down
-      if (!gain_enable || ovr_port || quiet_count >= quiet_limit) begin
+      // cycles without overrange or near-full sample since the last one or the last step down
+      if (!gain_enable || ovr_port || near_full || quiet_count >= quiet_limit) begin
         quiet_count <= 31'd0;
       end else begin
         quiet_count <= quiet_count + 31'd1;

@@ -1,6 +1,6 @@
 // Top level of the Buea-CRX signal-processing block.
 module buea_crx #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   // ADC front end
   input  logic        clk_smp,
@@ -77,6 +77,7 @@ module buea_crx #(
   logic [7:0]             gain_hold;
   logic [4:0]             gain_decay;
   logic                   gain_enable;
+  logic [1:0]             gain_headroom;
   logic                   coef_write;
   logic [7:0]             coef_address;
   logic [17:0]            coef_data;
@@ -98,6 +99,7 @@ module buea_crx #(
     .gain_hold      (gain_hold),
     .gain_decay     (gain_decay),
     .gain_enable    (gain_enable),
+    .gain_headroom  (gain_headroom),
     .adc_atten      (adc_atten),
     .adc_blank      (adc_blank),
     .lane_sample    (lane_sample),
@@ -328,6 +330,7 @@ module buea_crx #(
     .gain_hold            (gain_hold),
     .gain_decay           (gain_decay),
     .gain_enable          (gain_enable),
+    .gain_headroom        (gain_headroom),
     .coef_write           (coef_write),
     .coef_address         (coef_address),
     .coef_data            (coef_data),

@@ -28,6 +28,7 @@ module cfg_smp #(
   output logic [7:0]             gain_hold,
   output logic [4:0]             gain_decay,
   output logic                   gain_enable,
+  output logic [1:0]             gain_headroom,
   output logic                   coef_write,
   output logic [7:0]             coef_address,
   output logic [17:0]            coef_data,
@@ -142,6 +143,7 @@ module cfg_smp #(
       gain_hold <= 8'h10;
       gain_decay <= 5'h14;
       gain_enable <= 1'b1;
+      gain_headroom <= 2'd0;
       settings_loaded <= 1'b0;
     end else begin
       if (apply_global && held_address[2:0] == 3'd2) begin
@@ -159,6 +161,7 @@ module cfg_smp #(
         gain_hold <= held_data[7:0];
         gain_decay <= held_data[12:8];
         gain_enable <= held_data[16];
+        gain_headroom <= held_data[21:20];
       end
       if (apply_marker) begin
         settings_loaded <= 1'b1;

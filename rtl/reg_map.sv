@@ -95,6 +95,7 @@ module reg_map #(
   logic [7:0]             gain_hold;
   logic [4:0]             gain_decay;
   logic                   gain_enable;
+  logic [1:0]             gain_headroom;
   logic [LANES-1:0]       slot_armed;
   logic [LANES-1:0][7:0]  slot_length;
   logic [LANES-1:0][26:0] slot_start;
@@ -111,6 +112,7 @@ module reg_map #(
       gain_hold <= 8'h10;
       gain_decay <= 5'h14;
       gain_enable <= 1'b1;
+      gain_headroom <= 2'd0;
     end else begin
       if (write_pps_period) begin
         pps_period <= write_data[26:0];
@@ -127,6 +129,7 @@ module reg_map #(
         gain_hold <= write_data[7:0];
         gain_decay <= write_data[12:8];
         gain_enable <= write_data[16];
+        gain_headroom <= write_data[21:20];
       end
     end
   end
@@ -164,7 +167,7 @@ module reg_map #(
   assign global_word[0] = {5'd0, pps_period};
   assign global_word[1] = {16'd0, pps_tolerance};
   assign global_word[2] = {23'd0, blank_enable, threshold, ashift};
-  assign global_word[3] = {15'd0, gain_enable, 3'd0, gain_decay, gain_hold};
+  assign global_word[3] = {10'd0, gain_headroom, 3'd0, gain_enable, 3'd0, gain_decay, gain_hold};
 
   for (genvar s = 0; s < LANES; s++) begin : g_slot_word
     assign slot_word[s][0] = {16'd0, slot_length[s], 7'd0, slot_armed[s]};
