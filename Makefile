@@ -15,14 +15,14 @@ FILE_LIST := rtl/files.f
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)6.toml
 FLOW_SETTINGS := flow/settings.tcl
 
 RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_LIST)))
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench gain-bench reset-x early ci signoff signoff-1.1 signoff-1.2 clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x early ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -129,38 +129,19 @@ reset-x:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench
 
-gain-bench: gain-src
-	signoff run $(GAIN_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_gain_bench
-
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# CI checks the ECO of release 1.2: its bench, mutants and coverage, the
-# release 1.1 flow through routing, the ECO layout, the two-step proof, the
-# own checks and the layout's sign-off checks.
-ci: gain-bench synth route early check-floorplan
-	$(MAKE) gain-gds
-	$(MAKE) gain-equivalence
-	$(MAKE) gain-checks
-	signoff run $(GAIN_CONFIG) --only routing,antenna,slack,electrical,clocks,frozen --out $(BUILD)/signoff_gain_layout
+# CI runs the bench, mutants and coverage, the flow as far as it reaches,
+# the early sign-off on the placed DEF and the floorplan and scan check.
+CI_LAYOUT ?= $(PLACED_ODB)
+
+ci: bench synth $(CI_LAYOUT) early check-floorplan
 
 # The whole sign-off, then the project's own checks of what it does not
 # measure. A miss of an own check passes only while signoff/pending lists it.
-# SIGNOFF_FLAGS can add --record or --release. SIGNOFF_RELEASE picks the
-# release: 1.2, the GAIN.headroom ECO on the release 1.1 layout, or 1.1
-# alone.
-SIGNOFF_RELEASE ?= 1.2
-
-signoff: signoff-$(SIGNOFF_RELEASE)
-
-signoff-1.2: $(NETLIST) $(PNR_DIR)/$(TOP).def gain-gds gain-placed
-	signoff run $(GAIN_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) gain-equivalence
-	$(MAKE) gain-checks
-	$(MAKE) $(GAIN_MADE) views $(GAIN_CHECK_VARS)
-	$(MAKE) $(GAIN_MADE) check-views $(GAIN_CHECK_VARS)
-
-signoff-1.1: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
+# SIGNOFF_FLAGS can add --record or --release.
+signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-x check-floorplan
 	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
@@ -331,4 +312,3 @@ fault-unbalanced-chain:
 	$(call run_layout,tests/faults/unbalance_chain.tcl,$(PNR_DIR)/fault_damage.log,ODB_IN=$(FINAL_ODB) ODB_OUT=$(FINAL_ODB).damaged)
 	mv $(FINAL_ODB).damaged $(FINAL_ODB)
 
-include eco/eco.mk

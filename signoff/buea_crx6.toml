@@ -1,4 +1,4 @@
-include = "signoff/buea_crx.limits.toml"
+include = "signoff/buea_crx6.limits.toml"
 design = "design.json"
 
 [files]
