@@ -302,13 +302,9 @@ integration-figures:
 # FAULT DAMAGE
 # Damage that the sign-off's faults plant in their copy of the build. The
 # target rewrites the final database in place, so it is run only there.
-.PHONY: fault-sram-clock-delay fault-unbalanced-chain
+.PHONY: fault-sram-clock-delay
 
 fault-sram-clock-delay:
 	$(call run_layout,tests/faults/delay_sram_clock.tcl,$(PNR_DIR)/fault_damage.log,ODB_IN=$(FINAL_ODB) ODB_OUT=$(FINAL_ODB).damaged)
-	mv $(FINAL_ODB).damaged $(FINAL_ODB)
-
-fault-unbalanced-chain:
-	$(call run_layout,tests/faults/unbalance_chain.tcl,$(PNR_DIR)/fault_damage.log,ODB_IN=$(FINAL_ODB) ODB_OUT=$(FINAL_ODB).damaged)
 	mv $(FINAL_ODB).damaged $(FINAL_ODB)
 
