@@ -23,7 +23,7 @@ pps_in                       in   async                GPS pulse per second
 clk_fab                      in             16 ns      host fabric clock
 rst_fab_n                    in   async                fabric-domain reset, active low
 rng_data[31:0]               out  clk_fab   7.2 ns     range bin ``{I16, Q16}``
-rng_lane[2:0]                out  clk_fab   7.2 ns     lane of the bin
+rng_lane[2:0]                out  clk_fab   7.2 ns     lane of the bin, 0 to 5
 rng_last                     out  clk_fab   7.2 ns     last bin of a lane's readout
 rng_valid                    out  clk_fab   7.2 ns     word available
 rng_ready                    in   clk_fab   7.2 ns     host takes the word
@@ -102,15 +102,15 @@ ring write to a setting that ``clk_smp`` is  the handshake holds the address and
 copying                                      acknowledged, so the working copy takes either the old
                                              or the new value whole
 second ring write while the first write's    the second waits in a one-word queue and is
-handshake is open                            completed; a third that finds the queue full is
-                                             rejected (bit 5); legal packet spacing never fills it
+handshake is open                            completed. A third that finds the queue full is
+                                             rejected (bit 5). Legal packet spacing never fills it
 ring write while ``clk_smp`` is in reset or  rejected, nothing changes, the host repeats it after
 reloading settings                           ``STATUS`` bit 1 is set
-slot start while the lane is still sweeping  the start is skipped; the lane finishes its sweep
+slot start while the lane is still sweeping  the start is skipped and the lane finishes its sweep
 new dwell against an unfinished readout      the readout is abandoned at the first write that would
                                              reach an unread word (see Range output)
-blocks of every lane ending in one cycle     taken in lane order; each is cleared within 512 cycles of
-                                             being taken
+blocks of every lane ending in one cycle     taken in lane order, each cleared within 512 cycles of
+                                             being taken, and no sample is lost while a lane waits
 readouts of several lanes pending            served round-robin, two columns a turn. Each
                                              lane's words stay in order, and the order
                                              between lanes is free

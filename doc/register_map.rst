@@ -65,7 +65,7 @@ address        name             acc  default      content
 ============== ================ ==== ============ =================================================
 0x0000-0x00FF  COEF[i]          W    none         bits 17:0 prototype tap ``h[i]``, signed
 0x0100         ID               R    0x43525831   block identifier
-0x0101         CONFIG           R    4            bits 3:0 number of lanes (``LANES``)
+0x0101         CONFIG           R    6            bits 3:0 number of lanes (``LANES``)
 0x0102         PPS_PERIOD       RW   102400000    bits 26:0 nominal clk_smp cycles per PPS
 0x0103         PPS_TOL          RW   256          bits 15:0 accepted deviation in cycles
 0x0104         EXCISION         RW   0x00000144   bits 3:0 ASHIFT, 7:4 TH, 8 BLANK_EN
@@ -73,7 +73,8 @@ address        name             acc  default      content
                                                   21:20 headroom
 0x0180         STATUS           R    0            bit 0 time valid, bit 1 settings loaded,
                                                   bit 8 + s lane ``s`` busy (sweeping, or holding
-                                                  samples that the channelizer has not taken)
+                                                  samples that the channelizer has not taken),
+                                                  bits 13:8 with six lanes
 0x0181         PPS_IGNORED      R    0            bits 15:0 pulses ignored, saturating at 0xFFFF
 0x0182         PPS_MISSED       R    0            bits 15:0 missing pulses, saturating at 0xFFFF
 0x0183         BINS_DROPPED     R    0            bits 31:0 bins of abandoned readouts that never
@@ -90,12 +91,13 @@ address        name             acc  default      content
 0x0203+16*s    RATE[s]          RW   0            bits 31:0 signed, frequency step (2**-48 cycles)
 ============== ================ ==== ============ =================================================
 
-``s`` runs from 0 to ``LANES - 1``, that is 0 to 3 in the built design, so
-the slot registers lie in 0x0200 to 0x0233. Slot addresses of absent lanes
-are unmapped. With ``GAIN.enable`` at 0 the attenuation stays at 0.
-``GAIN.headroom`` (from release 1.2) holds the attenuation while samples are
-near full scale, as the specification defines in its section Headroom. At 0,
-its default, the loop behaves as in release 1.1.
+``s`` runs from 0 to ``LANES - 1``, that is 0 to 5 in release 2.0, so the
+slot registers lie in 0x0200 to 0x0253. Slot addresses of absent lanes
+(``s`` of 6 and 7) and words 4 to 15 of each slot are unmapped. With
+``GAIN.enable`` at 0 the attenuation stays at 0. ``GAIN.headroom`` holds the
+attenuation while samples are near full scale, as the specification
+defines in its section Headroom. At 0, its default, the loop behaves as it
+did before the field was added in release 1.2.
 
 Status registers 0x0180 to 0x0184 and 0x0186 are kept in ``clk_smp`` and
 copied to the ring side continuously through a second handshake, so a read
@@ -109,8 +111,14 @@ Settings path
 
 Every write to a RW register updates the ring-side map and is then copied to
 the ``clk_smp`` working copy through the handshake. Slot settings are taken
-by the lane at its next start; ``PPS_*``, ``EXCISION`` and ``GAIN`` apply
-from the cycle the working copy changes. After ``rst_smp_n`` the ring side
-copies every RW register to ``clk_smp`` again, and ``STATUS`` bit 1 is set
-once that is done. A ``COEF`` write goes through the same handshake straight
-to the coefficient SRAM.
+by the lane at its next start. ``PPS_*``, ``EXCISION`` and ``GAIN`` apply
+from the cycle the working copy changes. A ``COEF`` write goes through the
+same handshake straight to the coefficient SRAM.
+
+After ``rst_smp_n`` the ring side copies every RW register to ``clk_smp``
+again, and ``STATUS`` bit 1 is set once that is done. The reload sends the
+four global settings, four words for each slot and a closing marker, 29
+words with six lanes. Each takes a handshake round trip of at most 6
+``clk_ring`` cycles (specification, section Handshake round trip), so the
+reload holds the handshake for up to 8.7 us after the ``clk_smp`` side
+leaves reset. Ring writes are rejected until it ends.

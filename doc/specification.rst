@@ -11,13 +11,13 @@ host fabric clock ``clk_fab``. Settings and coefficients arrive on a byte-wide
 register ring in ``clk_ring``. The block is one flat sky130hd level,
 ``buea_crx``.
 
-``LANES`` is a top-level parameter that the RTL accepts from 3 to 8. The
-first synthesis set it to 4, the count nearest 90,000 cells (see the run
-record First synthesis and the lane count), and the block is built and
-signed off with four lanes. It then has eight SRAM macros: four range
-buffers, two delay-line memories, the coefficient memory and the power
-memory. Figures below are given for four lanes unless a section says
-otherwise.
+``LANES`` is a top-level parameter that the RTL accepts from 3 to 8.
+Releases 1.0 to 1.2 are built with four lanes. Release 2.0 carries the
+function of release 1.2 with six lanes and 11 SRAM macros: six range
+buffers, three delay-line memories, the coefficient memory and the power
+memory. Figures below are given for six lanes unless a section says
+otherwise. The reference model's lane-count budgets derive the figures
+that depend on ``LANES`` for any count.
 
 This document is the reference for the RTL, the reference model in
 ``model/`` and the testbench. The port-level behaviour is in the interface
@@ -71,15 +71,15 @@ block, one frame per lane      32 x 256 cycles              8192 cycles (80 us)
 dwell                          16 x 8192 cycles             131,072 cycles (1.28 ms)
 range bins per lane and dwell  16 x 32                      512
 output of one lane             512 bins / 1.28 ms           0.4 Mword/s
-output of four lanes           2048 bins / 1.28 ms          1.6 Mword/s
+output of six lanes            3072 bins / 1.28 ms          2.4 Mword/s
 output port                    one word per ``clk_fab``     62.5 Mword/s
 ============================== ============================ =========================
 
-Four lanes use 2.56% of what the port can take. At the full port rate a
-lane's 512 words leave in 8.19 us (839 ``clk_smp`` cycles) and four lanes'
-words in 32.8 us (3355 cycles), well inside the 8192 cycles between frames.
-The host may take words more slowly. The lowest rate at which nothing is
-lost is derived with the range readout.
+Six lanes use 3.84% of what the port can take. At the full port rate a
+lane's 512 words leave in 8.19 us (839 ``clk_smp`` cycles) and six lanes'
+words in 49.2 us (5,033 cycles), well inside the 8,192 cycles between
+frames. The host may take words more slowly. The lowest rate at which
+nothing is lost is derived with the range readout.
 
 Time base and sweep schedule
 ----------------------------
@@ -268,9 +268,10 @@ position ``j`` (sub-band ``k = bitrev5(j)``) of lane ``l``:
 
 * Power: ``p = min((I*I + Q*Q) >> 6, 2**24 - 1)``, 24 bits.
 * Long-term power, 32 bits with 8 fraction bits, in the power SRAM at
-  address ``{l[2:0], k[4:0]}``. For blocks 0 to 6 of a sweep (tag bits 7:5
-  below 7), ``A' = p * 256``. Otherwise ``A' = A + ((p * 256 - A) >> ASHIFT)``
-  with an arithmetic shift on the signed 33-bit difference. ``L = A' >> 8``.
+  address ``{l[2:0], k[4:0]}``. Six lanes use words 0 to 191, 192 of the
+  memory's 256. For blocks 0 to 6 of a sweep (tag bits 7:5 below 7),
+  ``A' = p * 256``. Otherwise ``A' = A + ((p * 256 - A) >> ASHIFT)`` with
+  an arithmetic shift on the signed 33-bit difference. ``L = A' >> 8``.
 
   The average is loaded rather than updated while the filter's history is
   still partly masked, because those frames carry only part of the window
@@ -370,51 +371,55 @@ Lowest output rate
 The interface states that nothing is lost while the host takes at least
 one word in every 16 ``clk_fab`` cycles. We derive it from the one deadline
 that the readout has. Columns ``2f`` and ``2f + 1`` of a lane must be issued
-before the first write of frame ``f`` of its next dwell.
+before the first write of frame ``f`` of its next dwell (see Abandoned
+readout).
 
 The tightest case is frame 0. A lane's blocks finish every 8192 cycles, and
-the back end may take any one of them up to ``3 * 512 = 1536`` cycles late
-(see the cycle budget). If frame 15 is taken that late and the next frame 0
-at once, the time from the last write of frame 15, when the readout becomes
-pending, to the first write of frame 0 is ``8192 - 1536 - 31 = 6625``
-``clk_smp`` cycles. That is 64.7 us, or 4043 ``clk_fab`` cycles. The 31
-cycles are the spread of a frame's 32 writes. Both blocks take the same
-path through the back end, so no other latency enters apart from up to 13
-coefficient stalls, which the margin covers.
+the back end may take any one of them up to ``5 * 512 = 2560`` cycles late,
+behind a block of each of the five other lanes (see Staging depth). If
+frame 15 is taken that late and the next frame 0 at once, the time from the
+last write of frame 15, when the readout becomes pending, to the first
+write of frame 0 is ``8192 - 2560 - 31 = 5601`` ``clk_smp`` cycles. That is
+54.7 us, or 3418 ``clk_fab`` cycles. The 31 cycles are the spread of a
+frame's 32 writes. Both blocks take the same path through the back end, so
+no other latency enters apart from up to 13 coefficient stalls, which the
+margin covers.
 
 Round-robin lets every other lane take at most one turn of 32 words before
-the new readout's first turn. With all four lanes pending, the last lane's
-columns 0 and 1 therefore come within the first ``4 * 32 = 128`` words,
-its own included. We count all 128 as delivered, which is conservative
+the new readout's first turn. With all six lanes pending, the last lane's
+columns 0 and 1 therefore come within the first ``6 * 32 = 192`` words,
+its own included. We count all 192 as delivered, which is conservative
 because a column is issued once the FIFO has room for it, not once it has
 left. The held words do not change this, since they take part of the same
-room. To
-that we add the latency of the first column. We allow 64 ``clk_smp`` cycles
-(39 ``clk_fab`` cycles) for the arbitration, the two-cycle SRAM read, the
-16-point FFT pipeline, the FIFO write and the write pointer's synchroniser.
+room. To that we add the latency of the first column. We allow 64
+``clk_smp`` cycles (39 ``clk_fab`` cycles) for the arbitration, the
+two-cycle SRAM read, the 16-point FFT pipeline, the FIFO write and the
+write pointer's synchroniser.
 
 ================================================ =====================
 item                                             ``clk_fab`` cycles
 ================================================ =====================
-shortest time from pending to frame 0's write    4043
-128 words at one word in 16 cycles               2048
+shortest time from pending to frame 0's write    3418
+192 words at one word in 16 cycles               3072
 latency of the first column                      39
-margin                                           1956 (48%, 31.3 us)
+margin                                           307 (9%, 4.9 us)
 ================================================ =====================
 
 After the first column the port never waits on the buffer. A new column is
 issued once the FIFO has room for its 16 bins beside the words in flight
-and held. With at most one held word per lane, at least 12 words are still
-queued then, and they take 192 ``clk_fab`` cycles to leave at this rate,
-far longer than the column's latency. The later frames are easier. Each
+and held. With at most one held word per lane, at least 10 words are then
+still queued or on their way to the FIFO, and they take 160 ``clk_fab``
+cycles to leave at this rate. That is far longer than the column's latency,
+even when its reads pause for the 32 cycles (20 ``clk_fab`` cycles) in which
+a frame of the same lane is written. The later frames are easier. Each
 frame period of 8192 cycles (5000 ``clk_fab`` cycles) lets 312 words pass
-at this rate, against 128 that four lanes need for their next two columns.
+at this rate, against 192 that six lanes need for their next two columns.
 
-The conservative count still holds at one word in 31 cycles
-(``128 * 31 + 39 = 4007``) and fails at one in 32. We keep one in 16 as the
-stated rate, because it holds for every ``LANES`` from 3 to 6. At six lanes
-the margin is 307 ``clk_fab`` cycles (9%). Seven and eight lanes would need
-one word in 13 and in 10 cycles.
+The conservative count still holds at one word in 17 cycles
+(``192 * 17 + 39 = 3303``, 115 cycles to spare) and fails at one in 18
+(3495). We keep one in 16 as the stated rate, because it holds for every
+``LANES`` from 3 to 6. Seven and eight lanes would need one word in 13 and
+in 10 cycles.
 
 Abandoned readout
 ~~~~~~~~~~~~~~~~~
@@ -457,27 +462,32 @@ Coefficient writes stall the MAC one cycle each. A ring write packet takes
 at least 8 ``clk_ring`` cycles (400 ns, 41 ``clk_smp`` cycles), so at most
 13 stalls fall into one block, and the total stays under 400 cycles. That
 leaves about 110 cycles of the 512 for deeper pipelines in the RTL. The RTL
-took 406 cycles at worst in the bench of the second whole sign-off (figure
-``bench_block_cycles``), which leaves 106.
+took 406 cycles at worst in the four-lane bench of release 1.2's whole
+sign-off (figure ``bench_block_cycles``), which leaves 106. The count starts
+at the pop, so the time a block waits in the staging does not enter it and
+the figure does not depend on ``LANES``. Release 2.0's own bench measures
+it again with six lanes.
 
-The 512-cycle limit also bounds how busy the back end is. Four lanes need
-at most ``4 * 512 = 2048`` of the 8192 cycles between a lane's blocks, and
-eight lanes 4096.
+The 512-cycle limit also bounds how busy the back end is. Six lanes need at
+most ``6 * 512 = 3072`` of the 8192 cycles between a lane's blocks (37.5%),
+and eight lanes 4096. At 406 cycles a block, six lanes keep it busy for
+``6 * 406 = 2436`` cycles (29.7%).
 
 Staging depth
 ~~~~~~~~~~~~~
 
 Blocks of every lane can finish in the same cycle, and at most one block of
-each other lane is ever ahead of a lane's block. The last lane therefore
-waits up to ``3 * 512 = 1536`` cycles before it is taken. Its CIC gives one
-sample every 256 cycles, so at most ``1536 / 256 = 6`` more samples arrive
-in that time. None arrives during the 32 cycles in which the channelizer
-takes the block, since ``1536 + 32`` is less than ``7 * 256``.
+each other lane is ever ahead of a lane's block, since six blocks take at
+most 3072 of the 8192 cycles between a lane's blocks. The last lane
+therefore waits up to ``5 * 512 = 2560`` cycles before it is taken. Its CIC
+gives one sample every 256 cycles, so at most ``2560 / 256 = 10`` more
+samples arrive in that time. None arrives during the 32 cycles in which the
+channelizer takes the block, since ``2560 + 32`` is less than ``11 * 256``.
 
 The staging holds the finished block and at least 16 more samples, 48 words
-in all, against the 38 that four lanes need. Eight lanes wait up to
-``7 * 512 = 3584`` cycles and need ``32 + 14 = 46`` words, so the same depth
-covers the whole accepted range of ``LANES``.
+in all, against the 42 that six lanes need in this worst wait. Eight lanes
+wait up to ``7 * 512 = 3584`` cycles and need ``32 + 14 = 46`` words, so
+the same depth covers the whole accepted range of ``LANES``.
 
 Register ring and settings
 --------------------------
@@ -530,75 +540,15 @@ the ``clk_smp`` side takes it, ahead of the MAC, which stalls that cycle. A
 block in progress may use the old or the new value of that tap. Which one
 depends only on the cycle of the write.
 
-Resets
-------
-
-Each reset is active low, asserts asynchronously and is released through a
-two-stage synchroniser in its own domain. A reset that clears state in
-another domain reaches it through that domain's synchroniser on both edges,
-so nothing in a running domain changes between its edges. In ``test_mode``
-the synchronisers are bypassed.
-
-========== =========== =====================================================
-reset      minimum     what it does alone
-========== =========== =====================================================
-rst_smp_n  200 ns      Clears all ``clk_smp`` state. Lanes stop, time-valid
-                       clears, readouts and counts are cleared, and ``rot``
-                       is 0. Both sides of the output FIFO are cleared and
-                       ``rng_valid`` is low until both sides are out of
-                       reset. The ring rejects writes from the third
-                       ``clk_ring`` edge after the assertion until the
-                       working settings are reloaded from the ring-side
-                       map. A write accepted just before is completed
-                       after the release. No slot starts until a new PPS is
-                       accepted.
-rst_fab_n  64 ns       Clears both sides of the output FIFO. Every pending
-                       or running readout is abandoned, and no word marks
-                       its end with ``rng_last``. Bins not yet written into
-                       the FIFO when the reset reaches ``clk_smp`` are added
-                       to ``BINS_DROPPED``. Words already in the FIFO (at
-                       most 32) and the word on the port are lost without
-                       being counted. Each lane's output restarts with the
-                       first word of its next readout.
-rst_ring_n 200 ns      Returns the ring-side map to its defaults, withdraws
-                       any pending request and clears the ``clk_smp`` side
-                       of the handshake. Working settings, coefficients and
-                       processing go on unchanged.
-========== =========== =====================================================
-
-The minimum lengths cover four cycles of the slowest clock whose
-synchroniser the reset must pass (``clk_ring`` at 50 ns for ``rst_smp_n``
-and ``rst_ring_n``, ``clk_fab`` at 16 ns for ``rst_fab_n``).
-
-In its own domain a reset acts at once, because it asserts asynchronously.
-The length matters in the other domains, where the reset is the data input
-of a two-stage synchroniser. One edge may fall in the first stage's setup
-and hold window and resolve to the old value, so only a pulse longer than
-two periods is sure to be taken by a clean edge. We double that, so that at
-the minimum length the receiving side holds the reset for at least two of
-its own edges whatever the phase of the clocks.
-
-========== ======================================== =============== =========
-reset      synchronisers it passes                  slowest clock   4 periods
-========== ======================================== =============== =========
-rst_smp_n  ``clk_smp`` (own), ``clk_fab`` (FIFO     ``clk_ring``    200 ns
-           read side), ``clk_ring`` (handshake and  50 ns
-           write rejection)
-rst_fab_n  ``clk_fab`` (own), ``clk_smp`` (FIFO     ``clk_fab``     64 ns
-           write side)                              16 ns
-rst_ring_n ``clk_ring`` (own), ``clk_smp``          ``clk_ring``    200 ns
-           (handshake receiver)                     50 ns
-========== ======================================== =============== =========
-
 Gain loop and blanking strobe
 -----------------------------
 
 ``adc_atten`` starts at 0. When the registered ``adc_ovr`` is 1 and
 ``adc_atten`` is below 31, the attenuation steps up by one, at most once in
-``GAIN.hold`` cycles. After ``2**GAIN.decay`` cycles without overrange (and,
-from release 1.2, without a near-full sample) it steps down by one, down to
-0. A change of ``adc_atten`` leaves the block two edges after the edge that
-samples ``adc_ovr`` high, within the requirement of four cycles.
+``GAIN.hold`` cycles. After ``2**GAIN.decay`` cycles without overrange or
+near-full sample (see Headroom) it steps down by one, down to 0. A change
+of ``adc_atten`` leaves the block two edges after the edge that samples
+``adc_ovr`` high, within the requirement of four cycles.
 ``adc_blank`` is high in the cycle in which ``adc_atten`` changes. During
 ``rst_smp_n`` both outputs are 0.
 
@@ -680,10 +630,72 @@ Clock gating and scan
 ---------------------
 
 Every lane, the channelizer, the excision and the range FFT sit behind a
-``sky130_fd_sc_hd__sdlclkp`` clock gate whose test enable is ``scan_en``.
+``sky130_fd_sc_hd__sdlclkp`` clock gate whose test enable is ``scan_en``,
+nine gates with six lanes.
 Scan has 16 chains: 14 on ``clk_smp``, one on ``clk_fab`` and one on
 ``clk_ring``. ``scan_out`` is tied low in the RTL and rewired when the
 chains are stitched.
+
+Resets
+------
+
+Each reset is active low, asserts asynchronously and is released through a
+two-stage synchroniser in its own domain. A reset that clears state in
+another domain reaches it through that domain's synchroniser on both edges,
+so nothing in a running domain changes between its edges. In ``test_mode``
+the synchronisers are bypassed.
+
+========== =========== =====================================================
+reset      minimum     what it does alone
+========== =========== =====================================================
+rst_smp_n  200 ns      Clears all ``clk_smp`` state. Lanes stop, time-valid
+                       clears, readouts and counts are cleared, and ``rot``
+                       is 0. Both sides of the output FIFO are cleared and
+                       ``rng_valid`` is low until both sides are out of
+                       reset. The ring rejects writes from the third
+                       ``clk_ring`` edge after the assertion until the
+                       working settings are reloaded from the ring-side
+                       map (register map, section Settings path). A write
+                       accepted just before is completed after the
+                       release. No slot starts until a new PPS is
+                       accepted.
+rst_fab_n  64 ns       Clears both sides of the output FIFO. Every pending
+                       or running readout is abandoned, and no word marks
+                       its end with ``rng_last``. Bins not yet written into
+                       the FIFO when the reset reaches ``clk_smp`` are added
+                       to ``BINS_DROPPED``. Words already in the FIFO (at
+                       most 32) and the word on the port are lost without
+                       being counted. Each lane's output restarts with the
+                       first word of its next readout.
+rst_ring_n 200 ns      Returns the ring-side map to its defaults, withdraws
+                       any pending request and clears the ``clk_smp`` side
+                       of the handshake. Working settings, coefficients and
+                       processing go on unchanged.
+========== =========== =====================================================
+
+The minimum lengths cover four cycles of the slowest clock whose
+synchroniser the reset must pass (``clk_ring`` at 50 ns for ``rst_smp_n``
+and ``rst_ring_n``, ``clk_fab`` at 16 ns for ``rst_fab_n``).
+
+In its own domain a reset acts at once, because it asserts asynchronously.
+The length matters in the other domains, where the reset is the data input
+of a two-stage synchroniser. One edge may fall in the first stage's setup
+and hold window and resolve to the old value, so only a pulse longer than
+two periods is sure to be taken by a clean edge. We double that, so that at
+the minimum length the receiving side holds the reset for at least two of
+its own edges whatever the phase of the clocks.
+
+========== ======================================== =============== =========
+reset      synchronisers it passes                  slowest clock   4 periods
+========== ======================================== =============== =========
+rst_smp_n  ``clk_smp`` (own), ``clk_fab`` (FIFO     ``clk_ring``    200 ns
+           read side), ``clk_ring`` (handshake and  50 ns
+           write rejection)
+rst_fab_n  ``clk_fab`` (own), ``clk_smp`` (FIFO     ``clk_fab``     64 ns
+           write side)                              16 ns
+rst_ring_n ``clk_ring`` (own), ``clk_smp``          ``clk_ring``    200 ns
+           (handshake receiver)                     50 ns
+========== ======================================== =============== =========
 
 Floorplan outline
 -----------------
@@ -694,46 +706,24 @@ that the macros and their 20 um halos leave free::
     U      = A_cells / (A_core - A_blocked)
     A_core = A_blocked + A_cells / 0.55       (U = 55%)
 
-Four lanes have ``LANES + ceil(LANES/2) = 6`` macros of 512 x 32 and two of
-256 x 32.
+Six lanes have ``LANES + ceil(LANES/2) = 9`` macros of 512 x 32 (six range
+buffers and three delay lines) and two of 256 x 32.
 
 ================================== =============== ===== ========== ===============
 macro                              size (um)       count area (mm2) with halos (mm2)
 ================================== =============== ===== ========== ===============
-sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.54  6     1.707      1.981
+sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.54  9     2.561      2.971
 sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.5  2     0.381      0.455
-total                                              8     2.089      2.436
+total                                              11    2.942      3.426
 ================================== =============== ===== ========== ===============
 
-The halos add 0.347 mm2. When every halo lies inside the core and no two
-overlap, ``A_blocked`` is 2.44 mm2.
+The macros take 2.94 mm2 and the halos add 0.48 mm2. When every halo lies
+inside the core and no two overlap, ``A_blocked`` is 3.43 mm2.
 
-The first synthesis gave 0.829 mm2 of cells for four lanes (85,021 cells).
-In the six-lane trial placement the scan swap and placement repair grew the
-cell area by 22% (1.100 to 1.347 mm2), and we allow about 0.05 mm2 more for
-the clock tree, timing repair and hold buffers. Four lanes therefore come
-to about 1.07 mm2 on the final layout. At 55% they need 1.95 mm2, so
-``A_core`` is about 4.38 mm2, or 2477 x 1769 um at 1.40:1, well inside
-7 mm2.
-
-The six-lane arrangement does not carry over to that outline. Two tiers of
-rotated 512 x 32 macros take ``2 * (683.1 + 20) = 1406.2`` um of the core
-height and leave a band of about 363 um, while the power SRAM needs at
-least 437.5 um with its halos. A core tall enough for it (1844 um at
-1.40:1) would bring utilization down to about 46%. The four-lane floorplan
-is therefore drawn afresh, and its die, macro slots and measured
-utilization are given in the floorplan note (Buea-CRX floorplan). The
-outline is fixed at RTL freeze.
-
-The first four-lane outline, 2482.82 x 1773.44 um, came from the estimate
-above. Its final layout held 1.057 mm2 of cells (whole sign-off of the
-layout of commit ``75bd66f``), 53.6%. With the macros and halos inside the
-core taking 2.339 mm2, 55% of that cell area asks for a core of
-``2.339 + 1.057 / 0.55 = 4.261`` mm2. At 1.40:1 that is 640 rows of
-2.72 um (1740.80 um) by 5317 sites (2445.82 um), so the die is
-2467.58 x 1762.56 um, 4.349 mm2. This is the fixed outline. Its final
-layout reads 55.7% (floorplan note, section Outline and utilization).
-
-The same steps apply to any ``LANES``. With four lanes, a 7 mm2 die of
-1.40:1 whose core is inset by 13.6 um holds up to about 2.4 mm2 of cells at
-55%.
+The outline of release 2.0 is derived at RTL freeze of release 2.0, from
+the cell area of its final layout at 55%, as release 1.x's was from the
+four-lane layout. The floorplan note (Buea-CRX floorplan) gives the
+six-lane cell estimate, the macro slots, the die and the measured
+utilization. The outline of release 1.x does not carry over, because its
+core is too small for the 11 macros with their halos and the cells of six
+lanes at 55%.

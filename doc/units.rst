@@ -9,9 +9,11 @@ domain's reset synchroniser, and every register is rising-edge.
 Hierarchy
 ---------
 
-``LANES`` is 4 in the built design and may be set from 3 to 8. Lane ``l``
-runs from 0 to ``LANES - 1`` and delay line ``i`` from 0 to
-``ceil(LANES/2) - 1``.
+``LANES`` is 6 in release 2.0 and may be set from 3 to 8. Lane ``l`` runs
+from 0 to ``LANES - 1`` and delay line ``i`` from 0 to ``ceil(LANES/2) - 1``,
+that is lanes 0 to 5 and delay lines 0 to 2. A lane number is 3 bits wide
+on every port whatever ``LANES`` is, which sets the limit of 8, and lane
+bits 2:1 choose the delay line.
 
 ================================ ====================================== ========================
 instance                         module                                 clock
@@ -29,7 +31,8 @@ u_chan.u_mac.g_line[i].u_line    sram_512x32, delay line of lanes       clk_smp,
 u_chan.u_mac.u_coef              sram_256x32 with port 1 off,           clk_smp, gated
                                  coefficients
 u_exc                            excision (noise_floor)                 clk_smp, own gate
-u_exc.u_power                    sram_256x32, sub-band power            clk_smp, gated
+u_exc.u_power                    sram_256x32, sub-band power at         clk_smp, gated
+                                 ``{lane, subband}``
 u_range                          range_compress (fft16 of four          clk_smp, FFT gated
                                  range_sdf_stage)
 u_range.g_buffer[l].u_buffer     sram_512x32, range buffer of lane l    clk_smp
@@ -71,7 +74,7 @@ Sample front
 
 ``adc_if``
   in: ``clk, rst_n, adc_data[13:0], adc_ovr, gain_hold[7:0],
-  gain_decay[4:0], gain_enable``;
+  gain_decay[4:0], gain_enable, gain_headroom[1:0]``;
   out: ``adc_atten[4:0], adc_blank, lane_sample[LANES-1:0][13:0],
   overrange_seen``. ``lane_sample`` carries the sample taken at edge E
   after edge E + 2 (port register, one register per pair of lanes, one
