@@ -20,6 +20,11 @@ RANGE_WORDS = BLOCK_SIZE * FRAMES_PER_DWELL
 COUNT_BITS = 27
 COUNT_DELAY = 3  # the time count is 0 at edge E_p + 3
 
+LANES = 6  # the design's LANES, also read from CONFIG
+SLOT_BASE = 0x200
+SLOT_STRIDE = 16
+POWER_WORDS = 256
+
 PPS_PERIOD_DEFAULT = 102400000
 PPS_TOLERANCE_DEFAULT = 256
 EXCISION_DEFAULT = 0x144
@@ -310,6 +315,10 @@ class ExcisionSettings:
         return cls(value & 0xF, (value >> 4) & 0xF, (value >> 8) & 1)
 
 
+def power_address(lane, subband):
+    return ((lane & 7) << 5) | subband
+
+
 def excision_frame(bins, lane, load_block, power, settings=None):
     """One frame of 32 FFT bins in position order to 32 words {I16, Q16}.
 
@@ -322,7 +331,7 @@ def excision_frame(bins, lane, load_block, power, settings=None):
     noise_floor = 0
     for j, (i_value, q_value) in enumerate(as_pairs(bins)):
         subband = bitrev5(j)
-        address = ((lane & 7) << 5) | subband
+        address = power_address(lane, subband)
 
         # Power and long-term power
         p = min((i_value * i_value + q_value * q_value) >> POWER_SHIFT, POWER_MAX)
@@ -391,6 +400,11 @@ class Slot:
     @property
     def length(self):
         return (self.ctrl >> 8) & 0xFF
+
+
+def slot_address(lane, register):
+    """Ring address of SLOT_CTRL, START_COUNT, START_FREQ or RATE (register 0 to 3)."""
+    return SLOT_BASE + SLOT_STRIDE * lane + register
 
 
 @dataclass
@@ -504,6 +518,180 @@ def run_chain(adc, pps_edges, settings, lanes, keep_trace=False):
     return results
 
 
+# GAIN LOOP
+def near_full(sample, headroom):
+    """A sample that does not fit in 14 - headroom signed bits."""
+    if headroom == 0:
+        return False
+    limit = 1 << (13 - headroom)
+    return sample >= limit or sample < -limit
+
+
+class GainSettings:
+    def __init__(self, hold=0x10, decay=0x14, enable=1, headroom=0):
+        self.hold = hold
+        self.decay = decay
+        self.enable = enable
+        self.headroom = headroom
+
+    @classmethod
+    def from_word(cls, word):
+        return cls(word & 0xFF, (word >> 8) & 0x1F, (word >> 16) & 1, (word >> 20) & 3)
+
+
+class GainLoop:
+    """The gain loop at clk_smp edges, from the port registers to adc_atten
+    and adc_blank. edge() takes the pins and the working settings that hold
+    in the cycle before the edge, and returns the outputs after it."""
+
+    def __init__(self):
+        self.data_port = 0
+        self.ovr_port = 0
+        self.atten_state = 0
+        self.atten_changed = 0
+        self.hold_count = 0
+        self.quiet_count = 0
+        self.adc_atten = 0
+        self.adc_blank = 0
+
+    def edge(self, adc_data, adc_ovr, settings):
+        limit = (1 << settings.decay) - 1
+        full = near_full(self.data_port, settings.headroom)
+        step_up = self.ovr_port and self.atten_state != 31 and self.hold_count == 0
+        step_down = (not self.ovr_port and not full and self.quiet_count >= limit
+                     and self.atten_state != 0)
+        if not settings.enable:
+            atten_next = 0
+        elif step_up:
+            atten_next = self.atten_state + 1
+        elif step_down:
+            atten_next = self.atten_state - 1
+        else:
+            atten_next = self.atten_state
+
+        if not settings.enable:
+            hold_next = 0
+        elif step_up and settings.hold != 0:
+            hold_next = settings.hold - 1
+        elif self.hold_count != 0:
+            hold_next = self.hold_count - 1
+        else:
+            hold_next = 0
+
+        if not settings.enable or self.ovr_port or full or self.quiet_count >= limit:
+            quiet_next = 0
+        else:
+            quiet_next = self.quiet_count + 1
+
+        self.adc_atten = self.atten_state
+        self.adc_blank = self.atten_changed
+        self.atten_changed = int(atten_next != self.atten_state)
+        self.atten_state = atten_next
+        self.hold_count = hold_next
+        self.quiet_count = quiet_next
+        self.data_port = adc_data
+        self.ovr_port = int(bool(adc_ovr))
+        return self.adc_atten, self.adc_blank
+
+
+# LANE-COUNT BUDGETS
+SAMPLE_CLOCK_HZ = 102.4e6
+FABRIC_CLOCK_HZ = 62.5e6
+BLOCK_CYCLES_LIMIT = 512
+STAGING_DEPTH = 48
+FRAME_SPREAD = 31         # cycles between the first and last write of a frame
+READOUT_LATENCY = 64      # clk_smp cycles from pending to the first column's words in clk_fab
+TURN_WORDS = 2 * FRAMES_PER_DWELL
+STATED_READY_CYCLES = 16  # one word in 16 clk_fab cycles
+
+
+def fabric_cycles(sample_cycles):
+    return math.floor(sample_cycles * FABRIC_CLOCK_HZ / SAMPLE_CLOCK_HZ)
+
+
+def staging_peak(lanes, block_cycles=BLOCK_CYCLES_LIMIT):
+    """Most words in one lane's staging when every lane's block ends in the
+    same cycle and the back end takes them in lane order, each in
+    block_cycles. Later samples arrive every CIC_RATE cycles and the block
+    leaves one word a cycle once it is taken."""
+    peak = 0
+    for lane in range(lanes):
+        taken = lane * block_cycles
+        for cycle in range(taken + BLOCK_SIZE + 1):
+            popped = min(max(cycle - taken, 0), BLOCK_SIZE)
+            peak = max(peak, BLOCK_SIZE + cycle // CIC_RATE - popped)
+    return peak
+
+
+def power_words(lanes):
+    return len({power_address(lane, subband) for lane in range(lanes) for subband in range(BLOCK_SIZE)})
+
+
+def drain_cycles(lanes):
+    """clk_smp cycles for every lane's readout to leave at one word per clk_fab cycle."""
+    return lanes * RANGE_WORDS * SAMPLE_CLOCK_HZ / FABRIC_CLOCK_HZ
+
+
+def ready_budget(lanes, cycles_per_word=STATED_READY_CYCLES):
+    """The frame 0 deadline of the last lane to be taken, in clk_fab cycles.
+
+    Frame 15 may be taken (lanes - 1) block budgets late and the next frame 0
+    at once. Every other lane may take one turn before the last lane's first,
+    and all those words count as delivered at the host's rate.
+    """
+    deadline = fabric_cycles(BLOCK_SAMPLES - (lanes - 1) * BLOCK_CYCLES_LIMIT - FRAME_SPREAD)
+    words = lanes * TURN_WORDS
+    latency = fabric_cycles(READOUT_LATENCY)
+    return {"deadline": deadline, "words": words, "latency": latency,
+            "margin": deadline - words * cycles_per_word - latency}
+
+
+def slowest_ready(lanes):
+    """The most clk_fab cycles per word at which nothing is lost."""
+    budget = ready_budget(lanes)
+    return (budget["deadline"] - budget["latency"]) // budget["words"]
+
+
+def lane_budgets(lanes, block_cycles=BLOCK_CYCLES_LIMIT):
+    ready = ready_budget(lanes)
+    return {
+        "staging_words": staging_peak(lanes),
+        "staging_depth": STAGING_DEPTH,
+        "power_words": power_words(lanes),
+        "power_depth": POWER_WORDS,
+        "backend_busy": lanes * block_cycles,
+        "backend_limit": lanes * BLOCK_CYCLES_LIMIT,
+        "block_period": BLOCK_SAMPLES,
+        "drain_cycles": drain_cycles(lanes),
+        "ready_deadline": ready["deadline"],
+        "ready_words": ready["words"],
+        "ready_margin": ready["margin"],
+        "ready_slowest": slowest_ready(lanes),
+        "frame_words_at_rate": fabric_cycles(BLOCK_SAMPLES) // STATED_READY_CYCLES,
+        "last_slot": slot_address(lanes - 1, 3),
+    }
+
+
+def print_budgets(lanes, block_cycles):
+    budget = lane_budgets(lanes, block_cycles)
+    busy = 100 * budget["backend_busy"] / budget["block_period"]
+    rows = [
+        ("CONFIG, rng_lane", f"{lanes}, 0 to {lanes - 1}"),
+        ("slot registers", f"0x{SLOT_BASE:04X} to 0x{budget['last_slot']:04X}"),
+        ("staging, worst wait", f"{budget['staging_words']} of {budget['staging_depth']} words"),
+        ("power memory", f"{budget['power_words']} of {budget['power_depth']} words"),
+        ("back end busy", f"{lanes} x {block_cycles} = {budget['backend_busy']} of {budget['block_period']} "
+                          f"cycles ({busy:.1f}%), at most {budget['backend_limit']}"),
+        ("readouts at the port rate", f"{budget['drain_cycles']:.0f} of {budget['block_period']} cycles"),
+        (f"one word in {STATED_READY_CYCLES} clk_fab", f"{budget['ready_words']} words against a deadline of "
+                                                   f"{budget['ready_deadline']}, margin {budget['ready_margin']}"),
+        ("slowest rate, nothing lost", f"one word in {budget['ready_slowest']} clk_fab cycles"),
+        ("later frames", f"{budget['frame_words_at_rate']} words a frame period, {budget['ready_words']} needed"),
+    ]
+    for label, value in rows:
+        print(f"{label:<28}{value}")
+
+
 # SELF-TEST
 def selftest(seed=1):
     rng = np.random.default_rng(seed)
@@ -555,16 +743,75 @@ def selftest(seed=1):
         frequency, phase = nco_state(start_freq, rate, 3000)
         check(f"nco {start_freq:08x}", [(int(f), int(p)) for f, p in zip(frequency, phase)] == states)
 
+    # near-full boundaries from the specification's headroom table
+    for headroom, outside, inside in ((1, (4096, -4097), (4095, -4096)),
+                                      (2, (2048, -2049), (2047, -2048)),
+                                      (3, (1024, -1025), (1023, -1024))):
+        check(f"near full h={headroom}",
+              all(near_full(x, headroom) for x in outside)
+              and not any(near_full(x, headroom) for x in inside))
+    check("near full h=0", not near_full(8191, 0) and not near_full(-8192, 0))
+
+    # decay timing: one overrange, then a near-full sample at the limit
+    for headroom, sample, steps in ((0, 4096, True), (1, 4096, False), (1, 4095, True),
+                                    (1, -4097, False), (1, -4096, True)):
+        loop = GainLoop()
+        settings = GainSettings(hold=1, decay=3, headroom=headroom)
+        # edge 0 takes the overrange, edge 1 steps and restarts the count,
+        # edge 2 shows the step
+        trace = [loop.edge(0, 1 if edge == 0 else 0, settings)[0] for edge in range(3)]
+        down_edge = None
+        for edge in range(3, 40):
+            atten, _ = loop.edge(sample if edge == 8 else 0, 0, settings)
+            if atten == 0 and down_edge is None:
+                down_edge = edge
+        # the step is due at edge 1 + 8 and shows at 10; the sample taken at
+        # edge 8 arrives at the limit, and a near-full one moves both by 8
+        expected = 10 if steps else 18
+        check(f"decay h={headroom} x={sample}", trace[2] == 1 and down_edge == expected,
+              f"down at {down_edge}, expected {expected}")
+
+    # lane-count budgets over the accepted range of LANES
+    for lanes in range(3, 9):
+        budget = lane_budgets(lanes)
+        check(f"staging {lanes} lanes", budget["staging_words"] <= STAGING_DEPTH,
+              f"{budget['staging_words']} words")
+        check(f"power memory {lanes} lanes", budget["power_words"] == BLOCK_SIZE * lanes <= POWER_WORDS)
+        check(f"back end {lanes} lanes", budget["backend_limit"] <= BLOCK_SAMPLES)
+        check(f"drain {lanes} lanes", budget["drain_cycles"] < BLOCK_SAMPLES)
+        check(f"later frames {lanes} lanes", budget["frame_words_at_rate"] >= budget["ready_words"])
+        holds = budget["ready_margin"] >= 0
+        check(f"one in {STATED_READY_CYCLES} {lanes} lanes", holds == (lanes <= 6),
+              f"margin {budget['ready_margin']}")
+
+    # the six-lane figures of the specification
+    budget = lane_budgets(6, 406)
+    figures = {"staging_words": 42, "power_words": 192, "backend_busy": 2436, "ready_deadline": 3418,
+               "ready_margin": 307, "ready_slowest": 17, "last_slot": 0x253}
+    for name, value in figures.items():
+        check(f"six lanes {name}", budget[name] == value, f"{budget[name]}, expected {value}")
+    check("six lanes drain", round(budget["drain_cycles"]) == 5033, f"{budget['drain_cycles']:.1f}")
+    check("four lanes margin", lane_budgets(4)["ready_margin"] == 1956)
+    check("slowest rates", [slowest_ready(lanes) for lanes in (4, 7, 8)] == [31, 13, 10])
+
     print(f"selftest: {passed} passed, {failed} failed")
     return failed == 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="Buea-CRX reference model")
-    parser.add_argument("--selftest", action="store_true", help="check the FFTs, CIC and NCO")
+    parser.add_argument("--selftest", action="store_true",
+                        help="check the FFTs, CIC, NCO, gain loop and lane-count budgets")
+    parser.add_argument("--budgets", action="store_true", help="print the figures that follow from the lane count")
+    parser.add_argument("--lanes", type=int, default=LANES)
+    parser.add_argument("--block-cycles", type=int, default=BLOCK_CYCLES_LIMIT,
+                        help="back-end cycles per block, such as a bench's BLOCK_CYCLES")
     arguments = parser.parse_args()
     if arguments.selftest:
         return 0 if selftest() else 1
+    if arguments.budgets:
+        print_budgets(arguments.lanes, arguments.block_cycles)
+        return 0
     parser.print_help()
     return 0
 

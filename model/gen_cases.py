@@ -86,25 +86,30 @@ ECHOES = [
 ]
 
 
-# the design's LANES
-LANES = 4
+def lanes_together(dwells, seed):
+    """Every slot starts at count 64, so all lanes finish their blocks in the same cycle."""
+    sweeps_hz = [(9.3e6, 0.9e9), (11.6e6, -0.7e9), (9.1e6, 0.6e9),
+                 (11.9e6, -0.9e9), (9.6e6, 0.8e9), (11.2e6, -0.5e9)][:model.LANES]
+    slots = [slot_from_hertz(start, rate, 64, dwells) for start, rate in sweeps_hz]
+    settings = model.Settings(coef=prototype_filter(), slots=slots)
+    pulses = [0]
+    total = model.COUNT_DELAY + 64 + dwells * model.DWELL_SAMPLES
+    return settings, pulses, total, seed
 
 
 def workload_case():
-    sweeps_hz = [(9.3e6, 0.9e9), (11.6e6, -0.7e9), (9.1e6, 0.6e9),
-                 (11.9e6, -0.9e9), (9.6e6, 0.8e9), (11.2e6, -0.5e9)][:LANES]
-    slots = [slot_from_hertz(start, rate, 64, 2) for start, rate in sweeps_hz]
-    settings = model.Settings(coef=prototype_filter(), slots=slots)
-    pulses = [0]
-    total = model.COUNT_DELAY + 64 + 2 * model.DWELL_SAMPLES
-    return settings, pulses, total, 11
+    return lanes_together(2, 11)
+
+
+def holdoff_case():
+    return lanes_together(3, 31)
 
 
 def resweep_case():
     period = 140000
     sweeps_hz = [(10.0e6, 0.9e9), (10.9e6, -0.7e9), (9.8e6, 0.6e9),
-                 (11.0e6, -0.9e9), (9.5e6, 0.8e9), (10.7e6, -0.5e9)][:LANES]
-    starts = [64, 1000, 2000, 3000, 4000, 5000][:LANES]
+                 (11.0e6, -0.9e9), (9.5e6, 0.8e9), (10.7e6, -0.5e9)][:model.LANES]
+    starts = [64, 1000, 2000, 3000, 4000, 5000][:model.LANES]
     slots = [slot_from_hertz(start, rate, count, 1)
              for (start, rate), count in zip(sweeps_hz, starts)]
     settings = model.Settings(coef=prototype_filter(), slots=slots, pps_period=period,
@@ -114,7 +119,7 @@ def resweep_case():
     return settings, pulses, total, 23
 
 
-CASES = {"workload": workload_case, "resweep": resweep_case}
+CASES = {"workload": workload_case, "holdoff": holdoff_case, "resweep": resweep_case}
 
 
 def build_case(name):
@@ -152,9 +157,8 @@ def write_setup(path, settings):
     if settings.pps_tolerance != model.PPS_TOLERANCE_DEFAULT:
         lines.append(f"0103 {settings.pps_tolerance:08X}")
     for slot_index, slot in enumerate(settings.slots):
-        base = 0x200 + 16 * slot_index
-        for offset, value in enumerate((slot.ctrl, slot.start, slot.freq, slot.rate)):
-            lines.append(f"{base + offset:04X} {value & 0xFFFFFFFF:08X}")
+        for register, value in enumerate((slot.ctrl, slot.start, slot.freq, slot.rate)):
+            lines.append(f"{model.slot_address(slot_index, register):04X} {value & 0xFFFFFFFF:08X}")
     path.write_text("\n".join(lines) + "\n")
 
 
