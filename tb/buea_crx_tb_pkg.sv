@@ -1,7 +1,7 @@
 package buea_crx_tb_pkg;
 
   // SIZES
-  localparam int LANES_EXPECTED = 4;
+  localparam int LANES_EXPECTED = 6;
   localparam int MAX_LANES = 8;
   localparam int READOUT_WORDS = 512;
   localparam int MAX_WORDS = 8192;              // per lane
@@ -10,6 +10,10 @@ package buea_crx_tb_pkg;
   localparam int BLOCK_SAMPLES = 8192;
   localparam int COUNT_DELAY = 3;               // time count is 0 at E_p + 3
   localparam int BLOCK_CYCLES_LIMIT = 512;
+  localparam int MAX_READOUTS = MAX_WORDS / READOUT_WORDS;
+  localparam int FIFO_WORDS = 32;               // output FIFO
+  localparam int COLUMN_WORDS = 16;
+  localparam int TURN_WORDS = 2 * COLUMN_WORDS;
 
   // REGISTER ADDRESSES
   localparam logic [15:0] ADDR_ID = 16'h0100;
@@ -47,6 +51,23 @@ package buea_crx_tb_pkg;
   localparam logic [31:0] GAIN_FAST = 32'h00010201;   // enabled, decay 2, hold 1
   localparam logic [31:0] GAIN_OFF = 32'h00000201;    // disabled
 
+  // GAIN fields: bits 7:0 hold, 12:8 decay, 16 enable, 21:20 headroom
+  function automatic logic [31:0] gain_word(bit enable, int decay, int hold, int headroom);
+    return (32'(enable) << 16) | (32'(headroom & 3) << 20) | (32'(decay & 31) << 8) | 32'(hold & 255);
+  endfunction
+
+  // A sample that does not fit in 14 - h signed bits, never with h = 0.
+  function automatic bit near_full(logic [13:0] sample, int headroom);
+    int value;
+    int limit;
+    if (headroom == 0) begin
+      return 1'b0;
+    end
+    value = int'($signed(sample));
+    limit = 1 << (13 - headroom);
+    return value >= limit || value < -limit;
+  endfunction
+
   function automatic logic [15:0] slot_address(int slot, int register);
     return ADDR_SLOT_BASE + 16'(16 * slot) + 16'(register);
   endfunction
@@ -66,7 +87,7 @@ package buea_crx_tb_pkg;
       ADDR_PPS_PERIOD: return 32'h07FFFFFF;
       ADDR_PPS_TOL: return 32'h0000FFFF;
       ADDR_EXCISION: return 32'h000001FF;
-      ADDR_GAIN: return 32'h00011FFF;
+      ADDR_GAIN: return 32'h00311FFF;
       default: return 32'h0;
     endcase
   endfunction

@@ -28,6 +28,13 @@ module range_sink (
   int          taken_total = 0;
   longint unsigned fab_edges = 0;
 
+  // DELIVERY PER READOUT
+  // Readout n of every lane is dwell n's, so the first and last word taken for
+  // each n give the time that the lanes' readouts of one dwell take to drain.
+  int          readout_taken [MAX_LANES][MAX_READOUTS];
+  realtime     dwell_first [MAX_READOUTS];
+  realtime     dwell_last [MAX_READOUTS];
+
   initial begin
     rng_ready = 1'b1;
     for (int lane = 0; lane < MAX_LANES; lane++) begin
@@ -35,6 +42,13 @@ module range_sink (
       readout[lane] = 0;
       position[lane] = 0;
       taken[lane] = 0;
+      for (int index = 0; index < MAX_READOUTS; index++) begin
+        readout_taken[lane][index] = 0;
+      end
+    end
+    for (int index = 0; index < MAX_READOUTS; index++) begin
+      dwell_first[index] = -1.0;
+      dwell_last[index] = -1.0;
     end
   end
 
@@ -160,6 +174,11 @@ module range_sink (
       return;
     end
     index = readout[lane] * READOUT_WORDS + position[lane];
+    readout_taken[lane][readout[lane]]++;
+    if (dwell_first[readout[lane]] < 0.0) begin
+      dwell_first[readout[lane]] = $realtime;
+    end
+    dwell_last[readout[lane]] = $realtime;
     if (data !== expected[lane * MAX_WORDS + index][31:0]) begin
       report_mismatch(lane, index, last, data);
     end else if (last !== expected[lane * MAX_WORDS + index][32]) begin
