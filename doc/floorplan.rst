@@ -1,35 +1,46 @@
 Buea-CRX floorplan
 ==================
 
-Buea-CRX is placed flat on a die of 2467.58 x 1762.56 um (4.349 mm2, 1.400:1).
-Six 32 x 512 SRAMs stand upright in two tiers of three along the north and
-south edges of the core, from x = 287 um to the east edge of the core. The
-logic fills the band between the tiers and the strip west of them. The
-coefficient and power SRAMs stand in the middle of the band. The flow scripts
-are ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl`` and
-``flow/place.tcl``, with the shared sizes in ``flow/settings.tcl``. They find
-every macro by its master and instance path, so the numbers below follow from
-those sizes and the netlist.
+Release 2.0 of Buea-CRX, with six lanes, is placed flat on a die of
+2905.50 x 2075.36 um (6.030 mm2, 1.400:1). Ten SRAMs that use port 0 alone
+stand turned 90 degrees in two tiers of five along the north and south edges
+of the core, from x = 568 um to the east edge of the core. The lanes fill the
+strip west of the tiers and the west part of the band between them. The
+channelizer, the excision, range compression and the output FIFO follow
+along the band to the east. The power memory of the excision, which uses both
+ports, stands unturned in the band. The flow scripts are
+``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl`` and
+``flow/place.tcl``, with the shared sizes and the slot order in
+``flow/settings.tcl``. They find every macro by its instance name, so the
+numbers below follow from those settings and the netlist.
 
 Data flow and placement
 -----------------------
 
-The lanes hold most of the logic and have no memories, so they take the west
-strip and the west end of the band, next to the ADC pins. The channelizer
-follows them in the middle of the band, and its MAC reads a delay line and the
-coefficients every cycle. The two delay lines therefore take the middle slots
-of both tiers, and the coefficient memory stands in the band under them. The
-excision and its power SRAM come next, east of the coefficient memory, and the
-range FFT, the output FIFO and the ring sit at the east end, where their pins
-are.
+The lanes hold three quarters of the logic and have no memories. Six of them
+no longer fit the west strip, so they run on along the band, and the slots
+above and below them hold the memories whose distance costs little. Those
+are the range buffers. Each sees one write per 256 cycles and one read burst
+per dwell, through a shared write bus and a read multiplexer. The
+channelizer follows the lanes in the band, and its MAC reads a delay line and
+the coefficients every cycle. The three delay lines and the coefficient
+memory therefore take the two slots east of the lanes, in both tiers. The
+excision and its power memory come next, and the output FIFO and the ring
+interface sit at the east end by their pins, beside the last pair of range
+buffers.
 
-The range buffers take the outer slots. Each sees one write per 256 cycles and
-a read burst per dwell, so they are reached by one shared write bus and a read
-multiplexer, and their distance costs little.
-
-With four lanes the turned macros of the earlier plan no longer fit. Two tiers
-of 683 um turned macros would leave a band too short for the power SRAM and
-its channels, so every macro now stands upright.
+The lanes' east edge follows from their area. A lane costs 135,500 um2
+synthesized, the difference between the six-lane and four-lane netlists of
+the first synthesis. Synthesized cells grow by 1.2245 to the placed design
+and by another 5% to the final layout (section Outline and utilization), so
+six lanes need 1.045 mm2 on the final layout and 1.90 mm2 of core at 55%.
+The west strip, from the core edge to the halo of slot 1 (534.66 um wide, the
+full core height of 2048.16 um), gives 1.095 mm2. The remaining 0.805 mm2
+spreads over the 636.2 um of band between the halos, so the lanes reach
+x = 1,813 um. Counted by the cells that carry a lane's name and the logic
+that hangs on them (0.714 mm2 of the netlist), they reach x = 1,450 um. The
+lanes thus end between the east end of slot 2 and the middle of slot 3, and
+slots 1 and 2 hold the range buffers.
 
 Outline and utilization
 -----------------------
@@ -40,96 +51,100 @@ layout. Tap cells are not counted as cells. ``scripts/check_floorplan.py``
 measures this figure on every placed DEF, and ``--stage final`` on the final
 one.
 
-The outline was first sized for an estimated 1.09 mm2 of final cells. The
-final layout of the frozen netlist held 1.057 mm2 (whole sign-off of commit
-``75bd66f``), and with the outline fixed at RTL freeze we derive the die from
-that figure.
+The outline is an estimate until the RTL freeze of release 2.0, when it is
+derived again from the measured final layout. The growth from synthesis to
+placement is that of the six-lane trial placement (1.100 mm2 synthesized,
+1.250 after the scan swap, 1.347 placed), and the final layout is taken to
+carry 5% more than its placement, as in release 1.1.
 
 ================================================ ===========
 item                                             area (mm2)
 ================================================ ===========
-cells on the final layout of ``75bd66f``         1.057
-left for cells at 55% (1.057 / 0.55)             1.922
-macros and halos inside the core                 2.339
-core needed                                      4.261
+cells of this netlist (111,251 cells)            1.101
+after the scan swap (23,967 flops)               1.251
+placed, at the trial's growth of 1.2245          1.348
+final layout, 5% more                            1.415
+left for cells at 55% (1.415 / 0.55)             2.573
+macros and halos inside the core                 3.320
+core needed                                      5.893
 ================================================ ===========
 
-At 1.40:1 with margins of 10.88 um the core height is ``sqrt(4.261 / 1.4)``
-= 1745 um, which is 641.5 rows of 2.72 um. We take 640 rows, 1740.80 um, and
-a core width of 5317 sites (2445.82 um), so the die is 2467.58 x 1762.56 um,
-4.349 mm2 at 1.400:1. Its core is 2445.82 x 1740.80 um (4.258 mm2), which
-leaves 1.912 mm2 outside the macros and halos, so 1.057 mm2 reads 55.3%.
+The tiers are 683.10 um deep, a whole multiple of 6.9 um, so the band grows
+in steps of 6.9 um and the row count picks the step. With margins of 13.6 um
+(5 rows), 753 rows give a core 2048.16 um tall and a die 2075.36 um tall, and
+at 1.400:1 a die 2905.50 um wide. The core is 2877.76 x 2048.16 um
+(5.894 mm2) and leaves 2.574 mm2 outside the macros and halos, so 1.415 mm2
+reads 54.97%. 752 rows would read 55.17% and 754 rows 54.43%. The die is
+under the 7 mm2 limit.
 
-The final layout of this outline in release 1.1 (commit ``1c70bbd``)
-measures 1.069 mm2 of cells, 55.9%. Its placed design measures 1.016 mm2,
-53.2%, and the clock tree, hold buffers and timing repair add about 5% to
-it. The ECO of release 1.2 adds 1,309 um2 net, for 1.070 mm2 and 55.99%,
-which leaves about 270 um2 under the window's top (ECO note). The check
-holds a placed design to 50% to 54% and a final one to 54% to 56%.
-
-The south tier sits 1.18 um above the core bottom and the north tier 5.18 um
-under the core top, both inside their halos, as the SRAM edge rule below
-requires. Signoff's own ``utilisation_pct`` counts the macros in and reads
-higher.
+The placed design of the first run measures 1.337 mm2, 51.9%
+(``runs/placement_six_lanes.rst``). The check holds a placed design to 50% to
+54% and a final one to 54% to 56%, which leaves room for the 5% that the
+clock tree, timing repair and hold buffers added in release 1.1. Signoff's own
+``utilisation_pct`` counts the macros in and reads higher.
 
 Macros
 ------
 
 Each macro's top edge sits 0.8 um above a multiple of 6.9 um, the offset at
 which columns of these SRAMs have routed clean on sky130 (2.5 and 3.6 um
-overflowed). Rows snap the core to 2.72 um, so a tier cannot be flush with the
-core edge and keep that rule. Each tier is moved inward to the nearest such
-edge, and its halo keeps that sliver free of rows, so no short row without a
-tap is left beside a macro.
+overflowed). Rows snap the core to 2.72 um, so both tiers cannot be flush
+with the core and keep that rule. Each tier is moved inward to the nearest
+such edge, 1.00 um in the south and 4.76 um in the north, and its halo keeps
+that sliver free of rows. The east slots are flush with the core's east edge.
 
-===== ======================================= ====== ==================== ====================
-slot  instance                                orient x (um)               y (um)
-===== ======================================= ====== ==================== ====================
-S1    ``u_range.g_buffer[0].u_buffer``        MX     286.90..970.00       12.06..428.60
-S2    ``u_chan.u_mac.g_line[0].u_line``       MX     1030.10..1713.20     12.06..428.60
-S3    ``u_range.g_buffer[1].u_buffer``        MX     1773.30..2456.40     12.06..428.60
-N1    ``u_range.g_buffer[2].u_buffer``        R0     286.90..970.00       1329.96..1746.50
-N2    ``u_chan.u_mac.g_line[1].u_line``       R0     1030.10..1713.20     1329.96..1746.50
-N3    ``u_range.g_buffer[3].u_buffer``        R0     1773.30..2456.40     1329.96..1746.50
-band  ``u_chan.u_mac.u_coef``                 R0     1131.76..1611.54     679.70..1077.20
-band  ``u_exc.u_power``                       R0     1773.30..2253.08     679.70..1077.20
-===== ======================================= ====== ==================== ====================
+===== ============================================ ====== ==================== ====================
+slot  instance                                     orient x (um)               y (um)
+===== ============================================ ====== ==================== ====================
+S1    ``u_range.g_buffer[0].u_buffer.u_macro``     R270   568.46..985.00       14.60..697.70
+S2    ``u_range.g_buffer[1].u_buffer.u_macro``     R270   1045.10..1461.64     14.60..697.70
+S3    ``u_chan.u_mac.g_line[0].u_line.u_macro``    R270   1521.74..1938.28     14.60..697.70
+S4    ``u_chan.u_mac.g_line[1].u_line.u_macro``    R270   1998.38..2414.92     14.60..697.70
+S5    ``u_range.g_buffer[4].u_buffer.u_macro``     R270   2475.02..2891.56     14.60..697.70
+N1    ``u_range.g_buffer[2].u_buffer.u_macro``     MXR90  568.46..985.00       1373.90..2057.00
+N2    ``u_range.g_buffer[3].u_buffer.u_macro``     MXR90  1045.10..1461.64     1373.90..2057.00
+N3    ``u_chan.u_mac.g_line[2].u_line.u_macro``    MXR90  1521.74..1938.28     1373.90..2057.00
+N4    ``u_chan.u_mac.u_coef.u_macro``              MXR90  1998.38..2395.88     1577.22..2057.00
+N5    ``u_range.g_buffer[5].u_buffer.u_macro``     MXR90  2475.02..2891.56     1373.90..2057.00
+band  ``u_exc.u_power.u_macro``                    R0     2205.08..2684.86     838.40..1235.90
+===== ============================================ ====== ==================== ====================
 
-Every macro is the ``u_macro`` instance inside the named wrapper.
+``south_slots``, ``north_slots`` and ``band_slots`` in ``flow/settings.tcl``
+give this order, and the floorplan check fails when a slot holds another
+instance.
 
-* The band between the tiers is 901.36 um tall (861.36 um between the halos).
-* The port-0 data, mask and low address pins of both masters are on the edge
-  that is south in R0. The north tier stands in R0 and the south tier in MX,
-  so those pins face the band. The port-0 control pins are on the west edge
-  near the data edge, so they face the channel to the west neighbour close to
-  its mouth. The floorplan tries the four upright orientations and keeps the
-  one that meets both.
-* The port-1 pins of the tiers are tied off. They face the die edge and the
-  channel to the east neighbour.
-* The channels are 60.1 um wide, which leaves 20.1 um of rows between the
-  halos.
-* Both band memories stand in R0 at the vertical middle of the band, with
-  about 250 um of band above and below them. The coefficient memory is
-  centred under slot 2. The power memory is aligned with the west edge of
-  slot 3, which leaves 162 um of band between the two memories and 203 um east
-  of the power memory for the east-end logic.
+* A turned 32 x 512 macro is 416.54 um wide and 683.10 um tall. The band
+  between the tiers is 676.20 um tall (636.20 um between the halos).
+* The floorplan tries the four turned orientations and keeps the one that puts
+  ``din0[0]`` to the west and ``csb0`` toward the band. The port-0 data, mask
+  and address pins of every tier macro thus face the channel to its west
+  neighbour, or the west strip for slot 1, and the control pins face the band
+  at the west end of the macro's band edge. The port-1 tie-offs face the
+  neighbour to the east and the die edge.
+* The channels are 60.10 um wide, so that a slot and its channel span twelve
+  met4 strap pitches. The coefficient memory is 19 um narrower and keeps the
+  wider gap on its east side, so the channels of both tiers line up.
+* The coefficient memory sits in the north tier because its turned height of
+  479.78 um is not a multiple of 6.9 um. Flush in the south tier its top edge
+  would break the edge rule. It leaves a bay of 203 um under it, which the
+  channelizer's FFT fills.
+* The power memory stands in R0 with its port-0 pins facing south and the
+  read data of port 1 facing north. It is centred on the channel between
+  slots 4 and 5, which leaves 140.7 um of band south of it, 138.0 um north
+  and 206.7 um east to the core edge.
 
-Halos and channel mouths
-------------------------
+Halos and channels
+------------------
 
 Rows are cut 20 um around every macro, so no cell, tap or filler is placed in
-a halo. Every route out of a channel passes its mouth, so each mouth has a
-soft placement blockage from the east macro's port-0 control pin nearest the
-band to 20 um into the band. Global placement keeps out of it, while repair
-buffers may still use it.
-
-Every net between the south and north halves of the band east of the middle
-passes the gap between the two band memories, where the channelizer's FFT
-also sits. A soft blockage over the middle half of that gap, from 60 um
-below to 60 um above the memories, keeps global placement to half of its
-rows. Without it global routing overflowed by 21 tracks at the gap's north
-end, at the coefficient memory's north-east corner. A blockage with a
-density limit is ruled out by the tap cells under it.
+a halo. The channels keep 20.1 um of rows between the halos. Each channel
+holds a soft placement blockage from the core edge to 20 um into the band,
+over the mouth where every route out of it meets. Without it global placement
+filled the channels with logic that was reached only around a macro: one
+lane's phase adder stood in the channel between N1 and N2, 470 um from its
+register west of N1, and missed by 0.63 ns. The capture registers are placed
+in the channels before the incremental placement (section Placement), and
+repair may still put buffers there.
 
 Pins
 ----
@@ -147,72 +162,84 @@ placed design to the same order.
 edge   group           pins, in order from the south or west end                 place
 ====== =============== ========================================================= ==========================================
 west   ADC outputs     ``adc_atten[0..4]``, ``adc_blank``                        ends 10 tracks south of ``clk_smp``
-west   sample clock    ``clk_smp``                                               middle of the edge (y = 881.6 um)
+west   sample clock    ``clk_smp``                                               middle of the edge (y = 1038.02 um)
 west   ADC inputs      ``rst_smp_n``, ``adc_data[0..13]``, ``adc_ovr``           starts 10 tracks north of ``clk_smp``
 east   register ring   ``clk_ring``, ``rst_ring_n``, ``ring_in_data[0..7]``,     next to the range output, on its south
-                       ``ring_in_valid``, ``ring_out_data[0..7]``,
+                       ``ring_in_valid``, ``ring_out_data[0..7]``,               (y = 807.5 to 833.3 um)
                        ``ring_out_valid``
 east   range output    ``clk_fab``, ``rst_fab_n``, ``rng_data[0..31]``,          centred on the south half of the band
-                       ``rng_lane[0..2]``, ``rng_last``, ``rng_valid``,
+                       ``rng_lane[0..2]``, ``rng_last``, ``rng_valid``,          (y = 840.1 to 893.2 um)
                        ``rng_ready``
-north  timing          ``pps_in``                                                middle of the mouth between N1 and N2
-south  scan, west      ``scan_en``, ``test_mode``, then ``scan_in[k]``,          centred in the mouth between S1 and S2
-                       ``scan_out[k]`` for k = 0 to 7
-south  scan, east      ``scan_in[k]``, ``scan_out[k]`` for k = 8 to 15           centred in the mouth between S2 and S3
+north  timing          ``pps_in``                                                middle of the channel between N1 and N2
+south  scan            ``scan_en``, ``test_mode``, then ``scan_in[k]``,          centred in the channel between S1 and S2
+                       ``scan_out[k]`` for k = 0 to 3
+south  scan            ``scan_in[k]``, ``scan_out[k]`` for k = 4 to 7            centred in the channel between S2 and S3
+south  scan            ``scan_in[k]``, ``scan_out[k]`` for k = 8 to 11           centred in the channel between S3 and S4
+south  scan            ``scan_in[k]``, ``scan_out[k]`` for k = 12 to 15          centred in the channel between S4 and S5
 ====== =============== ========================================================= ==========================================
 
 The reasons for each place:
 
-* ``clk_smp`` stays at the middle of the west edge, where both trunks of its
-  tree start (section Clock tree). The two ADC groups lie on either side of
-  it, within 30 um, so the gain loop from ``adc_ovr`` to ``adc_atten`` stays
-  short.
+* ``clk_smp`` stays at the middle of the west edge, where the clock tree's
+  trunks start (section Clock trunk). The two ADC groups lie on either side
+  of it, within 30 um, so the gain loop from ``adc_ovr`` to ``adc_atten``
+  stays short.
 * The ADC budget leaves 3.4 ns inside the block on each side, so the
   registers behind the 21 ADC data pins are placed just inside the west edge,
   level with their pins, before timing-driven placement (``flow/place.tcl``).
-  Left to the placer, the attenuator registers stood about 630 um east of the
-  edge, beside the gain logic.
-* The output FIFO and the east end of range compression fill the south half
-  of the band next to the east edge, so the range output group is centred on
-  that half. The ring interface sits in the south-west of the band, and its
-  group lies on the south side of the range output. The ring's 20 ns
-  budgets leave room for the long wires to it.
+* The output FIFO fills the band by the east edge, east of the power
+  memory, so the range output group is centred on the south half of the
+  band, and the ring group lies next to it on the south. The ring's 20 ns
+  budgets leave room for the long wires to the ring interface and the
+  settings in the middle of the band.
 * Each clock and its reset lead their group, so that they stand apart from
   the other interface's data by the group gap.
 * The scan chains are numbered from the west and start at the end nearer
   their ``scan_in`` (section Scan), so each chain's two pins stand side by
-  side in the mouth of its half of the die.
+  side in the channel of its stretch of the die.
 
 Power grid
 ----------
 
 The grid has met1 rails, vertical met4 straps and horizontal met5 straps. It
 is fed only where its met5 straps end at the west and east die edges, where
-the chip's ring meets them, and those ends are the block's supply pins.
+the chip's ring meets them, and those ends are the block's supply pins
+(17 for each net).
 
 ================= ====== ========= ================================================
 straps            layer  width     place
 ================= ====== ========= ================================================
 rails             met1   0.48      every row
-core pairs        met4   1.6       VDD and VSS 4.0 um apart, pitch 37.16 um, one
+core pairs        met4   1.6       VDD and VSS 4.0 um apart, pitch 39.72 um, one
                                    pair in the middle of every channel
-core              met5   3.2       pitch 54.4 um, over the whole core
+band              met5   3.2       pitch 54.4 um, over the band only
+tier rows         met5   8.0       along each stripe row of the turned macros
 ================= ====== ========= ================================================
 
 In the kit's LEF each macro's ``vccd1`` and ``vssd1`` pins are a met3 ring and
-two met4 stripes along the west and east edges, which run north to south in
-R0 and MX. The met5 straps therefore cross the macros and meet those stripes,
-and the macro grid places the via4 cuts, about 15 per pin. The met4 pitch
-divides the slot pitch of 743.2 um twenty times, so one pair lies in the
-middle of every channel. ``flow/pdn.tcl`` fails unless every ``vccd1`` and
+two met4 stripes along the short edges, VSS outside and VDD 1.66 um inside it.
+Turned, these stripes run east to west, parallel to met5, so a met5 strap over
+a macro's interior meets no pin. Each stripe row gets a strap of its own that
+runs across the die: two rows in each tier, and the far edge of the
+coefficient memory, ten straps in all. The stripes of a pair are closer than
+pdngen lets two straps of different nets stand, so ``flow/pdn.tcl`` draws
+these straps and their via4 cuts itself. Each strap is 1.6 um over its stripe
+and 6.4 um wider away from its partner, VSS toward the macro edge and VDD
+inward. The same straps cross the met4 pairs of the west strip and the
+channels. The unturned power memory joins a macro grid, where the band straps
+cross its met4 stripes. ``flow/pdn.tcl`` fails unless every ``vccd1`` and
 ``vssd1`` pin has vias of its net.
 
 The drop along a met5 strap fed at both ends is about ``J p R L^2 / 8``. We
-allow 180 mW at the typical corner. Spread over the 1.91 mm2 left for cells
-(0.052 uA/um2 at 1.8 V), with a pitch of 54.4 um, 0.0285 ohm/sq over 3.2 um
-and L = 2468 um, this gives about 19 mV, under the 45 mV allowed per rail. The
-straps over a tier also carry its three macros, a few milliamperes shared by
-seven or eight straps, which adds little.
+allow 167 mW of logic at the typical corner, 0.0365 uA/um2 over the
+2.574 mm2 outside the macros at 1.8 V. With a pitch of 54.4 um,
+0.0285 ohm/sq over 3.2 um and L = 2905.5 um, a band strap drops about 19 mV.
+A tier strap carries half the current of its five macros (9 mW each), 12.5 mA,
+and that of the west strip beside its tier, 6.7 mA. Along 8 um of met5 fed at
+both die edges this drops about 22 mV at x = 1,363 um. Both stay under the
+45 mV allowed per rail (2.5% of 1.8 V), and the met4 pairs in the channels
+also join the tier straps to the band grid. The sign-off measures the drop
+with 93 mW in the 11 macros.
 
 Scan
 ----
@@ -228,9 +255,9 @@ strips, and cuts the order into chains of equal length.
 ======== ========== ====== ==========================================
 chains   clock      flops  per chain
 ======== ========== ====== ==========================================
-0 to 13  clk_smp    17,034 1216 or 1217
+0 to 13  clk_smp    22,924 1637 or 1638
 14       clk_fab    68     68
-15       clk_ring   771    771
+15       clk_ring   975    975
 ======== ========== ====== ==========================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and starts at its end
@@ -241,41 +268,21 @@ registers of the SRAM wrappers are in the chains like every other flop, but
 never at either end. Their clock is 1.0 ns early, and a scan port's register
 must stay within 0.5 ns of the mean arrival.
 
-Clocking plan
--------------
+Clock trunk
+-----------
 
-``clk_smp`` enters at the middle of the west edge. Two ``clkbuf_16`` at the
-pin each drive one trunk, in one stage, to the west and the east arm end, a
-quarter and three quarters of the core width along the middle of the band.
-Each arm end drives a tap at the middle of each half of the band, so four
-taps serve four quadrants. A buffer's own delay outweighs that of its wire
-at these lengths, so few long stages make the tree short. The trunks, arms
-and taps are routed on met3 and met4 with double spacing.
-
-Every clock domain is cut into clusters of at most 320 registers, by
-quadrant and then by halving across the longer side. Each cluster gets a
-root at its centre on the tap of its quadrant. The root of a gated cluster
-is a copy of its domain's ``sdlclkp_4`` clock gate, with the gate's enable
-and test enable, so the gate is one stage of the tree and not a stage above
-a tree of its own that spans the die. Free registers get a ``clkbuf_16``
-root. The tree builder builds below the taps and below every root, and
-delay cells in front of the early roots balance the clusters to the latest.
-In the final layout the seven gates have 53 copies at cluster roots and
-four on SRAM branches, and there are 74 roots.
-
-Each SRAM has an early branch that carries its clock pin and its wrapper's
-capture registers together, so the read data and the register that takes it
-move with one clock. The capture registers stand at their dout pins (see
-Placement). The range buffers get a feed beside the arm end of their side
-and a root at their pins. A gated SRAM near an arm end gets a gate copy
-there, and one farther away gets a gate copy at the pin with a buffer that
-drives the whole way. The tree sets each branch 1.05 ns before the mean
-register arrival at ss, and the ECO round sets it to the plan on the routed
-wires. The plan and its measurement are in the skew schedule note.
-
-``clk_fab`` and ``clk_ring`` enter on the east edge next to their ports and
-get small trees from the tree builder. ``scan_en`` and ``test_mode`` each
-get a root buffer, and placement repair buffers their fanout.
+``clk_smp`` enters at (0, 1038) um. The arm ends of the tree stand at a
+quarter and three quarters of the core width on the middle of the band,
+(733, 1036) and (2172, 1036) um, and their taps 159 um north and south of it.
+The east arm end is 2,160 um from the pin, beyond the 1,300 um that one
+``clkbuf_16`` stage served in release 1.1, so its trunk needs a repeater on
+the band's centre line. The west arm end is 735 um from the pin. The
+farthest clocked cell of the placed design is 1,673 um from the west arm end
+(a corner of the west strip) and 1,591 um from the east one. The SRAM clock
+pins lie 462 to 692 um from the west arm end (slots 1 and 2) and 259 to 947
+um from the east one (slots 3 to 5 and the power memory). The east arm end
+stands 33 um west of the power memory, outside its halo. The early SRAM
+branches and their offsets are set in the skew schedule note.
 
 Placement
 ---------
@@ -284,11 +291,11 @@ Placement
 every SRAM capture register to just outside the halo, level with the dout
 pin that feeds it, and every ADC port register to just inside the west edge,
 level with its pin, and holds them there. It stitches the chains and places
-again from there, timing-driven. ``repair_design`` then
-fixes slew, capacitance and fanout before detailed placement. The first
-placement is not timing-driven because it only serves the chain order, and
-timing-driven from scratch it spread the NCO adders of one lane across the
-die (5 ns lost on that path). The
-script reports the placed timing at ss_100C_1v60 by unit, checks pin access,
-and writes the database and DEF before a global route that only measures
-congestion.
+again from there, timing-driven. ``repair_design`` then fixes slew,
+capacitance and fanout before detailed placement. The first placement is not
+timing-driven because it only serves the chain order, and timing-driven from
+scratch it spread the NCO adders of one lane across the die (5 ns lost on
+that path). The script reports the placed timing at ss_100C_1v60 by unit,
+the centre of each unit's named cells, the longest net from a channelizer
+capture register to the MAC with its slack, checks pin access, and writes the
+database and DEF before a global route that only measures congestion.

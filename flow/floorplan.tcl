@@ -25,21 +25,20 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f %.2f %.2f %.2f" \
   $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
 
-# MEMORIES BY KIND
-proc memories {kind} {
-  lassign [dict get $::memory_kinds $kind] pattern master
-  set names {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
-      lappend names [$inst getName]
-    }
-  }
-  set found {}
-  foreach name [lsort -dictionary $names] { lappend found [$::block findInst $name] }
-  return $found
+# MACROS BY INSTANCE
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc microns {value} { return [expr {$value / double($::dbu)}] }
+
+# Netlist names keep the escapes of their brackets, the settings do not.
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict set macros [string map {\\ ""} [$inst getName]] $inst }
 }
 
-proc um {value} { return [expr {round($value * $::dbu)}] }
+proc macro {name} {
+  if {![dict exists $::macros $name]} { error "floorplan: no macro $name" }
+  return [dict get $::macros $name]
+}
 
 proc pin_side {inst pin} {
   set box [$inst getBBox]
@@ -52,18 +51,18 @@ proc pin_side {inst pin} {
   return [lindex [lsort -real -stride 2 -index 1 $distance] 0]
 }
 
-# Try the four upright orientations and keep the one whose port-0 data pins
-# face the band and whose port-0 control pins face west.
-proc upright {inst data_side} {
+# Try the four turned orientations and keep the one whose port-0 data pins
+# face west and whose port-0 control pins face the band.
+proc turn {inst control_side} {
   $inst setLocation 0 0
   $inst setPlacementStatus PLACED
-  foreach orient {R0 MX MY R180} {
+  foreach orient {R90 R270 MXR90 MYR90} {
     $inst setOrient $orient
-    if {[pin_side $inst {din0[0]}] eq $data_side && [pin_side $inst csb0] eq "W"} {
+    if {[pin_side $inst {din0[0]}] eq "W" && [pin_side $inst csb0] eq $control_side} {
       return $orient
     }
   }
-  error "floorplan: no orientation of [$inst getName] puts its data pins $data_side"
+  error "floorplan: no turned orientation of [$inst getName] puts its control pins $control_side"
 }
 
 proc place {inst x y orient} {
@@ -72,133 +71,97 @@ proc place {inst x y orient} {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "floorplan: %-40s %-6s x %8.2f..%8.2f y %8.2f..%8.2f" [$inst getName] $orient \
-    [expr {[$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}] \
-    [expr {[$box yMin] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+    [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [microns [$box yMax]]]
 }
 
-set pools [dict create]
-foreach kind [dict keys $memory_kinds] { dict set pools $kind [memories $kind] }
-proc take {kind} {
-  set pool [dict get $::pools $kind]
-  if {[llength $pool] == 0} { error "floorplan: no $kind memory left for a slot" }
-  dict set ::pools $kind [lrange $pool 1 end]
-  return [lindex $pool 0]
+set placed {}
+foreach name [concat $south_slots $north_slots [dict keys $band_slots]] {
+  if {$name in $placed} { error "floorplan: $name has two slots" }
+  macro $name
+  lappend placed $name
+}
+if {[llength $placed] != [dict size $macros]} {
+  error "floorplan: [expr {[dict size $macros] - [llength $placed]}] macros without a slot"
 }
 
 # TIERS
-# Three upright 32 x 512 macros along each edge of the core, the east slot
-# flush with the core's east edge and the port-0 data edge toward the band.
-set long_master [[lindex [memories range] 0] getMaster]
-set slot_width [expr {[$long_master getWidth] / double($dbu)}]
-set tier_depth [expr {[$long_master getHeight] / double($dbu)}]
+# Five turned macros along each edge of the core, the east slot flush with the
+# core's east edge. Slot edges follow the 512 x 32 macros, so the channels of
+# both tiers line up and the narrower 256 x 32 macro keeps the wider gap east.
+set long_master [[macro [lindex $south_slots 0]] getMaster]
+set slot_width [microns [$long_master getHeight]]
 set slot_x {}
 set x [expr {$core_x1 - $slot_width}]
-foreach slot $south_slots {
+foreach name $south_slots {
   set slot_x [linsert $slot_x 0 $x]
   set x [expr {$x - $data_channel - $slot_width}]
 }
 
 # A tier moves inward from the core edge to the nearest top edge 0.8 um above
 # a multiple of 6.9 um. The halo keeps that sliver free of rows.
-set south_top [expr {ceil(($core_y0 + $tier_depth - $edge_offset) / $edge_grid - 1e-6) * $edge_grid + $edge_offset}]
-set south_y [expr {$south_top - $tier_depth}]
-set north_top [expr {floor(($core_y1 - $edge_offset) / $edge_grid + 1e-6) * $edge_grid + $edge_offset}]
-set north_y [expr {$north_top - $tier_depth}]
+proc depth {inst} { return [microns [[$inst getMaster] getWidth]] }
 set tiers [dict create south {} north {}]
-foreach kind $south_slots x $slot_x {
-  set inst [take $kind]
-  place $inst $x $south_y [upright $inst N]
+foreach name $south_slots x $slot_x {
+  set inst [macro $name]
+  set top [expr {ceil(($core_y0 + [depth $inst] - $edge_offset) / $edge_grid - 1e-6) * $edge_grid + $edge_offset}]
+  place $inst $x [expr {$top - [depth $inst]}] [turn $inst N]
   dict lappend tiers south $inst
 }
-foreach kind $north_slots x $slot_x {
-  set inst [take $kind]
-  place $inst $x $north_y [upright $inst S]
+set north_top [expr {floor(($core_y1 - $edge_offset) / $edge_grid + 1e-6) * $edge_grid + $edge_offset}]
+foreach name $north_slots x $slot_x {
+  set inst [macro $name]
+  place $inst $x [expr {$north_top - [depth $inst]}] [turn $inst S]
   dict lappend tiers north $inst
 }
-set band_y0 $south_top
-set band_y1 $north_y
+set band_y0 [microns [tcl::mathfunc::max {*}[lmap inst [dict get $tiers south] {[$inst getBBox] yMax}]]]
+set band_y1 [microns [tcl::mathfunc::min {*}[lmap inst [dict get $tiers north] {[$inst getBBox] yMin}]]]
 puts [format "floorplan: band y %.2f..%.2f (%.2f um between tiers), tiers from x %.2f" \
   $band_y0 $band_y1 [expr {$band_y1 - $band_y0}] [lindex $slot_x 0]]
 
-# BAND MEMORIES
-# Both stand unturned in the middle of the band, each under its slot, with
-# their top edges on the 6.9 um rule.
-foreach {kind alignment} $band_slots {
-  lassign $alignment slot align
-  set inst [take $kind]
-  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set x [lindex $slot_x $slot]
-  if {$align eq "centre"} { set x [expr {$x + ($slot_width - $width) / 2}] }
+# BAND MEMORY
+# The power memory uses both ports, so it stands unturned in the middle of
+# the band, port-0 pins facing south and port-1 read data north, centred on a
+# slot or on the channel east of one.
+dict for {name where} $band_slots {
+  lassign $where kind index
+  set inst [macro $name]
+  set width [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  set slot [lindex $slot_x [expr {$index - 1}]]
+  set middle [expr {$kind eq "slot" ? $slot + $slot_width / 2 : $slot + $slot_width + $data_channel / 2}]
   set top [expr {($band_y0 + $band_y1 + $height) / 2}]
   set top [expr {round(($top - $edge_offset) / $edge_grid) * $edge_grid + $edge_offset}]
-  place $inst $x [expr {$top - $height}] R0
-}
-
-dict for {kind pool} $pools {
-  if {[llength $pool] > 0} { error "floorplan: $kind memories without a slot: [llength $pool]" }
+  place $inst [expr {$middle - $width / 2}] [expr {$top - $height}] R0
 }
 
 # ROWS, HALOS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo
 
-# CHANNEL MOUTHS
-# Soft blockages keep global placement out of the stretch between the east
-# macro's port-0 control pin nearest the band and 20 um into the band, where
-# every route out of the channel meets.
+# CHANNELS
+# Each channel between two tier macros holds a soft blockage from the core
+# edge to 20 um into the band. Logic that global placement put in a channel
+# was reached only around a macro: a lane's phase adder stood 470 um from
+# its register across N1. The capture registers are placed there by hand,
+# and repair may still put buffers there.
 set mouths {}
 dict for {tier row} $tiers {
   foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-    set edge [expr {$tier eq "south" ? [[$east getBBox] yMax] : [[$east getBBox] yMin]}]
-    set pin_ys {}
-    foreach iterm [$east getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if {[regexp {^[a-z]+0(\[|$)} $name] && [pin_side $east $name] eq "W"} {
-        set pin_box [$iterm getBBox]
-        lappend pin_ys [$pin_box yMin] [$pin_box yMax]
-      }
-    }
-    set pin_ys [lsort -integer $pin_ys]
     if {$tier eq "south"} {
-      set y0 [lindex $pin_ys end]
-      set y1 [expr {$edge + [um $halo]}]
+      set y0 [$core yMin]
+      set y1 [expr {[[$east getBBox] yMax] + [um $halo]}]
     } else {
-      set y0 [expr {$edge - [um $halo]}]
-      set y1 [lindex $pin_ys 0]
+      set y0 [expr {[[$east getBBox] yMin] - [um $halo]}]
+      set y1 [$core yMax]
     }
     set x0 [[$west getBBox] xMax]
     set x1 [[$east getBBox] xMin]
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
     $blockage setSoft
     lappend mouths [list $tier $x0 $x1]
-    puts [format "floorplan: mouth %s x %.2f..%.2f y %.2f..%.2f" $tier \
-      [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] \
-      [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    puts [format "floorplan: channel %s x %.2f..%.2f y %.2f..%.2f" $tier \
+      [microns $x0] [microns $x1] [microns $y0] [microns $y1]]
   }
-}
-
-# BAND GAP
-# Every net between the south and north halves of the band east of the
-# middle passes the gap between the two band memories, where the FFT also
-# sits. A soft blockage over the middle half of the gap keeps global
-# placement to half of its rows, so that the routes through it find tracks.
-# The tap cells under it rule out a blockage with a density limit.
-set band_memories [lsort -real -index 1 [lmap inst [concat [memories coef] [memories power]] {
-  list $inst [expr {[[$inst getBBox] xMin] / double($dbu)}]
-}]]
-foreach west [lrange $band_memories 0 end-1] east [lrange $band_memories 1 end] {
-  set west_box [[lindex $west 0] getBBox]
-  set east_box [[lindex $east 0] getBBox]
-  set quarter [expr {([$east_box xMin] - [$west_box xMax]) / 4}]
-  set x0 [expr {[$west_box xMax] + $quarter}]
-  set x1 [expr {[$east_box xMin] - $quarter}]
-  set y0 [expr {min([$west_box yMin], [$east_box yMin]) - [um [expr {3 * $halo}]]}]
-  set y1 [expr {max([$west_box yMax], [$east_box yMax]) + [um [expr {3 * $halo}]]}]
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $blockage setSoft
-  puts [format "floorplan: band gap blockage x %.2f..%.2f y %.2f..%.2f" \
-    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
 
 # PINS

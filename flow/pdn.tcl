@@ -10,6 +10,9 @@ set core [$block getCoreArea]
 proc um {value} { return [expr {round($value * $::dbu)}] }
 proc microns {value} { return [expr {$value / double($::dbu)}] }
 
+# MACROS AND THEIR STRIPES
+# A turned macro's met4 supply stripes run east to west. Their rows are read
+# from the placed pins, so each tier gets straps exactly over them.
 proc pin_boxes {inst pin} {
   set boxes {}
   set transform [$inst getTransform]
@@ -24,16 +27,32 @@ proc pin_boxes {inst pin} {
   return $boxes
 }
 
-# MACROS
 set macros {}
-set tier_macros {}
+set turned {}
+set stripe_rows [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   lappend macros $inst
-  if {[[$inst getMaster] getName] eq [lindex $sram_masters 0]} { lappend tier_macros $inst }
+  if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} { continue }
+  lappend turned $inst
+  foreach pin {vccd1 vssd1} {
+    foreach box [pin_boxes $inst $pin] {
+      lassign $box x0 y0 x1 y1
+      if {$x1 - $x0 > $y1 - $y0} { dict lappend stripe_rows "$pin $y0 $y1" [list $x0 $x1] }
+    }
+  }
 }
-set west_edge [microns [tcl::mathfunc::min {*}[lmap inst $tier_macros {[$inst getBBox] xMin}]]]
-set slot_width [microns [tcl::mathfunc::max {*}[lmap inst $tier_macros {[$inst getBBox] dx}]]]
+
+# TIERS AND BAND
+set south {}
+set north {}
+foreach inst $turned {
+  if {[[$inst getBBox] yMin] < [$die yCenter]} { lappend south $inst } else { lappend north $inst }
+}
+set band_y0 [microns [tcl::mathfunc::max {*}[lmap inst $south {[$inst getBBox] yMax}]]]
+set band_y1 [microns [tcl::mathfunc::min {*}[lmap inst $north {[$inst getBBox] yMin}]]]
+set west_edge [microns [tcl::mathfunc::min {*}[lmap inst $turned {[$inst getBBox] xMin}]]]
+set slot_width [microns [tcl::mathfunc::max {*}[lmap inst $turned {[$inst getBBox] dx}]]]
 
 # CORE GRID
 set_voltage_domain -name CORE -power VDD -ground VSS
@@ -50,16 +69,21 @@ set met4_offset [expr {fmod($anchor - [microns [$core xMin]], $met4_pitch)}]
 add_pdn_stripe -grid core -layer met4 -width $met4_width -spacing $met4_gap \
   -pitch $met4_pitch -offset $met4_offset -extend_to_boundary
 
-# met5 straps run over the whole core, the macros included, and end at the
-# die edges.
+# met5 straps cover the band only. Over the tiers they would meet no macro
+# pin and crowd the tier straps below, which feed the tiers and the west strip
+# beside them.
 set met5_width 3.2
 set met5_pitch 54.4
+set band_y0 [expr {$band_y0 + $halo}]
+set band_y1 [expr {$band_y1 - $halo}]
+set band_straps [expr {int(($band_y1 - $band_y0 - $met5_width) / $met5_pitch) + 1}]
 add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch \
-  -offset [expr {$met5_pitch / 2}] -extend_to_boundary
+  -offset [expr {$band_y0 + $met5_width / 2 - [microns [$core yMin]]}] -number_of_straps $band_straps \
+  -extend_to_boundary
 
 # MACRO GRIDS
-# Every macro stands upright, so its met4 supply stripes run north to south
-# along its west and east edges and the met5 straps cross them.
+# Only the unturned power memory joins a macro grid, where the band straps
+# cross its upright met4 stripes.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {sky130_sram_.*} \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
@@ -67,6 +91,69 @@ add_pdn_connect -grid sram -layers {met4 met5}
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 pdngen -dont_add_pins
+
+# TIER STRAPS
+# The stripe pairs of a turned macro lie 1.66 um apart, closer than pdngen
+# lets two straps of different nets stand, so these straps and their vias are
+# drawn here. Each strap is 1.6 um over its stripe and widened by 6.4 um away
+# from its partner (VSS outward, VDD inward).
+set tech [[ord::get_db] getTech]
+set met5 [$tech findLayer met5]
+set via [$tech findVia M4M5_PR]
+set strap_extra [um 6.4]
+set half_width [um 0.8]
+set cut_pitch [um 4.8]
+set cut_margin [um 0.6]
+
+proc add_cuts {swire x0 y0 x1 y1} {
+  set x0 [expr {$x0 + $::cut_margin}]
+  set x1 [expr {$x1 - $::cut_margin}]
+  set y0 [expr {$y0 + $::cut_margin}]
+  set y1 [expr {$y1 - $::cut_margin}]
+  if {$x1 < $x0 || $y1 < $y0} { return 0 }
+  set x_pitch [expr {$::cut_pitch / 3}]
+  set count 0
+  for {set y [expr {($y0 + $y1) / 2}]} {$y <= $y1} {incr y $::cut_pitch} {
+    for {set x $x0} {$x <= $x1} {incr x [expr {$x1 - $x0 > $::cut_pitch ? $::cut_pitch : $x_pitch}]} {
+      odb::dbSBox_create $swire $::via [expr {round($x)}] [expr {round($y)}] STRIPE
+      incr count
+    }
+  }
+  return $count
+}
+
+dict for {row spans} $stripe_rows {
+  lassign $row pin y0 y1
+  set net [$block findNet [expr {$pin eq "vccd1" ? "VDD" : "VSS"}]]
+  set partner [expr {$pin eq "vccd1" ? "vssd1" : "vccd1"}]
+  set nearest ""
+  dict for {other unused} $stripe_rows {
+    lassign $other other_pin other_y0
+    if {$other_pin ne $partner} { continue }
+    if {$nearest eq "" || abs($other_y0 - $y0) < abs($nearest - $y0)} { set nearest $other_y0 }
+  }
+  set centre [expr {($y0 + $y1) / 2}]
+  set bottom [expr {$centre - $half_width}]
+  set top [expr {$centre + $half_width}]
+  if {$nearest > $y0} { incr bottom -$strap_extra } else { incr top $strap_extra }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $met5 [$die xMin] $bottom [$die xMax] $top STRIPE
+  set cuts 0
+  foreach span $spans {
+    incr cuts [add_cuts $swire [lindex $span 0] $y0 [lindex $span 1] $y1]
+  }
+  foreach other [$net getSWires] {
+    foreach sbox [$other getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met4" ||
+        [$sbox getDY] < [$sbox getDX]} { continue }
+      if {[$sbox yMin] < $bottom && [$sbox yMax] > $top} {
+        incr cuts [add_cuts $swire [$sbox xMin] $bottom [$sbox xMax] $top]
+      }
+    }
+  }
+  puts [format "pdn: %s strap y %.2f..%.2f with %d cuts" [$net getName] [microns $bottom] [microns $top] $cuts]
+}
 
 global_connect
 

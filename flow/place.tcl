@@ -321,6 +321,63 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 puts [read [set handle [open $reports/placed_groups.rpt]]]
 close $handle
 
+# UNIT CENTRES
+# Mean place of the cells that carry a unit's name, which leaves out the
+# logic that synthesis left unnamed.
+set sums [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![regexp {^(g_lane\\\[[0-9]+\\\]|u_[a-z]+)\.} [$inst getName] -> unit]} { continue }
+  set unit [string map {\\ ""} $unit]
+  if {![dict exists $sums $unit]} { dict set sums $unit {0 0 0} }
+  lassign [dict get $sums $unit] count x y
+  set box [$inst getBBox]
+  dict set sums $unit [list [incr count] [expr {$x + ([$box xMin] + [$box xMax]) / 2}] [expr {$y + ([$box yMin] + [$box yMax]) / 2}]]
+}
+dict for {unit sum} $sums {
+  lassign $sum count x y
+  if {$count >= 50} {
+    puts [format "place: centre of %-10s %6d cells  x %7.1f y %7.1f" $unit $count \
+      [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+  }
+}
+
+# CAPTURE REGISTER NETS
+# The farthest logic load of each channelizer capture register, followed
+# through the buffers that repair put in, and the slack of the register's
+# output. The next flop of its scan chain does not count.
+proc far_loads {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} { continue }
+    set inst [$load getInst]
+    if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      set found [concat $found [far_loads [[$inst findITerm X] getNet]]]
+    } else {
+      lappend found $load
+    }
+  }
+  return $found
+}
+
+set capture_nets {}
+foreach register $capture_registers {
+  if {![string match {u_chan.u_mac.*} [$register getName]]} { continue }
+  set net [[$register findITerm Q] getNet]
+  if {$net eq "NULL"} { continue }
+  set from [$register getBBox]
+  foreach load [far_loads $net] {
+    set to [[$load getInst] getBBox]
+    set length [expr {(abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])) / double($dbu)}]
+    lappend capture_nets [list $length $register $load]
+  }
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $capture_nets] 0 2] {
+  lassign $item length register load
+  set pin [get_pins "[string map {\\ \\\\} [$register getName]]/Q"]
+  puts [format "place: capture net %.0f um from %s to %s/%s, slack %.3f ns" $length [$register getName] \
+    [[$load getInst] getName] [[$load getMTerm] getName] [get_property $pin slack_max]]
+}
+
 write_db $::env(ODB_OUT)
 if {[info exists ::env(DEF_OUT)]} { write_def $::env(DEF_OUT) }
 

@@ -61,26 +61,34 @@ proc read_corner_views {} {
 
 # FLOORPLAN
 # The die and the lane count are fixed together at RTL freeze (doc/floorplan.rst).
-set die_width 2467.58
-set die_height 1762.56                    ;# 640 rows, north tier 5.18 um under the core top
-set core_margin 10.88                     ;# 4 rows, south tier 1.18 um over the core bottom
+set die_width 2905.50
+set die_height 2075.36                    ;# 753 rows, north tier 4.76 um under the core top
+set core_margin 13.6                      ;# 5 rows, south tier 1.0 um over the core bottom
 set halo 20.0
 set data_channel 60.1
 set edge_grid 6.9                         ;# SRAM top edges sit 0.8 above a multiple
 set edge_offset 0.8
-set met4_pairs_per_slot 20                ;# 37.16 um pitch, one pair mid-channel
+set met4_pairs_per_slot 12                ;# 39.72 um pitch, one pair mid-channel
 
-# Memories by instance path and master, the tier slots from west to east, and
-# the band memories with the slot each is aligned with.
-set memory_kinds {
-  range {u_range.* sky130_sram_2kbyte_1rw1r_32x512_8}
-  delay {u_chan.*  sky130_sram_2kbyte_1rw1r_32x512_8}
-  coef  {u_chan.*  sky130_sram_1kbyte_1rw1r_32x256_8}
-  power {u_exc.*   sky130_sram_1kbyte_1rw1r_32x256_8}
+# Tier slots from west to east, by macro instance, and the band memory with
+# the place it is centred on: under a slot, or on the channel east of a slot.
+set south_slots {
+  u_range.g_buffer[0].u_buffer.u_macro
+  u_range.g_buffer[1].u_buffer.u_macro
+  u_chan.u_mac.g_line[0].u_line.u_macro
+  u_chan.u_mac.g_line[1].u_line.u_macro
+  u_range.g_buffer[4].u_buffer.u_macro
 }
-set south_slots {range delay range}
-set north_slots {range delay range}
-set band_slots {coef {1 centre} power {2 west}}
+set north_slots {
+  u_range.g_buffer[2].u_buffer.u_macro
+  u_range.g_buffer[3].u_buffer.u_macro
+  u_chan.u_mac.g_line[2].u_line.u_macro
+  u_chan.u_mac.u_coef.u_macro
+  u_range.g_buffer[5].u_buffer.u_macro
+}
+set band_slots {
+  u_exc.u_power.u_macro {channel 4}
+}
 
 # PINS
 # Port groups by edge, listed from the south end of the west and east edges

@@ -23,8 +23,7 @@ PIN_SIDES = [
 ]
 SRAM_MASTERS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 TURNED = {"E", "W", "FE", "FW"}
-TIER_MASTER = SRAM_MASTERS[0]
-TIER_ORIENT = {"south": "FS", "north": "N"}   # MX and R0, data edge toward the band
+TIER_ORIENT = {"south": "E", "north": "FW"}    # R270 and MXR90, control edge toward the band
 BAND_ORIENT = "N"
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__(sdf|sedf)")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(df|edf)")
@@ -317,51 +316,46 @@ def main():
     check(report, "utilization", utilization)
 
     # MACROS
+    # Turned macros form the tiers, the unturned one stands in the band.
     tiers = {"south": [], "north": []}
     for name, box in boxes.items():
-        if macros[name]["master"] == TIER_MASTER:
+        if macros[name]["location"][2] in TURNED:
             tiers["south" if box[1] < (die[1] + die[3]) / 2 else "north"].append(name)
     for tier in tiers.values():
         tier.sort(key=lambda n: boxes[n][0])
-    standing = sorted((n for n in macros if macros[n]["master"] != TIER_MASTER), key=lambda n: boxes[n][0])
-    kinds = {}
-    for line in settings["memory_kinds"].strip().splitlines():
-        kind, pattern, master = re.match(r"\s*(\w+)\s+\{(\S+)\s+(\S+)\}", line).groups()
-        kinds[kind] = (re.compile(pattern.replace(".", r"\.").replace("*", ".*")), master)
-    band_slots = {kind: (int(slot), align) for kind, slot, align in
-                  re.findall(r"(\w+)\s+\{(\d+)\s+(\w+)\}", settings["band_slots"])}
-
-    def kind_of(name):
-        found = [k for k, (pattern, master) in kinds.items() if pattern.match(name) and macros[name]["master"] == master]
-        return found[0] if found else "unknown"
+    standing = sorted((n for n in macros if macros[n]["location"][2] not in TURNED), key=lambda n: boxes[n][0])
+    wanted = {"south": settings["south_slots"].split(), "north": settings["north_slots"].split()}
+    band_words = tcl_words(settings["band_slots"])
+    band_slots = {name: tcl_words(where) for name, where in zip(band_words[::2], band_words[1::2])}
 
     def macro_count():
-        south, north = len(settings["south_slots"].split()), len(settings["north_slots"].split())
-        ok = (len(macros) == south + north + len(band_slots) and len(tiers["south"]) == south
-              and len(tiers["north"]) == north and len(standing) == len(band_slots))
+        ok = (len(macros) == len(wanted["south"]) + len(wanted["north"]) + len(band_slots)
+              and all(len(tiers[t]) == len(wanted[t]) for t in tiers) and len(standing) == len(band_slots))
         return ok, f"{len(macros)} macros, tiers of {len(tiers['south'])} and {len(tiers['north'])}, {len(standing)} in the band"
     check(report, "macros", macro_count)
 
+    # Every slot must hold the instance that the settings name for it.
     def slots():
-        found = {tier: [kind_of(n) for n in names] for tier, names in tiers.items()}
-        wanted = {"south": settings["south_slots"].split(), "north": settings["north_slots"].split()}
-        standing_kind = [kind_of(n) for n in standing]
-        wrong = [] if found == wanted else ["tier slots differ from the settings"]
-        if sorted(standing_kind) != sorted(band_slots):
-            wrong.append("band memories differ from the settings")
+        wrong = []
+        for tier in ("south", "north"):
+            for index, (name, planned) in enumerate(zip(tiers[tier], wanted[tier])):
+                if name != planned:
+                    wrong.append(f"{tier} slot {index + 1} holds {name}, the plan has {planned}")
+        if sorted(standing) != sorted(band_slots):
+            wrong.append(f"band holds {', '.join(standing)}, the plan has {', '.join(band_slots)}")
         else:
-            for name, kind in zip(standing, standing_kind):
-                slot, align = band_slots[kind]
-                west = boxes[tiers["south"][slot]]
+            pitch = boxes[tiers["south"][1]][0] - boxes[tiers["south"][0]][0]
+            for name, (kind, index) in band_slots.items():
+                west = boxes[tiers["south"][int(index) - 1]]
+                middle = (west[0] + west[2]) / 2 if kind == "slot" else west[2] + (pitch - (west[2] - west[0])) / 2
                 box = boxes[name]
-                x = west[0] + ((west[2] - west[0]) - (box[2] - box[0])) / 2 if align == "centre" else west[0]
-                if abs(box[0] - x) > 0.01:
-                    wrong.append(f"{name} at x {box[0]:.2f}, not {align} under slot {slot + 1}")
+                if abs((box[0] + box[2]) / 2 - middle) > 0.01:
+                    wrong.append(f"{name} centred at x {(box[0] + box[2]) / 2:.2f}, not on {kind} {index} at {middle:.2f}")
                 band = (max(boxes[n][3] for n in tiers["south"]), min(boxes[n][1] for n in tiers["north"]))
                 if not band[0] + 2 * halo <= box[1] < box[3] <= band[1] - 2 * halo:
                     wrong.append(f"{name} outside the band")
-        summary = f"south {' '.join(found['south'])}, north {' '.join(found['north'])}, band {' '.join(standing_kind)}"
-        return not wrong, summary + ("; " + "; ".join(wrong) if wrong else "")
+        summary = "every slot holds its planned instance" if not wrong else "; ".join(wrong[:4])
+        return not wrong, summary
     check(report, "macro slots", slots)
 
     def orientation():
@@ -372,12 +366,12 @@ def main():
                 orient = macros[name]["location"][2]
                 control = side_of(boxes[name], pin_centre(macros[name], masters, "csb0"))
                 data = side_of(boxes[name], pin_centre(macros[name], masters, "din0[0]"))
-                if orient != TIER_ORIENT[tier] or control != "W" or data != band_side:
+                if orient != TIER_ORIENT[tier] or control != band_side or data != "W":
                     wrong.append(f"{name} {orient} control {control} data {data}")
         for name in standing:
             if macros[name]["location"][2] != BAND_ORIENT:
                 wrong.append(f"{name} {macros[name]['location'][2]}")
-        return not wrong, ("upright, port-0 data pins face the band and control pins face west" if not wrong
+        return not wrong, ("tiers turned, port-0 data pins face west and control pins face the band" if not wrong
                            else "; ".join(wrong))
     check(report, "macro orientation", orientation)
 
