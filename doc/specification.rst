@@ -76,10 +76,15 @@ output port                    one word per ``clk_fab``     62.5 Mword/s
 ============================== ============================ =========================
 
 Six lanes use 3.84% of what the port can take. At the full port rate a
-lane's 512 words leave in 8.19 us (839 ``clk_smp`` cycles) and six lanes'
-words in 49.2 us (5,033 cycles), well inside the 8,192 cycles between
-frames. The host may take words more slowly. The lowest rate at which
-nothing is lost is derived with the range readout.
+lane's 512 words could leave in 8.19 us (839 ``clk_smp`` cycles) and six
+lanes' words in 49.2 us (5,033 cycles). The range readout sets a slower
+pace than the port. It issues a column of 16 reads through the range FFT
+about every 49 cycles, so six readouts that start together take about
+9,400 cycles, more than the 8,192 cycles between frames. Nothing is lost,
+because each readout only has to stay one frame (two columns) ahead of the
+next dwell's writes (see Range readout). The host may take words more
+slowly. The lowest rate at which nothing is lost is derived with the range
+readout.
 
 Time base and sweep schedule
 ----------------------------

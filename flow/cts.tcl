@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. scripts skew_plan.tcl]
 
 read_corner_views
 read_db $::env(ODB_IN)
@@ -218,12 +219,23 @@ set pin_y [lindex [centre [$block findBTerm clk_smp]] 1]
 set taps [dict create]
 set feeds [dict create]
 set trunks [dict create]
+# A clkbuf_16 stage served 1,300 um of trunk at 0.62 ns, so a longer run
+# gets repeaters at equal steps along the band's centre line.
+set stage_reach 1300.0
 foreach {side dx} {w 1 e 3} {
   set x [expr {$core_x0 + $dx * $quarter_width}]
   set trunk [add_buffer clk_trunk_$side $trunk_master [expr {$core_x0 + 2}] $pin_y $port_net]
+  lappend top_nets $trunk
+  set run [expr {abs($x - $core_x0) + abs($centre_y - $pin_y)}]
+  set steps [expr {int(ceil($run / $stage_reach))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set relay_x [expr {$core_x0 + ($x - $core_x0) * $step / double($steps)}]
+    set trunk [add_buffer clk_relay_${side}$step $trunk_master $relay_x $centre_y $trunk]
+    lappend top_nets $trunk
+  }
   dict set trunks $side $trunk
   set arm [add_buffer clk_arm_$side $trunk_master $x $centre_y $trunk]
-  lappend top_nets $trunk $arm
+  lappend top_nets $arm
   dict set feeds $side [list $x $centre_y]
   foreach {edge dy} {s -1 n 1} {
     set y [expr {$centre_y + $dy * $eighth_height}]
@@ -279,20 +291,33 @@ foreach tap [dict keys $taps] {
   puts [format "cts: tap %-3s %3d roots" $tap $count]
 }
 
-# EARLY BRANCHES
-# An SRAM on clk_smp gets a feed beside the arm end of its side and a buffer
-# at the centre of its pins. One behind a clock gate gets a copy of that gate
-# beside the arm end, which drives the branch itself where the SRAM is near.
-# The gate is a weak driver, so a farther SRAM gets the copy at the pin and a
-# buffer beside it that drives the whole way.
+# SRAM BRANCHES
+# Each SRAM takes its clock pins and capture registers onto a branch of its
+# own, with the offset that the skew schedule plans at ss. An early SRAM
+# gets a feed beside the arm end of its side and a buffer at the centre of
+# its pins. One behind a clock gate gets a copy of that gate beside the arm
+# end, which drives the branch itself where the SRAM is near. The gate is a
+# weak driver, so a farther SRAM gets the copy at the pin and a buffer beside
+# it that drives the whole way. An SRAM at the mean arrival gets a root at
+# the centre of its pins on the tap of its quadrant, as a cluster does.
 set early_nets {}
+set branch_offsets [dict create]
 dict for {wrapper pins} $early_groups {
+  if {![dict exists $skew_schedule $wrapper]} { error "cts: $wrapper has no plan in the skew schedule" }
+  set offset [dict get $skew_schedule $wrapper plan $slow_corner]
   lassign [mean_place $pins] x y
   set side [nearest $x $y $feeds]
-  set name clk_early_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_} $wrapper {}] {_}]
+  set name clk_sram_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_} $wrapper {}] {_}]
   lassign [dict get $feeds $side] feed_x feed_y
   set trunk [dict get $trunks $side]
-  if {[dict exists $early_gate $wrapper] && abs($x - $feed_x) < $quarter_width / 2} {
+  if {$offset >= 0} {
+    set input [lindex [dict get $taps [nearest $x $y $tap_places]] 0]
+    if {[dict exists $early_gate $wrapper]} {
+      set early [add_gate $name [dict get $early_gate $wrapper] $x $y $input]
+    } else {
+      set early [add_buffer $name $trunk_master $x $y $input]
+    }
+  } elseif {[dict exists $early_gate $wrapper] && abs($x - $feed_x) < $quarter_width / 2} {
     set early [add_gate $name [dict get $early_gate $wrapper] $feed_x [expr {$feed_y - 6}] $trunk]
   } elseif {[dict exists $early_gate $wrapper]} {
     set gated [add_gate ${name}_gate [dict get $early_gate $wrapper] [expr {$core_x0 + 2}] [expr {$pin_y + 6}] $port_net]
@@ -304,7 +329,8 @@ dict for {wrapper pins} $early_groups {
   }
   move_sinks $pins $early
   lappend early_nets $early
-  puts [format "cts: early branch %-36s %3d pins at %.0f %.0f from the %s feed" $wrapper [llength $pins] $x $y $side]
+  dict set branch_offsets [$early getName] $offset
+  puts [format "cts: SRAM branch %-36s %3d pins at %.0f %.0f, plan %+.2f ns" $wrapper [llength $pins] $x $y $offset]
 }
 
 # TOP RULE
@@ -344,15 +370,15 @@ foreach port {scan_en test_mode} {
 }
 
 # BALANCE
-# The mean arrival of each branch at ss is measured at its sinks, and the
-# early branches are held 1.0 ns ahead of the mean of all registers. Delay
-# cells go in front of the driver of a branch that comes too soon, so that
-# each drives one pin and the driver keeps the tree's slew.
+# The mean arrival of each branch at ss is measured at its sinks, and each
+# SRAM branch is held at its planned offset from the mean of all registers.
+# Delay cells go in front of the driver of a branch that comes too soon, so
+# that each drives one pin and the driver keeps the tree's slew.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-# The early branches aim 50 ps ahead of the plan, because routing makes
+# The SRAM branches aim 50 ps ahead of their plans, because routing makes
 # them later and the ECO round can only add delay.
-set early_offset 1.05
+set routing_margin 0.05
 set tolerance 0.05
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 1.0
@@ -430,7 +456,7 @@ for {set round 1} {$round <= 8} {incr round} {
   dict for {name mean} $means {
     set kind [dict get $branches $name]
     if {$kind eq "early" && $round < 3} { continue }
-    set target [expr {$kind eq "normal" ? $latest : $register_mean - $early_offset}]
+    set target [expr {$kind eq "normal" ? $latest : $register_mean + [dict get $branch_offsets $name] - $routing_margin}]
     set deficit [expr {$target - $mean}]
     puts [format "cts: round %d %-36s %6.3f ns, %+6.3f to go" $round $name $mean $deficit]
     foreach {cell delay} $delay_cells {

@@ -77,14 +77,13 @@ proc route_changes {before} {
 }
 
 # SKEW SCHEDULE
-# Each early SRAM branch is measured on the routed wires at the slow corner,
-# as the clock check measures it, and a branch that comes more than 0.1 ns
+# Each SRAM branch is measured on the routed wires at the slow corner, as
+# the clock check measures it, and a branch that comes more than 0.1 ns
 # ahead of its plan gets the delay cell in front of its root that brings it
 # nearest to the plan, passing it by 80 ps at most. The delays are those
 # seen at ss in front of a root on the routed layout, and vary by some
 # 40 ps with the branch. Two rounds at most, each routed and extracted again.
 source [file join [file dirname [info script]] .. scripts skew_plan.tcl]
-set plan [dict get $sram_early $slow_corner]
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.60
   sky130_fd_sc_hd__clkdlybuf4s18_2 0.40
@@ -102,13 +101,13 @@ proc middle {pin} {
 
 proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
-# Branch roots drive the nets named clk_early_*, and their sinks are the
+# Branch roots drive the nets named clk_sram_*, and their sinks are the
 # macro clock pins and the capture registers below them.
 proc early_branches {} {
   set found [dict create]
   foreach net [$::block getNets] {
     set name [$net getName]
-    if {![regexp {^clk_early_.*_g?clk$} $name] || [regexp {_(feed|gate)_g?clk$} $name]} { continue }
+    if {![regexp {^clk_sram_.*_g?clk$} $name] || [regexp {_(feed|gate)_g?clk$} $name]} { continue }
     set pins {}
     set queue [list $net]
     while {[llength $queue] > 0} {
@@ -126,7 +125,7 @@ proc early_branches {} {
     }
     dict set found $name $pins
   }
-  if {[dict size $found] == 0} { error "eco: no early SRAM branch found" }
+  if {[dict size $found] == 0} { error "eco: no SRAM branch found" }
   return $found
 }
 
@@ -142,13 +141,27 @@ proc free_mean {} {
   return [mean_of $values]
 }
 
+# The plan of a branch at ss, from the wrapper of its macro.
+proc branch_plan {pins} {
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro]} {
+      set wrapper [regsub {\.u_macro$} [get_full_name $inst] {}]
+      if {![dict exists $::skew_schedule $wrapper]} { error "eco: $wrapper has no plan in the skew schedule" }
+      return [dict get $::skew_schedule $wrapper plan $::slow_corner]
+    }
+  }
+  error "eco: an SRAM branch without a macro"
+}
+
 proc pad_early_branches {} {
   set mean [free_mean]
   set added 0
   dict for {name pins} [early_branches] {
     set offset [expr {[mean_of [lmap pin $pins {middle $pin}]] - $mean}]
-    set deficit [expr {$::plan - $offset}]
-    puts [format "eco: %-44s offset %+6.3f ns, plan %+6.3f" $name $offset $::plan]
+    set plan [branch_plan $pins]
+    set deficit [expr {$plan - $offset}]
+    puts [format "eco: %-44s offset %+6.3f ns, plan %+6.3f" $name $offset $plan]
     if {$deficit < 0.1} { continue }
     set best ""
     set best_error 1e9
