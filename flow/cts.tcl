@@ -246,50 +246,90 @@ foreach {side dx} {w 1 e 3} {
 
 # CLUSTER ROOTS
 # Every domain is cut into clusters of at most root_limit registers by
-# quadrant and by place. Each cluster gets a root at its centre on the tap
-# of its quadrant: a copy of the domain's clock gate, or a buffer for the
-# free registers. The gate is so one stage of the tree, not a stage above a
-# tree of its own that spans the die.
+# quadrant and by place. Each cluster gets a root at its centre: a copy of
+# the domain's clock gate, or a buffer for the free registers. The gate is
+# so one stage of the tree, not a stage above a tree of its own that spans
+# the die.
 set root_limit 320
 set tap_places [dict map {name entry} $taps {lrange $entry 1 2}]
-set roots [dict create]
-set copies 0
+set entries {}
 dict for {domain pins} $domains {
   set by_tap [dict create]
   foreach iterm $pins {
     dict lappend by_tap [nearest {*}[centre [$iterm getInst]] $tap_places] $iterm
   }
-  set index 0
   dict for {tap tap_pins} $by_tap {
     foreach cluster [split_sinks $tap_pins $root_limit] {
-      lassign [mean_place $cluster] x y
-      set input [lindex [dict get $taps $tap] 0]
-      if {$domain eq "free"} {
-        set net [add_buffer clk_root_${tap}_[incr index] $trunk_master $x $y $input]
-      } else {
-        set original [$block findInst $domain]
-        if {$index == 0} {
-          $original swapMaster [$db findMaster $gate_master]
-          $original setLocation [um $x] [um $y]
-          [$original findITerm CLK] connect $input
-          set net [[$original findITerm GCLK] getNet]
-          lappend clock_cells $original
-          incr index
-        } else {
-          set net [add_gate [$original getName]_copy[incr index] $original $x $y $input]
-          incr copies
-        }
-      }
-      move_sinks $cluster $net
-      dict set roots [$net getName] [list $domain $tap [llength $cluster]]
+      lappend entries [list {*}[mean_place $cluster] $domain $tap $cluster]
     }
   }
 }
-puts "cts: [dict size $roots] cluster roots, $copies clock gate copies"
-foreach tap [dict keys $taps] {
-  set count [llength [dict filter $roots script {name entry} {expr {[lindex $entry 1] eq $tap}}]]
-  puts [format "cts: tap %-3s %3d roots" $tap $count]
+
+# SUB-TAPS
+# A tap of the west half serves over 70 roots, most of the lanes' clusters,
+# and driving them all from one cell spread their arrivals over 1.4 ns at
+# ss. Each tap therefore drives sub-taps at the centres of groups of at most
+# subtap_limit roots, found by halving the group across its longer side.
+set subtap_limit 8
+proc split_places {items limit} {
+  if {[llength $items] <= $limit} { return [list $items] }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_places [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_places [lrange $sorted $half end] $limit]]
 }
+
+set subtap_places [dict create]
+set subtap_nets [dict create]
+set entry_inputs [dict create]
+foreach tap [dict keys $taps] {
+  set items {}
+  for {set index 0} {$index < [llength $entries]} {incr index} {
+    lassign [lindex $entries $index] x y domain entry_tap
+    if {$entry_tap eq $tap} { lappend items [list $x $y $index] }
+  }
+  set count 0
+  foreach group [split_places $items $subtap_limit] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+    set name clk_subtap_${tap}_[incr count]
+    set net [add_buffer $name $trunk_master $x $y [lindex [dict get $taps $tap] 0]]
+    dict set subtap_places $name [list $x $y]
+    dict set subtap_nets $name $net
+    foreach item $group { dict set entry_inputs [lindex $item 2] $net }
+  }
+  puts [format "cts: tap %-3s %3d roots on %2d sub-taps" $tap [llength $items] $count]
+}
+
+set roots [dict create]
+set copies 0
+set domain_index [dict create]
+for {set index 0} {$index < [llength $entries]} {incr index} {
+  lassign [lindex $entries $index] x y domain tap cluster
+  set input [dict get $entry_inputs $index]
+  dict incr domain_index $domain
+  set count [dict get $domain_index $domain]
+  if {$domain eq "free"} {
+    set net [add_buffer clk_root_${tap}_$count $trunk_master $x $y $input]
+  } else {
+    set original [$block findInst $domain]
+    if {$count == 1} {
+      $original swapMaster [$db findMaster $gate_master]
+      $original setLocation [um $x] [um $y]
+      [$original findITerm CLK] connect $input
+      set net [[$original findITerm GCLK] getNet]
+      lappend clock_cells $original
+    } else {
+      set net [add_gate [$original getName]_copy$count $original $x $y $input]
+      incr copies
+    }
+  }
+  move_sinks $cluster $net
+  dict set roots [$net getName] [list $domain $tap [llength $cluster]]
+}
+puts "cts: [dict size $roots] cluster roots, $copies clock gate copies"
 
 # SRAM BRANCHES
 # Each SRAM takes its clock pins and capture registers onto a branch of its
@@ -303,15 +343,16 @@ foreach tap [dict keys $taps] {
 set early_nets {}
 set branch_offsets [dict create]
 dict for {wrapper pins} $early_groups {
-  if {![dict exists $skew_schedule $wrapper]} { error "cts: $wrapper has no plan in the skew schedule" }
-  set offset [dict get $skew_schedule $wrapper plan $slow_corner]
+  set plain [string map {\\ {}} $wrapper]
+  if {![dict exists $skew_schedule $plain]} { error "cts: $plain has no plan in the skew schedule" }
+  set offset [dict get $skew_schedule $plain plan $slow_corner]
   lassign [mean_place $pins] x y
   set side [nearest $x $y $feeds]
   set name clk_sram_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_} $wrapper {}] {_}]
   lassign [dict get $feeds $side] feed_x feed_y
   set trunk [dict get $trunks $side]
   if {$offset >= 0} {
-    set input [lindex [dict get $taps [nearest $x $y $tap_places]] 0]
+    set input [dict get $subtap_nets [nearest $x $y $subtap_places]]
     if {[dict exists $early_gate $wrapper]} {
       set early [add_gate $name [dict get $early_gate $wrapper] $x $y $input]
     } else {

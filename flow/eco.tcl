@@ -116,6 +116,9 @@ proc early_branches {} {
         if {![$iterm isInputSignal]} { continue }
         set inst [$iterm getInst]
         set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+        if {[[$inst getMaster] isBlock]} {
+          dict set ::branch_wrappers $name [string map {\\ {}} [regsub {\.u_macro$} [$inst getName] {}]]
+        }
         if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
           lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
@@ -142,16 +145,12 @@ proc free_mean {} {
 }
 
 # The plan of a branch at ss, from the wrapper of its macro.
-proc branch_plan {pins} {
-  foreach pin $pins {
-    set inst [$pin instance]
-    if {[get_property $inst is_macro]} {
-      set wrapper [regsub {\.u_macro$} [get_full_name $inst] {}]
-      if {![dict exists $::skew_schedule $wrapper]} { error "eco: $wrapper has no plan in the skew schedule" }
-      return [dict get $::skew_schedule $wrapper plan $::slow_corner]
-    }
-  }
-  error "eco: an SRAM branch without a macro"
+set branch_wrappers [dict create]
+proc branch_plan {name} {
+  if {![dict exists $::branch_wrappers $name]} { error "eco: SRAM branch $name reaches no macro" }
+  set wrapper [dict get $::branch_wrappers $name]
+  if {![dict exists $::skew_schedule $wrapper]} { error "eco: $wrapper has no plan in the skew schedule" }
+  return [dict get $::skew_schedule $wrapper plan $::slow_corner]
 }
 
 proc pad_early_branches {} {
@@ -159,7 +158,7 @@ proc pad_early_branches {} {
   set added 0
   dict for {name pins} [early_branches] {
     set offset [expr {[mean_of [lmap pin $pins {middle $pin}]] - $mean}]
-    set plan [branch_plan $pins]
+    set plan [branch_plan $name]
     set deficit [expr {$plan - $offset}]
     puts [format "eco: %-44s offset %+6.3f ns, plan %+6.3f" $name $offset $plan]
     if {$deficit < 0.1} { continue }
