@@ -132,11 +132,17 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# CI runs the bench, mutants and coverage, the flow as far as it reaches,
-# the early sign-off on the placed DEF and the floorplan and scan check.
-CI_LAYOUT ?= $(PLACED_ODB)
-
-ci: bench synth $(CI_LAYOUT) early check-floorplan
+# CI runs the bench, mutants and coverage, the four-state reset check, the
+# flow to the GDS, the early sign-off on the placed DEF, the floorplan and
+# scan check, the proof of the routed netlist, the scan flush, the hold and
+# clock checks, and the sign-off's layout checks.
+ci: bench reset-x synth gds early check-floorplan
+	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
+	$(MAKE) equivalence
+	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
+	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
+	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
+	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,slack,electrical,clocks --out $(BUILD)/signoff_layout
 
 # The whole sign-off, then the project's own checks of what it does not
 # measure. A miss of an own check passes only while signoff/pending lists it.

@@ -100,7 +100,7 @@ reason = "the sample side holds the status words from its request until the ackn
 # thread count are given one, because the faults run four at a time.
 [[fault]]
 name = "flipped_delay_memory"
-build = "sed -i '/[.]u_line[.]u_macro sky130_sram/s/) FS ;$/) N ;/' build/pnr/4_place.def"
+build = "sed -i '/[.]u_line[.]u_macro sky130_sram/s/) E ;$/) FE ;/' build/pnr/4_place.def"
 command = "make -o build/pnr/4_place.odb check-floorplan"
 says = "FAIL macro orientation"
 needs = ["build/pnr/4_place.def"]
