@@ -104,16 +104,18 @@ proc mean_place {iterms} {
 }
 
 # Sinks split in halves across their longer side until no part holds more
-# than LIMIT.
-proc split_sinks {iterms limit} {
-  if {[llength $iterms] <= $limit} { return [list $iterms] }
+# than LIMIT or spans more than REACH um on its longer side.
+proc split_sinks {iterms limit {reach 1e9}} {
+  if {[llength $iterms] < 2} { return [list $iterms] }
   set keyed [lmap iterm $iterms {list {*}[centre [$iterm getInst]] $iterm}]
   set xs [lmap item $keyed {lindex $item 0}]
   set ys [lmap item $keyed {lindex $item 1}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lmap item [lsort -real -index [expr {$wide ? 0 : 1}] $keyed] {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && max($width, $height) <= $reach} { return [list $iterms] }
+  set sorted [lmap item [lsort -real -index [expr {$width >= $height ? 0 : 1}] $keyed] {lindex $item 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $reach] [split_sinks [lrange $sorted $half end] $limit $reach]]
 }
 
 proc nearest {x y places} {
@@ -139,12 +141,17 @@ set early_groups [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set wrapper [regsub {\.u_macro$} [$inst getName] {}]
+  # A port that the wrapper ties off shares the tie net with other pins,
+  # so a pin counts only on the clock pin's net or a clock gate's output.
   foreach pin {clk0 clk1} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ne "GROUND" && [llength [$net getITerms]] > 2} {
-      dict lappend early_groups $wrapper $iterm
+    if {$net eq "NULL"} { continue }
+    set clocked [expr {$net eq $port_net}]
+    foreach source [$net getITerms] {
+      if {[$source isOutputSignal] && [string match *dlclkp* [[[$source getInst] getMaster] getName]]} { set clocked 1 }
     }
+    if {$clocked} { dict lappend early_groups $wrapper $iterm }
   }
 }
 foreach inst [$block getInsts] {
@@ -220,14 +227,19 @@ set taps [dict create]
 set feeds [dict create]
 set trunks [dict create]
 # A clkbuf_16 stage served 1,300 um of trunk at 0.62 ns, so a longer run
-# gets repeaters at equal steps along the band's centre line.
+# gets repeaters at equal steps along the band's centre line. Both trunks
+# take as many stages as the longer one needs, so that the west arm does
+# not arrive a stage ahead of the east one.
 set stage_reach 1300.0
+set steps 1
+foreach dx {1 3} {
+  set run [expr {$dx * $quarter_width + abs($centre_y - $pin_y)}]
+  set steps [expr {max($steps, int(ceil($run / $stage_reach)))}]
+}
 foreach {side dx} {w 1 e 3} {
   set x [expr {$core_x0 + $dx * $quarter_width}]
   set trunk [add_buffer clk_trunk_$side $trunk_master [expr {$core_x0 + 2}] $pin_y $port_net]
   lappend top_nets $trunk
-  set run [expr {abs($x - $core_x0) + abs($centre_y - $pin_y)}]
-  set steps [expr {int(ceil($run / $stage_reach))}]
   for {set step 1} {$step < $steps} {incr step} {
     set relay_x [expr {$core_x0 + ($x - $core_x0) * $step / double($steps)}]
     set trunk [add_buffer clk_relay_${side}$step $trunk_master $relay_x $centre_y $trunk]
@@ -245,12 +257,14 @@ foreach {side dx} {w 1 e 3} {
 }
 
 # CLUSTER ROOTS
-# Every domain is cut into clusters of at most root_limit registers by
-# quadrant and by place. Each cluster gets a root at its centre: a copy of
+# Every domain is cut into clusters of at most root_limit registers and
+# root_reach um by quadrant and by place. The lanes' registers spread wide,
+# and clusters cut by count alone left trees 0.8 ns later than the rest. Each cluster gets a root at its centre: a copy of
 # the domain's clock gate, or a buffer for the free registers. The gate is
 # so one stage of the tree, not a stage above a tree of its own that spans
 # the die.
-set root_limit 320
+set root_limit 200
+set root_reach 300.0
 set tap_places [dict map {name entry} $taps {lrange $entry 1 2}]
 set entries {}
 dict for {domain pins} $domains {
@@ -259,10 +273,24 @@ dict for {domain pins} $domains {
     dict lappend by_tap [nearest {*}[centre [$iterm getInst]] $tap_places] $iterm
   }
   dict for {tap tap_pins} $by_tap {
-    foreach cluster [split_sinks $tap_pins $root_limit] {
+    foreach cluster [split_sinks $tap_pins $root_limit $root_reach] {
       lappend entries [list {*}[mean_place $cluster] $domain $tap $cluster]
     }
   }
+}
+
+# Each tap moves to the centre of its clusters, so that its sub-taps are
+# reached over the shortest wires.
+foreach tap [dict keys $taps] {
+  set places {}
+  foreach entry $entries {
+    if {[lindex $entry 3] eq $tap} { lappend places [lrange $entry 0 1] }
+  }
+  if {[llength $places] == 0} { continue }
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places])}]
+  [[driver [lindex [dict get $taps $tap] 0]] getInst] setLocation [um $x] [um $y]
+  puts [format "cts: tap %-3s at %.0f %.0f" $tap $x $y]
 }
 
 # SUB-TAPS
@@ -339,7 +367,7 @@ puts "cts: [dict size $roots] cluster roots, $copies clock gate copies"
 # end, which drives the branch itself where the SRAM is near. The gate is a
 # weak driver, so a farther SRAM gets the copy at the pin and a buffer beside
 # it that drives the whole way. An SRAM at the mean arrival gets a root at
-# the centre of its pins on the tap of its quadrant, as a cluster does.
+# the centre of its pins on the nearest sub-tap, as a cluster does.
 set early_nets {}
 set branch_offsets [dict create]
 dict for {wrapper pins} $early_groups {
@@ -384,11 +412,11 @@ global_connect
 detailed_placement
 puts "cts: [llength $clock_cells] trunk, H-tree, root and branch cells"
 
-# TREES BELOW THE TAPS
-# The tree builder works below each tap, each cluster root and each early
-# branch, and on the two small clocks.
-set tree_nets [concat [lsort -unique [lmap {name entry} $taps {lindex $entry 0}]] \
-  [lmap name [dict keys $roots] {$block findNet $name}] $early_nets \
+# TREES BELOW THE ROOTS
+# The tree builder works below each cluster root and each SRAM branch, and
+# on the two small clocks. The taps and sub-taps drive their few loads
+# directly: a tree on a tap net cost three more stages.
+set tree_nets [concat [lmap name [dict keys $roots] {$block findNet $name}] $early_nets \
   [[$block findBTerm clk_fab] getNet] [[$block findBTerm clk_ring] getNet]]
 set start [clock milliseconds]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -max_skew 0.3 -apply_ndr none
