@@ -203,7 +203,7 @@ picture: $(PICTURE)
 
 $(PICTURE): $(PNR_DIR)/$(TOP).def
 	BUILD_DIR=$(PNR_DIR) DEF_IN=$(PNR_DIR)/$(TOP).def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
 clean:

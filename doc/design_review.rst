@@ -239,3 +239,20 @@ to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
      - The cell and net goals are estimated from the whole cones that
        ``eco/registers.py`` counts (ECO note, section Estimates).
      - ``goals`` and ``frozen`` checks of the ECO's sign-off
+   * - 22
+     - Six lanes cost about 1.04 mm2 on the final layout, 1.9 mm2 of core
+       at 55%, and overflow the 550 um west strip along the band to about
+       x = 1,450 to 1,800 um. Delay lines in the second slot would sit over
+       the lanes, about 140 nets read every cycle running 400 to 1,100 um
+       from the channelizer.
+     - medium
+     - The lanes' east edge is derived from their area (floorplan note).
+       Range buffers take the slots over the lanes and the slot beside the
+       range FFT, the delay lines and the coefficient memory the slots east
+       of the lanes over the channelizer, the power memory the band by the
+       excision. The floorplan check holds each slot to its instance.
+     - First six-lane placement (``runs/placement_six_lanes.rst``):
+       channelizer centre at (1954, 1197) um, longest capture-to-MAC net
+       962 um at +6.374 ns, congestion around the power memory at most 104%
+       as in the rest of the band; the
+       floorplan check fails on two swapped slots

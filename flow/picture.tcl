@@ -12,6 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$::env(BUILD_DIR)/buea_crx.png"}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
 
 # UNITS
 # Highlight groups by the first name of the instance path: green and dark
@@ -43,7 +44,7 @@ if {[gui::enabled]} {
 # VIEW
 # Cells are drawn one by one only in the detailed view, and the supply rails
 # would cover them.
-save_image -area $area -width 1600 \
+save_image -area $area -width $width \
   -display_option {{Misc/Detailed view} true} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
@@ -56,7 +57,7 @@ save_image -area $area -width 1600 \
 # CSV beside the picture.
 if {[info exists ::env(CONGESTION_PICTURE)]} {
   if {[gui::enabled]} { gui::clear_highlights -1 }
-  save_image -area $area -width 1600 \
+  save_image -area $area -width $width \
     -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
     -display_option {Instances/StdCells/Sequential false} \
     -display_option {Instances/StdCells/Combinational false} \

@@ -38,3 +38,15 @@ memories and the coefficient and power memories, eight SRAMs in all.
 With four lanes the tiers of rotated macros no longer leave room for the
 power SRAM in the band, so the floorplan is redrawn (see the floorplan
 note). The test cases were regenerated for four lanes.
+
+Release 2.0
+-----------
+
+The six-lane derivative was synthesized at ``LANES = 6`` from the RTL of
+release 1.2 with its patch folded in (commit ``f681b8b``), with the same
+script and constraints: 111,251 cells (109,711 logic, 23,967 flops, 9 clock
+gates), 11 SRAMs and 1,100,608 um2, in 23 s at four threads. The clock
+estimate missed by 0.21 ns on the same ``adc_atten`` port path as before.
+That is 978 cells more than the six-lane trial above, mostly release 1.2's
+headroom logic and the register map's six slots, and under the locked
+ceiling of 180,000.
