@@ -190,3 +190,43 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 1.070
      - release_1_2.rst
+   * - release 2.0, first synthesis at six lanes
+     - ``f681b8b``
+     - synthesis
+     - -0.21 (estimate)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - 1.101
+     - first_synthesis.rst
+   * - release 2.0, first placement
+     - ``38f32e4``
+     - placement, global route
+     - -0.118
+     - -0.172
+     - ``-``
+     - 0
+     - ``-``
+     - 1.337
+     - placement_six_lanes.rst
+   * - release 2.0, clock tree of release 1.1's structure
+     - ``f49e04b`` scripts with a repeated east trunk
+     - clock tree (hold repair stopped)
+     - ``-``
+     - ``-``
+     - -0.405 (ff, flow)
+     - ``-``
+     - ``-``
+     - ``-``
+     - closure_clock_tree_six_lanes.rst
+   * - release 2.0, clusters within 300 um
+     - ``f686839``
+     - GDS
+     - +0.131 (ss, flow's extraction)
+     - 0
+     - +0.170 (ff, flow)
+     - 1 track (cleared by the router)
+     - 0
+     - 1.424
+     - closure_clock_tree_six_lanes.rst
