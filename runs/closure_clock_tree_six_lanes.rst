@@ -58,7 +58,14 @@ The tree kept in the flow is the one with clusters of 200 registers within
 the 4.0 ns limit by about 0.05 ns at the latest free register and by
 0.31 ns at the late range-buffer branches, and the offsets of
 ``g_buffer[0]`` and ``g_buffer[1]`` lie 0.15 to 0.21 ns late of their plan.
-Each is listed in ``signoff/pending``. The next step is a tap level that
+Each is listed in ``signoff/pending``.
+
+The sign-off's electrical check on the kept layout then found 34 pins over
+the 0.75 ns slew limit at ss (17 at tt), all of them sub-tap inputs of the
+west taps, at up to 1.21 ns. Each west tap drives 16 sub-taps spread over
+the strip, and the clock cells are held from repair, so the ECO round left
+them. Its slack check passed 42 of 42 items (setup at ss +0.356 ns, hold at
+ff +0.170 ns). That miss is in ``signoff/pending`` too. The next step is a tap level that
 reaches the lane clusters in the west strip with shorter wires (a tap for
 each strip end), which the die's height calls for and release 1.1's band
 did not.
