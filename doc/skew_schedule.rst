@@ -1,12 +1,11 @@
 Clock skew schedule
 ===================
 
-The ``clk_smp`` tree clocks the eight SRAM macros and their capture registers
-ahead of the other registers of the domain. We call the arrival at a pin
-minus the mean arrival of the free registers its offset, so an early pin has
-a negative offset. The free registers are the rising-edge ``clk_smp``
-registers outside the schedule. Clock gates and macros are not counted as
-registers.
+The ``clk_smp`` tree gives each of the eleven SRAM macros and its capture
+registers a branch of its own. We call the arrival at a pin minus the mean
+arrival of the free registers its offset, so an early pin has a negative
+offset. The free registers are the rising-edge ``clk_smp`` registers outside
+the schedule. Clock gates and macros are not counted as registers.
 
 ``flow/cts.tcl`` builds the schedule at ss_100C_1v60, and
 ``scripts/check_clocks.tcl`` measures it at ss_100C_1v60, tt_025C_1v80 and
@@ -19,61 +18,61 @@ Scheduled offsets
 ================= =============================================== ========= ========= =========
 offset            pins                                            ss (ns)   tt (ns)   ff (ns)
 ================= =============================================== ========= ========= =========
-SRAM clock        ``clk0`` of the four range buffers, both delay  -1.00     -0.58     -0.41
-                  lines and the coefficient memory, ``clk0`` and
-                  ``clk1`` of the power memory
-capture registers ``<wrapper>.read_data*`` of each of the eight   -1.00     -0.58     -0.41
-                  wrappers (32 flops, 18 for the coefficients)
+power memory      ``clk0`` and ``clk1`` of ``u_exc.u_power`` and   -1.00     -0.58     -0.41
+                  its 32 capture registers
+other memories    ``clk0`` of the six range buffers, the three     0.00      0.00      0.00
+                  delay lines and the coefficient memory, and
+                  their capture registers
 ================= =============================================== ========= ========= =========
 
-The early macro clock moves 1.0 ns at ss from the paths into the macro to the
-paths out of its capture registers. The macro's inputs lose 1.0 ns of their
-full cycle, and hold at them becomes 1.0 ns easier. The paths from the
+The early power memory moves 1.0 ns at ss from the paths into the macro to
+the paths out of its capture registers. The macro's inputs lose 1.0 ns of
+their full cycle, and hold at them becomes 1.0 ns easier. The paths from the
 capture registers into the logic gain 1.0 ns of setup and lose as much of
 hold margin, which hold repair makes up.
 
 The capture registers take the macro's own branch because the kit's SRAM
 model makes ``dout`` unknown 1.0 ns after the rising clock, while timing
 analysis sees it change after the falling edge. A capture edge 1.0 ns behind
-the macro's would fall into that window in simulation. Note that with both
-ends on one branch the half-cycle read path into the capture register keeps
-its length. The widening of that path, which the Buea-CRX architecture
-gives as the reason for the schedule (section Clocks, resets and crossings),
-held only while the macros alone were early.
+the macro's would fall into that window in simulation. With both ends on
+one branch the half-cycle read path into the capture register keeps its
+length at any offset.
 
 Reasons from the paths
 ----------------------
 
-The reason for each offset therefore rests on the full-cycle paths on either
-side of the branch. ``scripts/sram_paths.tcl`` gives, on the final database
-with the routed extraction at ss, the worst setup slack of the paths into
-each SRAM's inputs and out of its capture registers. Both sides of these
-paths have their other end on the free registers, so moving a branch by d
-toward the mean adds d to the first and takes d from the second. The column
-without the offset is that arithmetic, not a separate run.
+The reason for each offset rests on the full-cycle paths on either side of
+the branch. ``scripts/sram_paths.tcl`` gives, on the final database with the
+flow's extraction at ss, the worst setup slack of the paths into each SRAM's
+inputs and out of its capture registers. Both sides of these paths have
+their other end on the free registers, so moving a branch by d adds d to one
+and takes d from the other. The columns for the other offset are that
+arithmetic, not a separate run.
 
 ================================ ============== ============== ============== ==============
-wrapper                          into the SRAM  out of capture into, at mean  out, at mean
+wrapper                          into the SRAM  out of capture into, other    out, other
+                                                               offset         offset
 ================================ ============== ============== ============== ==============
-``u_range.g_buffer[0]``          +2.281         +3.997         +3.281         +2.997
-``u_range.g_buffer[1]``          +3.137         +5.894         +4.137         +4.894
-``u_range.g_buffer[2]``          +1.467         +3.893         +2.467         +2.893
-``u_range.g_buffer[3]``          +2.933         +4.095         +3.933         +3.095
-``u_chan.u_mac.g_line[0]``       +3.561         +4.725         +4.561         +3.725
-``u_chan.u_mac.g_line[1]``       +3.805         +6.234         +4.805         +5.234
-``u_chan.u_mac.u_coef``          +4.597         +6.636         +5.597         +5.636
-``u_exc.u_power``                +6.440         +0.605         +7.440         -0.395
+``u_range.g_buffer[0]``          +2.807         +4.675         +1.807         +5.675
+``u_range.g_buffer[1]``          +3.395         +5.474         +2.395         +6.474
+``u_range.g_buffer[2]``          +2.491         +4.154         +1.491         +5.154
+``u_range.g_buffer[3]``          +3.137         +5.687         +2.137         +6.687
+``u_range.g_buffer[4]``          +3.673         +5.058         +2.673         +6.058
+``u_range.g_buffer[5]``          +4.080         +4.851         +3.080         +5.851
+``u_chan.u_mac.g_line[0]``       +4.360         +4.830         +3.360         +5.830
+``u_chan.u_mac.g_line[1]``       +4.128         +5.623         +3.128         +6.623
+``u_chan.u_mac.g_line[2]``       +4.787         +4.892         +3.787         +5.892
+``u_chan.u_mac.u_coef``          +4.900         +7.394         +3.900         +8.394
+``u_exc.u_power``                +5.438         +0.209         +6.438         -0.791
 ================================ ============== ============== ============== ==============
 
-Slacks in ns, ss_100C_1v60, layout of commit ``1c70bbd`` (release 1.1). The
-power memory needs its offset. Its capture registers start the noise-floor
-estimate, whose compare, clip, subtract and add run in one cycle, and
-without the offset that path would miss by 0.40 ns. Every other memory has
-more than 1.4 ns on both sides either way, so its offset neither helps nor
-harms setup. We keep those at the same -1.0 ns because they share the branch
-structure and its cross-corner scaling with the power memory, and the check
-of the read data against the SRAM model holds at that offset. A smaller
-offset would serve them as well.
+Slacks in ns, ss_100C_1v60, on the six-lane layout of commit ``f686839``.
+The other offset is -1.0 ns for the memories at the mean and 0 for the power
+memory. The power memory needs its offset. Its capture registers start the
+noise-floor estimate, whose compare, clip, subtract and add run in one
+cycle, and without the offset that path would miss by 0.79 ns. Every other
+memory has more than 1.4 ns on both sides at either offset, so none of them
+gets one, and release 1.x's -1.0 ns on every memory is not kept.
 
 ``flow/cts.tcl`` makes no other register offset. The clock gates are copied
 to the clusters they feed, and their registers are balanced to the latest
@@ -200,6 +199,10 @@ out exceptions with ``-through`` or ``-to``, so the crossing bounds of
 
 Schedule as delivered
 ---------------------
+
+The table below is release 1.2's, with every memory at -1.0 ns. The
+six-lane layout is measured by ``make check-clocks``, and its figures are
+in ``runs/closure_clock_tree_six_lanes.rst`` until release 2.0 closes.
 
 Measured by ``make check-clocks`` on the ECO layout of release 1.2
 (``make gain-checks``, ``runs/release_1_2.rst``). Each value is the middle arrival minus the mean
