@@ -215,14 +215,14 @@ foreach inst [$block getInsts] {
 }
 set centre_y [expr {($band_y0 + $band_y1) / 2}]
 set quarter_width [expr {($core_x1 - $core_x0) / 4}]
-set eighth_height [expr {($band_y1 - $band_y0) / 4}]
+set quarter_height [expr {([$core yMax] - [$core yMin]) / 4.0 / $dbu}]
 set pin_y [lindex [centre [$block findBTerm clk_smp]] 1]
 
 # H-TREE
 # Two buffers at the pin drive one trunk each, to the west and to the east
-# arm end, so that the long east run does not also carry the west arm. Each
-# arm end drives a tap at the middle of each half of the band. Beside it,
-# each SRAM branch of its side gets a feed of its own from the trunk.
+# arm end, so that the long east run does not also carry the west arm.
+# Beside each arm end, each early SRAM branch of its side gets a feed of its
+# own from the trunk.
 set taps [dict create]
 set feeds [dict create]
 set trunks [dict create]
@@ -249,9 +249,13 @@ foreach {side dx} {w 1 e 3} {
   set arm [add_buffer clk_arm_$side $trunk_master $x $centre_y $trunk]
   lappend top_nets $arm
   dict set feeds $side [list $x $centre_y]
-  foreach {edge dy} {s -1 n 1} {
-    set y [expr {$centre_y + $dy * $eighth_height}]
-    dict set taps $side$edge [list [add_buffer clk_tap_$side$edge $trunk_master $x $y $arm] $x $y]
+  # Four taps to an arm, one to each quarter of its half of the die. With
+  # two, a west tap drove 16 sub-taps over the whole strip, and their inputs
+  # saw 1.2 ns of slew at ss.
+  foreach {edge dx dy} {sw -1 -1 se 1 -1 nw -1 1 ne 1 1} {
+    set tap_x [expr {$x + $dx * $quarter_width / 2}]
+    set tap_y [expr {$centre_y + $dy * $quarter_height}]
+    dict set taps $side$edge [list [add_buffer clk_tap_$side$edge $trunk_master $tap_x $tap_y $arm] $tap_x $tap_y]
     lappend top_nets [lindex [dict get $taps $side$edge] 0]
   }
 }
