@@ -27,6 +27,7 @@ taps at the centre of their clusters      3.03-4.20  4.134   287    stop   ``-``
 clusters of 200 registers within 300 um   2.98-3.88  3.827   338    0.82%  4.306      0.353      55.3%
 clusters of 160 within 220 um             3.27-4.44  4.393   622    1.01%  ``-``      ``-``      ``-``
 200 within 300 um, SRAMs on the taps      ``-``      3.996   313    0.84%  4.494      0.381      56.3%
+four taps to each arm                     2.63-3.91  3.862   317    0.90%  4.259      0.366      55.4%
 ========================================= ========== ======= ====== ====== ========== ========== =============
 
 (1) From ``scripts/clock_levels.tcl`` on the routed layout, the latest
@@ -53,8 +54,8 @@ What decided each step:
   0.75 ns, each driving long wires, then 1.1 ns of delay cells, the clock
   gate copy 0.48 ns and six levels below it.
 
-The tree kept in the flow is the one with clusters of 200 registers within
-300 um and the SRAMs on their nearest sub-tap. Its insertion at ss misses
+The fifth tree, with clusters of 200 registers within 300 um and the SRAMs
+on their nearest sub-tap, was the first kept. Its insertion at ss misses
 the 4.0 ns limit by about 0.05 ns at the latest free register and by
 0.31 ns at the late range-buffer branches, and the offsets of
 ``g_buffer[0]`` and ``g_buffer[1]`` lie 0.15 to 0.21 ns late of their plan.
@@ -69,3 +70,13 @@ ff +0.170 ns). That miss is in ``signoff/pending`` too. The next step is a tap l
 reaches the lane clusters in the west strip with shorter wires (a tap for
 each strip end), which the die's height calls for and release 1.1's band
 did not.
+
+The last row gives each arm four taps, one to each quarter of its half of
+the die, in place of two. A west tap then drives at most 14 sub-taps, and
+the slew at their inputs fell to 0.91 ns at ss (17 pins) and within the
+limit at tt. Every SRAM branch came within 0.15 ns of its plan at every
+corner, and the insertion at ss to 4.259 ns at the latest lane register.
+This is the tree in the flow. The runs of this record used four and six
+threads, and the figures of the layout that ``make`` builds at its default
+of eight are in the README.
+
