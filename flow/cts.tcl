@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. scripts skew_plan.tcl]
 
 read_corner_views
 read_db $::env(ODB_IN)
@@ -103,16 +104,18 @@ proc mean_place {iterms} {
 }
 
 # Sinks split in halves across their longer side until no part holds more
-# than LIMIT.
-proc split_sinks {iterms limit} {
-  if {[llength $iterms] <= $limit} { return [list $iterms] }
+# than LIMIT or spans more than REACH um on its longer side.
+proc split_sinks {iterms limit {reach 1e9}} {
+  if {[llength $iterms] < 2} { return [list $iterms] }
   set keyed [lmap iterm $iterms {list {*}[centre [$iterm getInst]] $iterm}]
   set xs [lmap item $keyed {lindex $item 0}]
   set ys [lmap item $keyed {lindex $item 1}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lmap item [lsort -real -index [expr {$wide ? 0 : 1}] $keyed] {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && max($width, $height) <= $reach} { return [list $iterms] }
+  set sorted [lmap item [lsort -real -index [expr {$width >= $height ? 0 : 1}] $keyed] {lindex $item 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $reach] [split_sinks [lrange $sorted $half end] $limit $reach]]
 }
 
 proc nearest {x y places} {
@@ -138,12 +141,17 @@ set early_groups [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set wrapper [regsub {\.u_macro$} [$inst getName] {}]
+  # A port that the wrapper ties off shares the tie net with other pins,
+  # so a pin counts only on the clock pin's net or a clock gate's output.
   foreach pin {clk0 clk1} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ne "GROUND" && [llength [$net getITerms]] > 2} {
-      dict lappend early_groups $wrapper $iterm
+    if {$net eq "NULL"} { continue }
+    set clocked [expr {$net eq $port_net}]
+    foreach source [$net getITerms] {
+      if {[$source isOutputSignal] && [string match *dlclkp* [[[$source getInst] getMaster] getName]]} { set clocked 1 }
     }
+    if {$clocked} { dict lappend early_groups $wrapper $iterm }
   }
 }
 foreach inst [$block getInsts] {
@@ -207,92 +215,182 @@ foreach inst [$block getInsts] {
 }
 set centre_y [expr {($band_y0 + $band_y1) / 2}]
 set quarter_width [expr {($core_x1 - $core_x0) / 4}]
-set eighth_height [expr {($band_y1 - $band_y0) / 4}]
+set quarter_height [expr {([$core yMax] - [$core yMin]) / 4.0 / $dbu}]
 set pin_y [lindex [centre [$block findBTerm clk_smp]] 1]
 
 # H-TREE
 # Two buffers at the pin drive one trunk each, to the west and to the east
-# arm end, so that the long east run does not also carry the west arm. Each
-# arm end drives a tap at the middle of each half of the band. Beside it,
-# each SRAM branch of its side gets a feed of its own from the trunk.
+# arm end, so that the long east run does not also carry the west arm.
+# Beside each arm end, each early SRAM branch of its side gets a feed of its
+# own from the trunk.
 set taps [dict create]
 set feeds [dict create]
 set trunks [dict create]
+# A clkbuf_16 stage served 1,300 um of trunk at 0.62 ns, so a longer run
+# gets repeaters at equal steps along the band's centre line. Both trunks
+# take as many stages as the longer one needs, so that the west arm does
+# not arrive a stage ahead of the east one.
+set stage_reach 1300.0
+set steps 1
+foreach dx {1 3} {
+  set run [expr {$dx * $quarter_width + abs($centre_y - $pin_y)}]
+  set steps [expr {max($steps, int(ceil($run / $stage_reach)))}]
+}
 foreach {side dx} {w 1 e 3} {
   set x [expr {$core_x0 + $dx * $quarter_width}]
   set trunk [add_buffer clk_trunk_$side $trunk_master [expr {$core_x0 + 2}] $pin_y $port_net]
+  lappend top_nets $trunk
+  for {set step 1} {$step < $steps} {incr step} {
+    set relay_x [expr {$core_x0 + ($x - $core_x0) * $step / double($steps)}]
+    set trunk [add_buffer clk_relay_${side}$step $trunk_master $relay_x $centre_y $trunk]
+    lappend top_nets $trunk
+  }
   dict set trunks $side $trunk
   set arm [add_buffer clk_arm_$side $trunk_master $x $centre_y $trunk]
-  lappend top_nets $trunk $arm
+  lappend top_nets $arm
   dict set feeds $side [list $x $centre_y]
-  foreach {edge dy} {s -1 n 1} {
-    set y [expr {$centre_y + $dy * $eighth_height}]
-    dict set taps $side$edge [list [add_buffer clk_tap_$side$edge $trunk_master $x $y $arm] $x $y]
+  # Four taps to an arm, one to each quarter of its half of the die. With
+  # two, a west tap drove 16 sub-taps over the whole strip, and their inputs
+  # saw 1.2 ns of slew at ss.
+  foreach {edge dx dy} {sw -1 -1 se 1 -1 nw -1 1 ne 1 1} {
+    set tap_x [expr {$x + $dx * $quarter_width / 2}]
+    set tap_y [expr {$centre_y + $dy * $quarter_height}]
+    dict set taps $side$edge [list [add_buffer clk_tap_$side$edge $trunk_master $tap_x $tap_y $arm] $tap_x $tap_y]
     lappend top_nets [lindex [dict get $taps $side$edge] 0]
   }
 }
 
 # CLUSTER ROOTS
-# Every domain is cut into clusters of at most root_limit registers by
-# quadrant and by place. Each cluster gets a root at its centre on the tap
-# of its quadrant: a copy of the domain's clock gate, or a buffer for the
-# free registers. The gate is so one stage of the tree, not a stage above a
-# tree of its own that spans the die.
-set root_limit 320
+# Every domain is cut into clusters of at most root_limit registers and
+# root_reach um by quadrant and by place. The lanes' registers spread wide,
+# and clusters cut by count alone left trees 0.8 ns later than the rest. Each cluster gets a root at its centre: a copy of
+# the domain's clock gate, or a buffer for the free registers. The gate is
+# so one stage of the tree, not a stage above a tree of its own that spans
+# the die.
+set root_limit 200
+set root_reach 300.0
 set tap_places [dict map {name entry} $taps {lrange $entry 1 2}]
-set roots [dict create]
-set copies 0
+set entries {}
 dict for {domain pins} $domains {
   set by_tap [dict create]
   foreach iterm $pins {
     dict lappend by_tap [nearest {*}[centre [$iterm getInst]] $tap_places] $iterm
   }
-  set index 0
   dict for {tap tap_pins} $by_tap {
-    foreach cluster [split_sinks $tap_pins $root_limit] {
-      lassign [mean_place $cluster] x y
-      set input [lindex [dict get $taps $tap] 0]
-      if {$domain eq "free"} {
-        set net [add_buffer clk_root_${tap}_[incr index] $trunk_master $x $y $input]
-      } else {
-        set original [$block findInst $domain]
-        if {$index == 0} {
-          $original swapMaster [$db findMaster $gate_master]
-          $original setLocation [um $x] [um $y]
-          [$original findITerm CLK] connect $input
-          set net [[$original findITerm GCLK] getNet]
-          lappend clock_cells $original
-          incr index
-        } else {
-          set net [add_gate [$original getName]_copy[incr index] $original $x $y $input]
-          incr copies
-        }
-      }
-      move_sinks $cluster $net
-      dict set roots [$net getName] [list $domain $tap [llength $cluster]]
+    foreach cluster [split_sinks $tap_pins $root_limit $root_reach] {
+      lappend entries [list {*}[mean_place $cluster] $domain $tap $cluster]
     }
   }
 }
-puts "cts: [dict size $roots] cluster roots, $copies clock gate copies"
+
+# Each tap moves to the centre of its clusters, so that its sub-taps are
+# reached over the shortest wires.
 foreach tap [dict keys $taps] {
-  set count [llength [dict filter $roots script {name entry} {expr {[lindex $entry 1] eq $tap}}]]
-  puts [format "cts: tap %-3s %3d roots" $tap $count]
+  set places {}
+  foreach entry $entries {
+    if {[lindex $entry 3] eq $tap} { lappend places [lrange $entry 0 1] }
+  }
+  if {[llength $places] == 0} { continue }
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places])}]
+  [[driver [lindex [dict get $taps $tap] 0]] getInst] setLocation [um $x] [um $y]
+  puts [format "cts: tap %-3s at %.0f %.0f" $tap $x $y]
 }
 
-# EARLY BRANCHES
-# An SRAM on clk_smp gets a feed beside the arm end of its side and a buffer
-# at the centre of its pins. One behind a clock gate gets a copy of that gate
-# beside the arm end, which drives the branch itself where the SRAM is near.
-# The gate is a weak driver, so a farther SRAM gets the copy at the pin and a
-# buffer beside it that drives the whole way.
+# SUB-TAPS
+# A tap of the west half serves over 70 roots, most of the lanes' clusters,
+# and driving them all from one cell spread their arrivals over 1.4 ns at
+# ss. Each tap therefore drives sub-taps at the centres of groups of at most
+# subtap_limit roots, found by halving the group across its longer side.
+set subtap_limit 8
+proc split_places {items limit} {
+  if {[llength $items] <= $limit} { return [list $items] }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_places [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_places [lrange $sorted $half end] $limit]]
+}
+
+set subtap_places [dict create]
+set subtap_nets [dict create]
+set entry_inputs [dict create]
+foreach tap [dict keys $taps] {
+  set items {}
+  for {set index 0} {$index < [llength $entries]} {incr index} {
+    lassign [lindex $entries $index] x y domain entry_tap
+    if {$entry_tap eq $tap} { lappend items [list $x $y $index] }
+  }
+  set count 0
+  foreach group [split_places $items $subtap_limit] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+    set name clk_subtap_${tap}_[incr count]
+    set net [add_buffer $name $trunk_master $x $y [lindex [dict get $taps $tap] 0]]
+    dict set subtap_places $name [list $x $y]
+    dict set subtap_nets $name $net
+    foreach item $group { dict set entry_inputs [lindex $item 2] $net }
+  }
+  puts [format "cts: tap %-3s %3d roots on %2d sub-taps" $tap [llength $items] $count]
+}
+
+set roots [dict create]
+set copies 0
+set domain_index [dict create]
+for {set index 0} {$index < [llength $entries]} {incr index} {
+  lassign [lindex $entries $index] x y domain tap cluster
+  set input [dict get $entry_inputs $index]
+  dict incr domain_index $domain
+  set count [dict get $domain_index $domain]
+  if {$domain eq "free"} {
+    set net [add_buffer clk_root_${tap}_$count $trunk_master $x $y $input]
+  } else {
+    set original [$block findInst $domain]
+    if {$count == 1} {
+      $original swapMaster [$db findMaster $gate_master]
+      $original setLocation [um $x] [um $y]
+      [$original findITerm CLK] connect $input
+      set net [[$original findITerm GCLK] getNet]
+      lappend clock_cells $original
+    } else {
+      set net [add_gate [$original getName]_copy$count $original $x $y $input]
+      incr copies
+    }
+  }
+  move_sinks $cluster $net
+  dict set roots [$net getName] [list $domain $tap [llength $cluster]]
+}
+puts "cts: [dict size $roots] cluster roots, $copies clock gate copies"
+
+# SRAM BRANCHES
+# Each SRAM takes its clock pins and capture registers onto a branch of its
+# own, with the offset that the skew schedule plans at ss. An early SRAM
+# gets a feed beside the arm end of its side and a buffer at the centre of
+# its pins. One behind a clock gate gets a copy of that gate beside the arm
+# end, which drives the branch itself where the SRAM is near. The gate is a
+# weak driver, so a farther SRAM gets the copy at the pin and a buffer beside
+# it that drives the whole way. An SRAM at the mean arrival gets a root at
+# the centre of its pins on the nearest sub-tap, as a cluster does.
 set early_nets {}
+set branch_offsets [dict create]
 dict for {wrapper pins} $early_groups {
+  set plain [string map {\\ {}} $wrapper]
+  if {![dict exists $skew_schedule $plain]} { error "cts: $plain has no plan in the skew schedule" }
+  set offset [dict get $skew_schedule $plain plan $slow_corner]
   lassign [mean_place $pins] x y
   set side [nearest $x $y $feeds]
-  set name clk_early_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_} $wrapper {}] {_}]
+  set name clk_sram_[regsub -all {[^A-Za-z0-9]+} [regsub {^u_} $wrapper {}] {_}]
   lassign [dict get $feeds $side] feed_x feed_y
   set trunk [dict get $trunks $side]
-  if {[dict exists $early_gate $wrapper] && abs($x - $feed_x) < $quarter_width / 2} {
+  if {$offset >= 0} {
+    set input [dict get $subtap_nets [nearest $x $y $subtap_places]]
+    if {[dict exists $early_gate $wrapper]} {
+      set early [add_gate $name [dict get $early_gate $wrapper] $x $y $input]
+    } else {
+      set early [add_buffer $name $trunk_master $x $y $input]
+    }
+  } elseif {[dict exists $early_gate $wrapper] && abs($x - $feed_x) < $quarter_width / 2} {
     set early [add_gate $name [dict get $early_gate $wrapper] $feed_x [expr {$feed_y - 6}] $trunk]
   } elseif {[dict exists $early_gate $wrapper]} {
     set gated [add_gate ${name}_gate [dict get $early_gate $wrapper] [expr {$core_x0 + 2}] [expr {$pin_y + 6}] $port_net]
@@ -304,7 +402,8 @@ dict for {wrapper pins} $early_groups {
   }
   move_sinks $pins $early
   lappend early_nets $early
-  puts [format "cts: early branch %-36s %3d pins at %.0f %.0f from the %s feed" $wrapper [llength $pins] $x $y $side]
+  dict set branch_offsets [$early getName] $offset
+  puts [format "cts: SRAM branch %-36s %3d pins at %.0f %.0f, plan %+.2f ns" $wrapper [llength $pins] $x $y $offset]
 }
 
 # TOP RULE
@@ -317,11 +416,11 @@ global_connect
 detailed_placement
 puts "cts: [llength $clock_cells] trunk, H-tree, root and branch cells"
 
-# TREES BELOW THE TAPS
-# The tree builder works below each tap, each cluster root and each early
-# branch, and on the two small clocks.
-set tree_nets [concat [lsort -unique [lmap {name entry} $taps {lindex $entry 0}]] \
-  [lmap name [dict keys $roots] {$block findNet $name}] $early_nets \
+# TREES BELOW THE ROOTS
+# The tree builder works below each cluster root and each SRAM branch, and
+# on the two small clocks. The taps and sub-taps drive their few loads
+# directly: a tree on a tap net cost three more stages.
+set tree_nets [concat [lmap name [dict keys $roots] {$block findNet $name}] $early_nets \
   [[$block findBTerm clk_fab] getNet] [[$block findBTerm clk_ring] getNet]]
 set start [clock milliseconds]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -max_skew 0.3 -apply_ndr none
@@ -344,15 +443,15 @@ foreach port {scan_en test_mode} {
 }
 
 # BALANCE
-# The mean arrival of each branch at ss is measured at its sinks, and the
-# early branches are held 1.0 ns ahead of the mean of all registers. Delay
-# cells go in front of the driver of a branch that comes too soon, so that
-# each drives one pin and the driver keeps the tree's slew.
+# The mean arrival of each branch at ss is measured at its sinks, and each
+# SRAM branch is held at its planned offset from the mean of all registers.
+# Delay cells go in front of the driver of a branch that comes too soon, so
+# that each drives one pin and the driver keeps the tree's slew.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-# The early branches aim 50 ps ahead of the plan, because routing makes
+# The SRAM branches aim 50 ps ahead of their plans, because routing makes
 # them later and the ECO round can only add delay.
-set early_offset 1.05
+set routing_margin 0.05
 set tolerance 0.05
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 1.0
@@ -430,7 +529,7 @@ for {set round 1} {$round <= 8} {incr round} {
   dict for {name mean} $means {
     set kind [dict get $branches $name]
     if {$kind eq "early" && $round < 3} { continue }
-    set target [expr {$kind eq "normal" ? $latest : $register_mean - $early_offset}]
+    set target [expr {$kind eq "normal" ? $latest : $register_mean + [dict get $branch_offsets $name] - $routing_margin}]
     set deficit [expr {$target - $mean}]
     puts [format "cts: round %d %-36s %6.3f ns, %+6.3f to go" $round $name $mean $deficit]
     foreach {cell delay} $delay_cells {
