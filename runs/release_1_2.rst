@@ -171,9 +171,9 @@ Clean checkout on the installed tools
 -------------------------------------
 
 A later ``make signoff`` from a clean clone of ``9cedf7f`` with an empty
-``build/`` stopped at the register list::
+``build/`` stopped at the register list. The comparison ended with
+differences found, and the job failed with::
 
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
    FAIL  register changes: the list of differences is cut short
 
 The comparison's default search ends once it has found differences, and how
