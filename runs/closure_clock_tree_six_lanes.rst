@@ -77,6 +77,7 @@ the slew at their inputs fell to 0.91 ns at ss (17 pins) and within the
 limit at tt. Every SRAM branch came within 0.15 ns of its plan at every
 corner, and the insertion at ss to 4.259 ns at the latest lane register.
 This is the tree in the flow. The runs of this record used four and six
-threads, and the figures of the layout that ``make`` builds at its default
-of eight are in the README.
+threads. The final DEF of the four-tap run at four threads is equal, byte
+for byte, to the one that ``.ci/run`` built at the default of eight from a
+clean checkout of ``825a562``.
 
