@@ -224,6 +224,7 @@ set pin_y [lindex [centre [$block findBTerm clk_smp]] 1]
 # Beside each arm end, each early SRAM branch of its side gets a feed of its
 # own from the trunk.
 set taps [dict create]
+set arms [dict create]
 set feeds [dict create]
 set trunks [dict create]
 # A clkbuf_16 stage served 1,300 um of trunk at 0.62 ns, so a longer run
@@ -246,17 +247,22 @@ foreach {side dx} {w 1 e 3} {
     lappend top_nets $trunk
   }
   dict set trunks $side $trunk
-  set arm [add_buffer clk_arm_$side $trunk_master $x $centre_y $trunk]
-  lappend top_nets $arm
   dict set feeds $side [list $x $centre_y]
   # Four taps to an arm, one to each quarter of its half of the die. With
   # two, a west tap drove 16 sub-taps over the whole strip, and their inputs
-  # saw 1.2 ns of slew at ss.
-  foreach {edge dx dy} {sw -1 -1 se 1 -1 nw -1 1 ne 1 1} {
-    set tap_x [expr {$x + $dx * $quarter_width / 2}]
-    set tap_y [expr {$centre_y + $dy * $quarter_height}]
-    dict set taps $side$edge [list [add_buffer clk_tap_$side$edge $trunk_master $tap_x $tap_y $arm] $tap_x $tap_y]
-    lappend top_nets [lindex [dict get $taps $side$edge] 0]
+  # saw 1.2 ns of slew at ss. Each arm end has two buffers, one for the
+  # south and one for the north pair of taps: one buffer for all four was a
+  # stage of 0.64 to 0.75 ns at ss over 1,300 to 1,700 um of wire.
+  foreach {half dy} {s -1 n 1} {
+    set arm [add_buffer clk_arm_$side$half $trunk_master $x [expr {$centre_y + $dy * 6}] $trunk]
+    lappend top_nets $arm
+    dict set arms $side$half [list $arm $x $centre_y]
+    foreach {edge dx} [list ${half}w -1 ${half}e 1] {
+      set tap_x [expr {$x + $dx * $quarter_width / 2}]
+      set tap_y [expr {$centre_y + $dy * $quarter_height}]
+      dict set taps $side$edge [list [add_buffer clk_tap_$side$edge $trunk_master $tap_x $tap_y $arm] $tap_x $tap_y]
+      lappend top_nets [lindex [dict get $taps $side$edge] 0]
+    }
   }
 }
 
@@ -267,8 +273,13 @@ foreach {side dx} {w 1 e 3} {
 # the domain's clock gate, or a buffer for the free registers. The gate is
 # so one stage of the tree, not a stage above a tree of its own that spans
 # the die.
+# The east arm ends 0.45 ns later than the west one at ss, behind two trunk
+# stages of 1,070 um each, so clusters on the east taps take at most 100
+# registers within 200 um, which saves a level of the tree below their roots.
 set root_limit 200
 set root_reach 300.0
+set east_limit 100
+set east_reach 200.0
 set tap_places [dict map {name entry} $taps {lrange $entry 1 2}]
 set entries {}
 dict for {domain pins} $domains {
@@ -277,7 +288,8 @@ dict for {domain pins} $domains {
     dict lappend by_tap [nearest {*}[centre [$iterm getInst]] $tap_places] $iterm
   }
   dict for {tap tap_pins} $by_tap {
-    foreach cluster [split_sinks $tap_pins $root_limit $root_reach] {
+    set far [expr {[string index $tap 0] eq "e"}]
+    foreach cluster [split_sinks $tap_pins [expr {$far ? $east_limit : $root_limit}] [expr {$far ? $east_reach : $root_reach}]] {
       lappend entries [list {*}[mean_place $cluster] $domain $tap $cluster]
     }
   }
@@ -294,15 +306,37 @@ foreach tap [dict keys $taps] {
   set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places])}]
   set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places])}]
   [[driver [lindex [dict get $taps $tap] 0]] getInst] setLocation [um $x] [um $y]
+  dict set taps $tap [list [lindex [dict get $taps $tap] 0] $x $y]
   puts [format "cts: tap %-3s at %.0f %.0f" $tap $x $y]
 }
 
-# SUB-TAPS
+# Each arm buffer moves to the middle of its trunk end and its two taps.
+dict for {arm entry} $arms {
+  lassign $entry net x y
+  set side [string index $arm 0]
+  set half [string index $arm 1]
+  foreach edge [list ${half}w ${half}e] {
+    lassign [dict get $taps $side$edge] - tap_x tap_y
+    set x [expr {$x + $tap_x}]
+    set y [expr {$y + $tap_y}]
+  }
+  [[driver $net] getInst] setLocation [um [expr {$x / 3}]] [um [expr {$y / 3}]]
+  dict set arms $arm [list $net [expr {$x / 3}] [expr {$y / 3}]]
+  puts [format "cts: arm %-3s at %.0f %.0f" $arm [expr {$x / 3}] [expr {$y / 3}]]
+}
+
+# SUB-TAPS AND MID-TAPS
 # A tap of the west half serves over 70 roots, most of the lanes' clusters,
 # and driving them all from one cell spread their arrivals over 1.4 ns at
 # ss. Each tap therefore drives sub-taps at the centres of groups of at most
 # subtap_limit roots, found by halving the group across its longer side.
+# With four taps to an arm the north-west tap still drove 16 sub-taps over
+# 1,380 um, a stage of 1.04 ns at ss with 0.91 ns of slew at the sub-taps'
+# inputs, so a level of mid-taps of at most four sub-taps stands between
+# where a tap has more than eight.
 set subtap_limit 8
+set midtap_above 8
+set midtap_limit 4
 proc split_places {items limit} {
   if {[llength $items] <= $limit} { return [list $items] }
   set xs [lmap item $items {lindex $item 0}]
@@ -322,17 +356,40 @@ foreach tap [dict keys $taps] {
     lassign [lindex $entries $index] x y domain entry_tap
     if {$entry_tap eq $tap} { lappend items [list $x $y $index] }
   }
-  set count 0
+  set groups {}
+  set group_index 0
   foreach group [split_places $items $subtap_limit] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group])}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
-    set name clk_subtap_${tap}_[incr count]
-    set net [add_buffer $name $trunk_master $x $y [lindex [dict get $taps $tap] 0]]
-    dict set subtap_places $name [list $x $y]
-    dict set subtap_nets $name $net
-    foreach item $group { dict set entry_inputs [lindex $item 2] $net }
+    lappend groups [list $x $y $group_index $group]
+    incr group_index
   }
-  puts [format "cts: tap %-3s %3d roots on %2d sub-taps" $tap [llength $items] $count]
+  # A tap with more than midtap_above sub-taps drives them through a level
+  # of mid-taps, each at the centre of at most midtap_limit sub-taps. A tap
+  # with fewer drives its sub-taps itself: a mid-tap level on every tap made
+  # the taps of four to eight sub-taps 0.2 ns later at ss.
+  set count 0
+  set mids 0
+  set tap_net [lindex [dict get $taps $tap] 0]
+  set midgroups [expr {[llength $groups] > $midtap_above ? [split_places $groups $midtap_limit] : [list $groups]}]
+  foreach midgroup $midgroups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $midgroup {lindex $item 0}]] / double([llength $midgroup])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $midgroup {lindex $item 1}]] / double([llength $midgroup])}]
+    if {[llength $midgroups] > 1} {
+      set mid [add_buffer clk_midtap_${tap}_[incr mids] $trunk_master $x $y $tap_net]
+    } else {
+      set mid $tap_net
+    }
+    foreach item $midgroup {
+      lassign $item x y - group
+      set name clk_subtap_${tap}_[incr count]
+      set net [add_buffer $name $trunk_master $x $y $mid]
+      dict set subtap_places $name [list $x $y]
+      dict set subtap_nets $name $net
+      foreach entry $group { dict set entry_inputs [lindex $entry 2] $net }
+    }
+  }
+  puts [format "cts: tap %-3s %3d roots on %2d sub-taps below %d mid-taps" $tap [llength $items] $count $mids]
 }
 
 set roots [dict create]
@@ -371,7 +428,7 @@ puts "cts: [dict size $roots] cluster roots, $copies clock gate copies"
 # end, which drives the branch itself where the SRAM is near. The gate is a
 # weak driver, so a farther SRAM gets the copy at the pin and a buffer beside
 # it that drives the whole way. An SRAM at the mean arrival gets a root at
-# the centre of its pins on the nearest sub-tap, as a cluster does.
+# the centre of its pins, fed from beside the nearest arm buffer.
 set early_nets {}
 set branch_offsets [dict create]
 dict for {wrapper pins} $early_groups {
@@ -384,7 +441,14 @@ dict for {wrapper pins} $early_groups {
   lassign [dict get $feeds $side] feed_x feed_y
   set trunk [dict get $trunks $side]
   if {$offset >= 0} {
-    set input [dict get $subtap_nets [nearest $x $y $subtap_places]]
+    # A feed beside the nearest arm buffer drives the branch, which the
+    # balance then pads to its plan. Hung on a sub-tap, a delay-line memory
+    # came 0.35 ns late of its plan at ss; hung on a tap, it slowed that
+    # tap's other loads by 0.14 ns; one feed for the memories of an arm
+    # drove three long wires and left them 0.3 ns late.
+    set arm [nearest $x $y [dict map {arm_name arm_entry} $arms {lrange $arm_entry 1 2}]]
+    lassign [dict get $arms $arm] arm_net arm_x arm_y
+    set input [add_buffer ${name}_feed $trunk_master [expr {$arm_x + 4}] $arm_y $arm_net]
     if {[dict exists $early_gate $wrapper]} {
       set early [add_gate $name [dict get $early_gate $wrapper] $x $y $input]
     } else {
@@ -452,6 +516,10 @@ set_propagated_clock [all_clocks]
 # The SRAM branches aim 50 ps ahead of their plans, because routing makes
 # them later and the ECO round can only add delay.
 set routing_margin 0.05
+# Branches padded up to the latest one came 0.05 to 0.09 ns later than it at
+# ss once routed: their long wires in the west strip route longer than the
+# placement estimate. They are padded to 0.08 ns short of it.
+set pad_allowance 0.08
 set tolerance 0.05
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 1.0
@@ -529,7 +597,7 @@ for {set round 1} {$round <= 8} {incr round} {
   dict for {name mean} $means {
     set kind [dict get $branches $name]
     if {$kind eq "early" && $round < 3} { continue }
-    set target [expr {$kind eq "normal" ? $latest : $register_mean + [dict get $branch_offsets $name] - $routing_margin}]
+    set target [expr {$kind eq "normal" ? $latest - $pad_allowance : $register_mean + [dict get $branch_offsets $name] - $routing_margin}]
     set deficit [expr {$target - $mean}]
     puts [format "cts: round %d %-36s %6.3f ns, %+6.3f to go" $round $name $mean $deficit]
     foreach {cell delay} $delay_cells {
