@@ -2,9 +2,10 @@ Buea-CRX floorplan
 ==================
 
 Release 2.0 of Buea-CRX, with six lanes, is placed flat on a die of
-2905.50 x 2075.36 um (6.030 mm2, 1.400:1). Ten SRAMs that use port 0 alone
+2913.12 x 2080.80 um (6.062 mm2, 1.400:1), derived at its RTL freeze
+(section Outline and utilization). Ten SRAMs that use port 0 alone
 stand turned 90 degrees in two tiers of five along the north and south edges
-of the core, from x = 568 um to the east edge of the core. The lanes fill the
+of the core, from x = 576 um to the east edge of the core. The lanes fill the
 strip west of the tiers and the west part of the band between them. The
 channelizer, the excision, range compression and the output FIFO follow
 along the band to the east. The power memory of the excision, which uses both
@@ -51,11 +52,11 @@ layout. Tap cells are not counted as cells. ``scripts/check_floorplan.py``
 measures this figure on every placed DEF, and ``--stage final`` on the final
 one.
 
-The outline is an estimate until the RTL freeze of release 2.0, when it is
-derived again from the measured final layout. The growth from synthesis to
-placement is that of the six-lane trial placement (1.100 mm2 synthesized,
-1.250 after the scan swap, 1.347 placed), and the final layout is taken to
-carry 5% more than its placement, as in release 1.1.
+The outline was an estimate until the RTL freeze of release 2.0, from the
+first six-lane synthesis. The growth from synthesis to placement is that of
+the six-lane trial placement (1.100 mm2 synthesized, 1.250 after the scan
+swap, 1.347 placed), and the final layout was taken to carry 5% more than its
+placement, as in release 1.1.
 
 ================================================ ===========
 item                                             area (mm2)
@@ -71,11 +72,50 @@ core needed                                      5.893
 
 The tiers are 683.10 um deep, a whole multiple of 6.9 um, so the band grows
 in steps of 6.9 um and the row count picks the step. With margins of 13.6 um
-(5 rows), 753 rows give a core 2048.16 um tall and a die 2075.36 um tall, and
-at 1.400:1 a die 2905.50 um wide. The core is 2877.76 x 2048.16 um
-(5.894 mm2) and leaves 2.574 mm2 outside the macros and halos, so 1.415 mm2
-reads 54.97%. 752 rows would read 55.17% and 754 rows 54.43%. The die is
-under the 7 mm2 limit.
+(5 rows), the estimate took 753 rows: a core 2048.16 um tall, a die
+2075.36 um tall and, at 1.400:1, 2905.50 um wide.
+
+Outline at the RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 is frozen as ``rtl/`` stands at commit ``f681b8b``.
+The outline is derived again from final layouts of that netlist, built by
+the flow with its final clock tree. ``scripts/derive_outline.py`` counts
+their cells as the floorplan check does, measures the macros and halos
+inside the core, and gives the utilization that each row count would have
+at 1.40:1, each core cut to whole sites. The aim is 55%.
+
+============================= ====== ============ ============= ============
+final layout on               rows   cells (mm2)  free (mm2)    utilization
+============================= ====== ============ ============= ============
+2905.50 x 2075.36 (estimate)  753    1.4493       2.574         56.30%
+2920.74 x 2086.24             757    1.4207       2.643         53.74%
+2913.12 x 2080.80             755    1.4449       2.609         55.38%
+============================= ====== ============ ============= ============
+
+The first layout, on the estimated outline, derived 757 rows. On 757 rows
+the same netlist came out with 2% less cell area, since timing repair sized
+fewer cells up on that placement, and derived 753. The cell area of the
+frozen netlist on its final layout thus moves by about 2% with the
+placement, so the outline takes the mean of the final layouts. Over all
+three (1.4383 mm2 of cells, 3.3165 mm2 of macros and halos) 755 rows read
+55.13%, 754 rows 55.45% and 756 rows 54.80%:
+
+================================================ ===========
+item                                             figure
+================================================ ===========
+rows                                             755
+core                                             2885.58 x 2053.60 um
+die (margins of 13.6 um)                         2913.12 x 2080.80 um
+die area                                         6.062 mm2
+aspect                                           1.400:1
+free core outside the macros and halos           2.609 mm2
+utilization at the mean cell area                55.13%
+================================================ ===========
+
+The layout on this outline reads 55.38% (1.4449 mm2 of cells). The die
+is under the 7 mm2 limit of the sign-off's goals. ``flow/settings.tcl``
+gives the outline, and its area, 6.062 mm2, is release 2.0's die-area goal.
 
 The placed design of the first run measures 1.337 mm2, 51.9%
 (``runs/placement_six_lanes.rst``). The check holds a placed design to 50% to
@@ -90,23 +130,23 @@ Each macro's top edge sits 0.8 um above a multiple of 6.9 um, the offset at
 which columns of these SRAMs have routed clean on sky130 (2.5 and 3.6 um
 overflowed). Rows snap the core to 2.72 um, so both tiers cannot be flush
 with the core and keep that rule. Each tier is moved inward to the nearest
-such edge, 1.00 um in the south and 4.76 um in the north, and its halo keeps
+such edge, 1.00 um in the south and 3.30 um in the north, and its halo keeps
 that sliver free of rows. The east slots are flush with the core's east edge.
 
 ===== ============================================ ====== ==================== ====================
 slot  instance                                     orient x (um)               y (um)
 ===== ============================================ ====== ==================== ====================
-S1    ``u_range.g_buffer[0].u_buffer.u_macro``     R270   568.46..985.00       14.60..697.70
-S2    ``u_range.g_buffer[1].u_buffer.u_macro``     R270   1045.10..1461.64     14.60..697.70
-S3    ``u_chan.u_mac.g_line[0].u_line.u_macro``    R270   1521.74..1938.28     14.60..697.70
-S4    ``u_chan.u_mac.g_line[1].u_line.u_macro``    R270   1998.38..2414.92     14.60..697.70
-S5    ``u_range.g_buffer[4].u_buffer.u_macro``     R270   2475.02..2891.56     14.60..697.70
-N1    ``u_range.g_buffer[2].u_buffer.u_macro``     MXR90  568.46..985.00       1373.90..2057.00
-N2    ``u_range.g_buffer[3].u_buffer.u_macro``     MXR90  1045.10..1461.64     1373.90..2057.00
-N3    ``u_chan.u_mac.g_line[2].u_line.u_macro``    MXR90  1521.74..1938.28     1373.90..2057.00
-N4    ``u_chan.u_mac.u_coef.u_macro``              MXR90  1998.38..2395.88     1577.22..2057.00
-N5    ``u_range.g_buffer[5].u_buffer.u_macro``     MXR90  2475.02..2891.56     1373.90..2057.00
-band  ``u_exc.u_power.u_macro``                    R0     2205.08..2684.86     838.40..1235.90
+S1    ``u_range.g_buffer[0].u_buffer.u_macro``     R270   576.28..992.82       14.60..697.70
+S2    ``u_range.g_buffer[1].u_buffer.u_macro``     R270   1052.92..1469.46     14.60..697.70
+S3    ``u_chan.u_mac.g_line[0].u_line.u_macro``    R270   1529.56..1946.10     14.60..697.70
+S4    ``u_chan.u_mac.g_line[1].u_line.u_macro``    R270   2006.20..2422.74     14.60..697.70
+S5    ``u_range.g_buffer[4].u_buffer.u_macro``     R270   2482.84..2899.38     14.60..697.70
+N1    ``u_range.g_buffer[2].u_buffer.u_macro``     MXR90  576.28..992.82       1380.80..2063.90
+N2    ``u_range.g_buffer[3].u_buffer.u_macro``     MXR90  1052.92..1469.46     1380.80..2063.90
+N3    ``u_chan.u_mac.g_line[2].u_line.u_macro``    MXR90  1529.56..1946.10     1380.80..2063.90
+N4    ``u_chan.u_mac.u_coef.u_macro``              MXR90  2006.20..2403.70     1584.12..2063.90
+N5    ``u_range.g_buffer[5].u_buffer.u_macro``     MXR90  2482.84..2899.38     1380.80..2063.90
+band  ``u_exc.u_power.u_macro``                    R0     2212.90..2692.68     838.40..1235.90
 ===== ============================================ ====== ==================== ====================
 
 ``south_slots``, ``north_slots`` and ``band_slots`` in ``flow/settings.tcl``
@@ -114,7 +154,7 @@ give this order, and the floorplan check fails when a slot holds another
 instance.
 
 * A turned 32 x 512 macro is 416.54 um wide and 683.10 um tall. The band
-  between the tiers is 676.20 um tall (636.20 um between the halos).
+  between the tiers is 683.10 um tall (643.10 um between the halos).
 * The floorplan tries the four turned orientations and keeps the one that puts
   ``din0[0]`` to the west and ``csb0`` toward the band. The port-0 data, mask
   and address pins of every tier macro thus face the channel to its west
@@ -130,7 +170,7 @@ instance.
   channelizer's FFT fills.
 * The power memory stands in R0 with its port-0 pins facing south and the
   read data of port 1 facing north. It is centred on the channel between
-  slots 4 and 5, which leaves 140.7 um of band south of it, 138.0 um north
+  slots 4 and 5, which leaves 140.7 um of band south of it, 144.9 um north
   and 206.7 um east to the core edge.
 
 Halos and channels
@@ -231,9 +271,9 @@ cross its met4 stripes. ``flow/pdn.tcl`` fails unless every ``vccd1`` and
 ``vssd1`` pin has vias of its net.
 
 The drop along a met5 strap fed at both ends is about ``J p R L^2 / 8``. We
-allow 167 mW of logic at the typical corner, 0.0365 uA/um2 over the
-2.574 mm2 outside the macros at 1.8 V. With a pitch of 54.4 um,
-0.0285 ohm/sq over 3.2 um and L = 2905.5 um, a band strap drops about 19 mV.
+allow 167 mW of logic at the typical corner, 0.0356 uA/um2 over the
+2.609 mm2 outside the macros at 1.8 V. With a pitch of 54.4 um,
+0.0285 ohm/sq over 3.2 um and L = 2913.1 um, a band strap drops about 19 mV.
 A tier strap carries half the current of its five macros (9 mW each), 12.5 mA,
 and that of the west strip beside its tier, 6.7 mA. Along 8 um of met5 fed at
 both die edges this drops about 22 mV at x = 1,363 um. Both stay under the
