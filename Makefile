@@ -266,7 +266,7 @@ DAMAGED_DIR := $(BUILD)/views_damaged
 DAMAGED_CORNER := tt_025C_1v80
 PIN_TABLE := doc/pins.rst
 INTEGRATION_FIGURES := doc/integration_figures.rst
-SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_RUN ?= the whole sign-off of this layout
 
 .PHONY: check-views check-views-damaged pin-table integration-figures

@@ -202,13 +202,13 @@ placed design to the same order.
 edge   group           pins, in order from the south or west end                 place
 ====== =============== ========================================================= ==========================================
 west   ADC outputs     ``adc_atten[0..4]``, ``adc_blank``                        ends 10 tracks south of ``clk_smp``
-west   sample clock    ``clk_smp``                                               middle of the edge (y = 1038.02 um)
+west   sample clock    ``clk_smp``                                               middle of the edge (y = 1040.74 um)
 west   ADC inputs      ``rst_smp_n``, ``adc_data[0..13]``, ``adc_ovr``           starts 10 tracks north of ``clk_smp``
 east   register ring   ``clk_ring``, ``rst_ring_n``, ``ring_in_data[0..7]``,     next to the range output, on its south
-                       ``ring_in_valid``, ``ring_out_data[0..7]``,               (y = 807.5 to 833.3 um)
+                       ``ring_in_valid``, ``ring_out_data[0..7]``,               (y = 809.5 to 835.4 um)
                        ``ring_out_valid``
 east   range output    ``clk_fab``, ``rst_fab_n``, ``rng_data[0..31]``,          centred on the south half of the band
-                       ``rng_lane[0..2]``, ``rng_last``, ``rng_valid``,          (y = 840.1 to 893.2 um)
+                       ``rng_lane[0..2]``, ``rng_last``, ``rng_valid``,          (y = 842.2 to 895.2 um)
                        ``rng_ready``
 north  timing          ``pps_in``                                                middle of the channel between N1 and N2
 south  scan            ``scan_en``, ``test_mode``, then ``scan_in[k]``,          centred in the channel between S1 and S2

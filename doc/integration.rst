@@ -30,8 +30,8 @@ clock pin       edge   frequency  comes from       budget outside time inside
 
 Each clock pin drives its own tree inside the block, and the table Clock
 insertion gives the mean and the latest register arrival after the edge at the
-pin for every corner. ``clk_smp`` is by far the deepest, since it clocks eight
-SRAMs and about 17,000 registers from one pin in the middle of the west edge.
+pin for every corner. ``clk_smp`` is by far the deepest, since it clocks eleven
+SRAMs and about 22,900 registers from one pin in the middle of the west edge.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -75,9 +75,9 @@ pin edge, while the block's output registers only see that edge L later:
 
 The table ADC front end clocked from the pin works this out at each corner and
 sets the block's own ADC output arrival against both limits, before the 0.293 ns
-clock uncertainty of ``func.sdc``. On the layout of release 1.2 the outputs
-arrive 4.982 ns after the pin edge at ss and miss the limit from the pin by
-1.566 ns, while they meet the balanced limit by 1.848 ns. At tt and ff they meet
+clock uncertainty of ``func.sdc``. On the layout of release 2.0 the outputs
+arrive 5.370 ns after the pin edge at ss and miss the limit from the pin by
+1.954 ns, while they meet the balanced limit by 1.565 ns. At tt and ff they meet
 both. At the slow corner the ADC port therefore only works with a balanced front
 end. The same holds for the host and the ring, whose budgets leave more room but
 whose registers see the same shift by their clock's mean.
@@ -192,8 +192,8 @@ of a west or east group and at the west end of a south group:
   ``rng_ready``),
 * north: ``pps_in``,
 * south, from the west: ``scan_en`` and ``test_mode``, then ``scan_in[k]`` and
-  ``scan_out[k]`` side by side for each chain k in order, chains 0 to 7 in the
-  west mouth and 8 to 15 in the east mouth.
+  ``scan_out[k]`` side by side for each chain k in order, four chains in each
+  of the four channel mouths of the south tier, chains 0 to 3 in the west one.
 
 Pins of a group are 1.36 um apart on met3 and 0.92 um on met2, and groups stand
 at least 6.8 um apart on met3 (Buea-CRX floorplan, section Pins).
@@ -203,7 +203,7 @@ at least 6.8 um apart on met3 (Buea-CRX floorplan, section Pins).
 SRAM timing
 -----------
 
-The eight SRAMs have a typical view only (tt, 1.8 V, 25 C), which the block
+The eleven SRAMs have a typical view only (tt, 1.8 V, 25 C), which the block
 uses at every corner. The functional SDC doubles the on-chip derate of their own
 delays to cover this. The following figures therefore rest on an estimate:
 
@@ -275,9 +275,9 @@ Open items
 * The IR drop was measured with every strap end ideal. A drop with the chip's
   ring, or with one edge fed, has not been run.
 * The views were read back only by the router's timer, which wrote them.
-* Global routing of the final layout leaves 4 tracks of overflow, one at the
-  coefficient memory's south-west corner and three on the channelizer's FFT
-  nets in the band gap and between N2 and N3, which detailed routing clears.
+* Global routing of the final layout leaves 1 track of overflow on one gcell
+  edge, at (511, 1504) um in the west strip beside slot N1, which detailed
+  routing clears.
 
 Layout figures
 --------------

@@ -53,42 +53,44 @@ arithmetic, not a separate run.
 wrapper                          into the SRAM  out of capture into, other    out, other
                                                                offset         offset
 ================================ ============== ============== ============== ==============
-``u_range.g_buffer[0]``          +2.807         +4.675         +1.807         +5.675
-``u_range.g_buffer[1]``          +3.395         +5.474         +2.395         +6.474
-``u_range.g_buffer[2]``          +2.491         +4.154         +1.491         +5.154
-``u_range.g_buffer[3]``          +3.137         +5.687         +2.137         +6.687
-``u_range.g_buffer[4]``          +3.673         +5.058         +2.673         +6.058
-``u_range.g_buffer[5]``          +4.080         +4.851         +3.080         +5.851
-``u_chan.u_mac.g_line[0]``       +4.360         +4.830         +3.360         +5.830
-``u_chan.u_mac.g_line[1]``       +4.128         +5.623         +3.128         +6.623
-``u_chan.u_mac.g_line[2]``       +4.787         +4.892         +3.787         +5.892
-``u_chan.u_mac.u_coef``          +4.900         +7.394         +3.900         +8.394
-``u_exc.u_power``                +5.438         +0.209         +6.438         -0.791
+``u_range.g_buffer[0]``          +2.599         +5.315         +1.599         +6.315
+``u_range.g_buffer[1]``          +3.221         +5.749         +2.221         +6.749
+``u_range.g_buffer[2]``          +1.994         +4.338         +0.994         +5.338
+``u_range.g_buffer[3]``          +3.150         +5.825         +2.150         +6.825
+``u_range.g_buffer[4]``          +4.195         +4.886         +3.195         +5.886
+``u_range.g_buffer[5]``          +3.112         +3.977         +2.112         +4.977
+``u_chan.u_mac.g_line[0]``       +4.809         +5.410         +3.809         +6.410
+``u_chan.u_mac.g_line[1]``       +4.769         +5.076         +3.769         +6.076
+``u_chan.u_mac.g_line[2]``       +4.851         +5.148         +3.851         +6.148
+``u_chan.u_mac.u_coef``          +4.883         +7.458         +3.883         +8.458
+``u_exc.u_power``                +5.062         +0.142         +6.062         -0.858
 ================================ ============== ============== ============== ==============
 
-Slacks in ns, ss_100C_1v60, on the six-lane layout of commit ``f686839``.
-The other offset is -1.0 ns for the memories at the mean and 0 for the power
-memory. The power memory needs its offset. Its capture registers start the
-noise-floor estimate, whose compare, clip, subtract and add run in one
-cycle, and without the offset that path would miss by 0.79 ns. Every other
-memory has more than 1.4 ns on both sides at either offset, so none of them
-gets one, and release 1.x's -1.0 ns on every memory is not kept.
+Slacks in ns, ss_100C_1v60, on the final layout of release 2.0 (section
+Schedule as delivered). The other offset is -1.0 ns for the memories at the
+mean and 0 for the power memory. The power memory needs its offset. Its
+capture registers start the noise-floor estimate, whose compare, clip,
+subtract and add run in one cycle, and without the offset that path would
+miss by 0.86 ns. Every other memory has at least 1.99 ns on both sides at
+the mean, and still 0.99 ns at -1.0 ns, so none of them needs an offset, and
+release 1.x's -1.0 ns on every memory is not kept.
 
 ``flow/cts.tcl`` makes no other register offset. The clock gates are copied
-to the clusters they feed, and their registers are balanced to the latest
-cluster with delay cells and count as free registers. The noise-floor and
+to the clusters they feed, and their registers are balanced with delay
+cells to 0.08 ns short of the latest cluster and count as free registers. The noise-floor and
 integrator loops run through one register each and get no offset.
 
 Planned values at each corner
 -----------------------------
 
 An early branch leaves the tree before stages that the free registers pass.
-A range buffer's branch leaves the trunk at an arm end, beside the arm
-buffer, and skips the tap, the tree builder's stages below it and a cluster
-root. A gated memory's branch starts with a copy of its gate at the pin or
-at the arm end. The offset is therefore a difference of clock cell delays,
-and at another corner it is the ss offset times that corner's delay ratio of
-the clock cells.
+The power memory's branch starts with a copy of its gate beside the east
+arm end, fed from the trunk, and skips the arm, tap and sub-tap stages, a
+cluster root and the tree builder's stages below it. The offset is therefore
+a difference of clock cell delays, and at another corner it is the ss offset
+times that corner's delay ratio of the clock cells. Every other memory hangs
+on a feed beside its nearest arm buffer and is padded to the mean, so its
+plan is 0 at every corner.
 
 We take the ratios from the kit's Liberty tables. Each repeater drives its
 wire on met3 (0.215 fF/um) and the next repeater, and is fed with the slew
@@ -156,10 +158,12 @@ the clock check does but over every eighth free register, and a branch that
 is more than 0.1 ns ahead of its plan gets the delay cell in front of its
 root that brings it nearest to the plan without passing it by more than
 80 ps. The round routes and extracts the changed nets again. In the final
-layout it put a ``clkbuf_4`` in front of each of the four range buffers'
-branches. The smallest cell adds about 0.21 ns, so a branch between 0.1 and
-0.13 ns ahead of its plan keeps its offset (``g_line[0]`` in the table
-below).
+layout of release 2.0 it put a ``clkbuf_4`` in front of the branches of
+``g_line[2]`` and of the range buffers 4 and 5, and a ``clkbuf_1`` in front
+of those of ``g_line[0]`` and the power memory. The smallest cells add
+0.1 to 0.2 ns, so a branch just over 0.1 ns ahead of its plan may keep its
+offset (``u_range.g_buffer[0]`` in the table below, 0.117 ns ahead at the
+round's count).
 
 Hold buffers
 ------------
@@ -200,46 +204,46 @@ out exceptions with ``-through`` or ``-to``, so the crossing bounds of
 Schedule as delivered
 ---------------------
 
-The table below is release 1.2's, with every memory at -1.0 ns. The
-six-lane layout is measured by ``make check-clocks``, and its figures are
-in ``runs/closure_clock_tree_six_lanes.rst`` until release 2.0 closes.
-
-Measured by ``make check-clocks`` on the ECO layout of release 1.2
-(``make gain-checks``, ``runs/release_1_2.rst``). Each value is the middle arrival minus the mean
-of the free registers, in ns. For the capture registers it is the register
-farthest from the plan. The reason of each offset is in the section Reasons
-from the paths.
+Measured by ``make check-clocks`` on the final layout of release 2.0, the
+layout that the head builds on the outline derived at its RTL freeze (its
+final DEF has the SHA-256 beginning ``8be0f43534a00d3b``; the clock tree
+record, section Insertion and sub-tap slew). Each value is the middle
+arrival minus the mean of the free registers, in ns. For the capture
+registers it is the register farthest from the plan. The reason of each
+offset is in the section Reasons from the paths.
 
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 wrapper, pins                   ss plan  ss     tt plan  tt     ff plan  ff     reason
 =============================== ======== ====== ======== ====== ======== ====== ========================================
-``u_range.g_buffer[0]`` clk0    -1.00    -0.956 -0.58    -0.525 -0.41    -0.346 shared branch scheme, no setup need
-``u_range.g_buffer[0]`` capture -1.00    -0.966 -0.58    -0.529 -0.41    -0.346
-``u_range.g_buffer[1]`` clk0    -1.00    -0.985 -0.58    -0.537 -0.41    -0.363 shared branch scheme, no setup need
-``u_range.g_buffer[1]`` capture -1.00    -0.987 -0.58    -0.535 -0.41    -0.360
-``u_range.g_buffer[2]`` clk0    -1.00    -1.032 -0.58    -0.572 -0.41    -0.383 shared branch scheme, no setup need
-``u_range.g_buffer[2]`` capture -1.00    -1.039 -0.58    -0.569 -0.41    -0.378
-``u_range.g_buffer[3]`` clk0    -1.00    -0.925 -0.58    -0.506 -0.41    -0.345 shared branch scheme, no setup need
-``u_range.g_buffer[3]`` capture -1.00    -0.933 -0.58    -0.508 -0.41    -0.344
-``g_line[0]`` clk0              -1.00    -1.144 -0.58    -0.646 -0.41    -0.444 shared branch scheme, no setup need
-``g_line[0]`` capture           -1.00    -1.116 -0.58    -0.629 -0.41    -0.432
-``g_line[1]`` clk0              -1.00    -1.083 -0.58    -0.589 -0.41    -0.398 shared branch scheme, no setup need
-``g_line[1]`` capture           -1.00    -1.108 -0.58    -0.607 -0.41    -0.412
-``u_coef`` clk0                 -1.00    -1.105 -0.58    -0.631 -0.41    -0.425 shared branch scheme, no setup need
-``u_coef`` capture              -1.00    -1.129 -0.58    -0.643 -0.41    -0.432
-``u_power`` clk0                -1.00    -1.134 -0.58    -0.638 -0.41    -0.440 noise-floor path: +0.605 ns with the
-``u_power`` clk1                -1.00    -1.069 -0.58    -0.596 -0.41    -0.406 offset, -0.395 ns without
-``u_power`` capture             -1.00    -1.099 -0.58    -0.615 -0.41    -0.422
+``u_range.g_buffer[0]`` clk0    0.00     -0.128 0.00     -0.073 0.00     -0.057 at the mean: 1.99 ns or more
+``u_range.g_buffer[0]`` capture 0.00     -0.120 0.00     -0.068 0.00     -0.052
+``u_range.g_buffer[1]`` clk0    0.00     -0.063 0.00     -0.037 0.00     -0.034 at the mean: 1.99 ns or more
+``u_range.g_buffer[1]`` capture 0.00     -0.056 0.00     -0.033 0.00     -0.031
+``u_range.g_buffer[2]`` clk0    0.00     -0.045 0.00     -0.006 0.00     -0.008 at the mean: 1.99 ns or more
+``u_range.g_buffer[2]`` capture 0.00     -0.036 0.00     +0.002 0.00     -0.003
+``u_range.g_buffer[3]`` clk0    0.00     -0.103 0.00     -0.056 0.00     -0.041 at the mean: 1.99 ns or more
+``u_range.g_buffer[3]`` capture 0.00     -0.102 0.00     -0.059 0.00     -0.043
+``u_range.g_buffer[4]`` clk0    0.00     +0.004 0.00     +0.020 0.00     +0.004 at the mean: 1.99 ns or more
+``u_range.g_buffer[4]`` capture 0.00     +0.018 0.00     +0.028 0.00     +0.011
+``u_range.g_buffer[5]`` clk0    0.00     +0.021 0.00     +0.018 0.00     +0.005 at the mean: 1.99 ns or more
+``u_range.g_buffer[5]`` capture 0.00     +0.029 0.00     +0.025 0.00     +0.011
+``g_line[0]`` clk0              0.00     -0.077 0.00     -0.053 0.00     -0.051 at the mean: 1.99 ns or more
+``g_line[0]`` capture           0.00     -0.078 0.00     -0.053 0.00     -0.049
+``g_line[1]`` clk0              0.00     -0.086 0.00     -0.056 0.00     -0.046 at the mean: 1.99 ns or more
+``g_line[1]`` capture           0.00     +0.087 0.00     +0.058 0.00     +0.040
+``g_line[2]`` clk0              0.00     +0.067 0.00     +0.034 0.00     +0.011 at the mean: 1.99 ns or more
+``g_line[2]`` capture           0.00     +0.067 0.00     +0.036 0.00     +0.014
+``u_coef`` clk0                 0.00     -0.096 0.00     -0.050 0.00     -0.040 at the mean: 1.99 ns or more
+``u_coef`` capture              0.00     -0.099 0.00     -0.051 0.00     -0.041
+``u_power`` clk0                -1.00    -1.061 -0.58    -0.598 -0.41    -0.408 noise-floor path: -0.86 ns without
+``u_power`` clk1                -1.00    -1.060 -0.58    -0.596 -0.41    -0.405 the offset (section Reasons from the
+``u_power`` capture             -1.00    -1.050 -0.58    -0.590 -0.41    -0.401 paths)
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 
 ``g_line[i]`` stands for ``u_chan.u_mac.g_line[i].u_line``, ``u_coef`` for
 ``u_chan.u_mac.u_coef`` and ``u_power`` for ``u_exc.u_power``. Every offset
-lies within 0.144 ns of its plan at every corner, against the 0.15 ns
-allowed. The one nearest the tolerance is ``g_line[0]``'s ``clk0`` at ss,
-whose branch the ECO round leaves as it is (section Setting the branches on
-the routed layout). It read -1.149 ns on release 1.1, and the ECO of
-release 1.2, which holds the clock wiring (ECO note, section Routing and
-held wiring), moved every offset by 5 ps at most. The insertion at ss is
-3.724 ns, and the skew of the free registers is 0.321, 0.178 and 0.124 ns
-at ss, tt and ff.
-
+lies within 0.128 ns of its plan at every corner, against the 0.15 ns
+allowed; the one nearest the tolerance is ``u_range.g_buffer[0]``'s ``clk0``
+at ss. The insertion is 3.822, 2.094 and 1.399 ns at ss, tt and ff, and the
+skew of the free registers 0.351, 0.198 and 0.146 ns. Release 1.2's
+schedule, with every memory at -1.0 ns, is delivered with its commit.

@@ -240,3 +240,23 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 1.427
      - closure_clock_tree_six_lanes.rst
+   * - release 2.0, arm pairs, mid-taps, SRAM feeds at the arms, estimated outline
+     - ``8171c5d`` clock tree on the placement of ``9cf0d7a``
+     - GDS, sign-off layout checks, clock check
+     - +0.385 (ss)
+     - 0
+     - +0.176 (ff)
+     - ``-``
+     - 0
+     - 1.449
+     - closure_clock_tree_six_lanes.rst
+   * - release 2.0, ``--record``, outline of the RTL freeze
+     - ``cc80fa6``
+     - GDS, sign-off, own checks, views
+     - +0.305 (ss)
+     - 0
+     - +0.159 (ff)
+     - 1 track (cleared by the router)
+     - 0
+     - 1.445
+     - release_2_0.rst

@@ -33,3 +33,24 @@ buea_crx-gain,setup_slack_ns,0.245954
 buea_crx-gain,synth_cells,84147
 buea_crx-gain,timed_endpoints,74540
 buea_crx-gain,wire_length_um,4.38535e+06
+buea_crx6,bench_block_cycles,406
+buea_crx6,bench_drain_cycles,9363
+buea_crx6,bench_holdoff_dropped,5232
+buea_crx6,bench_hunt_blanks_h0,28
+buea_crx6,bench_hunt_blanks_h1,0
+buea_crx6,bench_hunt_blanks_h2,0
+buea_crx6,bench_hunt_blanks_h3,0
+buea_crx6,cell_area_um2,1.44493e+06
+buea_crx6,core_area_um2,5.92583e+06
+buea_crx6,die_area_um2,6.06162e+06
+buea_crx6,die_aspect_ratio,1.4
+buea_crx6,excepted_endpoints,902
+buea_crx6,exceptions,25
+buea_crx6,hold_slack_ns,0.159079
+buea_crx6,max_delays_ns,9.76562
+buea_crx6,period_ns,9.76562
+buea_crx6,power_mw,288.791
+buea_crx6,setup_slack_ns,0.305129
+buea_crx6,synth_cells,111251
+buea_crx6,timed_endpoints,100218
+buea_crx6,wire_length_um,5.66046e+06

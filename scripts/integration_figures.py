@@ -233,7 +233,7 @@ def write(arguments, corners, clocks, models, period, outside, chains, scan_flop
     lines += heading("Clock insertion")
     lines += ["Arrival at the registers after the edge at the clock pin, in ns. The mean is taken over the middle",
               "of early and late arrival, the latest is the latest late arrival, derates included. For ``clk_smp``",
-              "the mean leaves out the SRAM capture registers, which the skew schedule clocks early, and the",
+              "the mean leaves out the SRAM capture registers, which the skew schedule may clock apart, and the",
               "latest includes the macro clock pins.", ""]
     rows = []
     for clock in ("clk_smp", "clk_fab", "clk_ring"):
