@@ -255,4 +255,6 @@ to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
        channelizer centre at (1954, 1197) um, longest capture-to-MAC net
        962 um at +6.374 ns, congestion around the power memory at most 104%
        as in the rest of the band; the
-       floorplan check fails on two swapped slots
+       floorplan check fails on two swapped slots. On the signed-off
+       layout of release 2.0 (``runs/release_2_0.rst``) the floorplan check
+       holds every slot to its instance, and the sign-off passes.
