@@ -55,8 +55,8 @@ Commits ``1502ab4``, ``68eed49`` and ``095bae4``:
   the early branches stay short.
 
 We compared the root size at the tree stage, each run from the same placed
-database, with the flow's estimate at ss (runs under ``/var/cache``, not
-kept). The chosen 320 gives the lowest mean with few delay cells.
+database, with the flow's estimate at ss (scratch runs on copies of
+the build, not kept). The chosen 320 gives the lowest mean with few delay cells.
 
 =============================== ========= ========= ======= ===========
 variant                         roots     pad cells mean ns latest root

@@ -70,7 +70,7 @@ The ECO round used to read the parasitics of the last sign-off run where it
 found any, so a working tree and a clean checkout built different layouts.
 Since ``e984d37`` it extracts the routed database itself with the kit's max
 rules at ss and min rules at ff, as the clock check and the sign-off do. The
-final DEF of a clean checkout (``/var/cache/sofull``, commit ``68eed49``)
+final DEF of a clean clone of ``68eed49`` with ``build/`` empty
 and of the working tree at the same commit had the same SHA-256.
 
 ========================== ============================= ===========================

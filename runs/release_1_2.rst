@@ -24,8 +24,8 @@ check (0 failed, utilization 55.99%), the removed-cell list, the scan flush
 of all 17,877 flops, the hold-buffer share (1.05%), the clock check at
 three corners, and the read-back of the hand-off views. ``runs/signoff.csv``
 as it wrote it is commit ``da65f0d``. ``signoff run
-signoff/buea_crx_gain.toml --release`` on ``da65f0d``, in the same checkout
-under ``/work`` so that the lock was compared, then gave::
+signoff/buea_crx_gain.toml --release`` on ``da65f0d``, in the same checkout,
+placed where the locked files are found so that the lock was compared, then gave::
 
    SIGNOFF PASS buea_crx-gain: 32 passed; not applicable: rebuilt, levels
 
@@ -196,7 +196,7 @@ clean pass of the new fault ``starved_register_sweep``: the first because the
 report's diagnosis list named 46 of the 49 points at one thread, the second
 because make echoed the checking script, whose text held the words the fault
 looks for. Both were mended in ``tools/eco.mk``. The third run, in a clean
-clone of ``c8d6b41`` under ``/work`` so that the lock was compared, on the
+clone of ``c8d6b41`` placed where the locked files are found, so that the lock was compared, on the
 build of the first (its stamps rebuilt only the register list, which came
 out equal), gave::
 
@@ -209,7 +209,7 @@ and every own check on the ECO layout passed. It wrote ``runs/signoff.csv``
 unchanged, so the release figures above stand.
 
 ``signoff run signoff/buea_crx_gain.toml --release`` on ``93ea252``, in the
-checkout under ``/work`` on the same build, then gave::
+same checkout on the same build, then gave::
 
    PASS  lock         1 of 1 items passed, 0 s
    PASS  record       21 of 21 items passed, 0 s

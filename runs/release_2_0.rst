@@ -7,8 +7,8 @@ freeze). The record run was::
 
    make signoff SIGNOFF_FLAGS=--record THREADS=8
 
-in a clean clone of ``cc80fa6`` under ``/work`` (so that the lock was
-compared), with ``build/`` an empty folder, ``env -i`` with only ``PATH``,
+in a clean clone of ``cc80fa6``, placed where the locked files are found
+(so that the lock was compared), with ``build/`` an empty folder, ``env -i`` with only ``PATH``,
 an empty ``HOME`` and ``TERM``. It built the design from the RTL to the GDS,
 ran the whole sign-off of ``buea_crx6`` and every own check, and took 50 min
 12 s for the whole target. The final DEF has the SHA-256 beginning
