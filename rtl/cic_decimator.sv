@@ -1,7 +1,10 @@
 // Fourth-order CIC decimator by 256 on the mixed I and Q samples.
 module cic_decimator (
   input  logic             clk,
+  input  logic             clk_free,       // the lane's ungated clock, for the comb gates
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             lane_enable,    // the lane gate's enable
   input  logic [1:0][13:0] mixed,          // {I, Q}
   input  logic             first,          // sample 0 of the sweep
   input  logic             decimate,       // sample 256*m + 255
@@ -71,6 +74,27 @@ module cic_decimator (
     end
   end
 
+  // COMB CLOCK GATES
+  // The comb value is clocked on load and on each comb step. The comb delays
+  // hold in the load cycle, so their gate opens only on a step. Both gates
+  // take the ungated clock with the lane gate's enable in their own.
+  logic comb_value_clk;
+  logic comb_delay_clk;
+
+  clock_gate u_comb_value_gate (
+    .clk         (clk_free),
+    .enable      (lane_enable && (comb_load || comb_run)),
+    .test_enable (scan_en),
+    .gated_clk   (comb_value_clk)
+  );
+
+  clock_gate u_comb_delay_gate (
+    .clk         (clk_free),
+    .enable      (lane_enable && comb_run && !comb_load),
+    .test_enable (scan_en),
+    .gated_clk   (comb_delay_clk)
+  );
+
   // INTEGRATORS AND COMBS
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
@@ -92,16 +116,19 @@ module cic_decimator (
 
     assign comb_head = comb_first ? 46'd0 : comb_delay[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge comb_value_clk) begin
       if (comb_load) begin
         comb_value <= integrator4;
-      end else if (comb_run) begin
+      end else begin
         comb_value <= comb_value - comb_head;
-        comb_delay[0] <= comb_delay[1];
-        comb_delay[1] <= comb_delay[2];
-        comb_delay[2] <= comb_delay[3];
-        comb_delay[3] <= comb_value;
       end
+    end
+
+    always_ff @(posedge comb_delay_clk) begin
+      comb_delay[0] <= comb_delay[1];
+      comb_delay[1] <= comb_delay[2];
+      comb_delay[2] <= comb_delay[3];
+      comb_delay[3] <= comb_value;
     end
 
     // rnd(c4, 30) can only overflow upwards, from 0x7FFF

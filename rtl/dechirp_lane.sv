@@ -148,7 +148,10 @@ module dechirp_lane (
 
   cic_decimator u_cic (
     .clk          (lane_clk),
+    .clk_free     (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .lane_enable  (gate_enable),
     .mixed        (mixed),
     .first        (first_delay[2]),
     .decimate     (decimate_delay[2]),
@@ -160,7 +163,10 @@ module dechirp_lane (
 
   lane_staging u_staging (
     .clk         (lane_clk),
+    .clk_free    (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .lane_enable (gate_enable),
     .start       (start_taken),
     .write       (cic_valid),
     .write_data  (cic_data),

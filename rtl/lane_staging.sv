@@ -3,7 +3,10 @@ module lane_staging #(
   parameter int DEPTH = 48
 ) (
   input  logic        clk,
+  input  logic        clk_free,        // the lane's ungated clock, for the word gates
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        lane_enable,     // the lane gate's enable
   input  logic        start,
   input  logic        write,
   input  logic [31:0] write_data,
@@ -29,9 +32,21 @@ module lane_staging #(
 
   // STORAGE
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      storage[write_pointer] <= write_data;
+  // Each word has a clock gate of its own on the ungated clock. Its enable
+  // holds the lane gate's enable, so that a word is clocked only on an edge
+  // that also reaches the lane, and only one gate stands before its flops.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_free),
+      .enable      (lane_enable && write && write_pointer == POINTER_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[i] <= write_data;
     end
   end
 
