@@ -235,6 +235,7 @@ module buea_crx #(
   out_fifo u_fifo (
     .clk_smp        (clk_smp),
     .rst_smp_n      (smp_rst_n),
+    .scan_en        (scan_en),
     .clk_fab        (clk_fab),
     .rst_fab_n      (fab_rst_n),
     .write          (fifo_write),
@@ -312,6 +313,7 @@ module buea_crx #(
   cfg_smp #(.LANES(LANES)) u_cfg (
     .clk                  (clk_smp),
     .rst_n                (smp_rst_n),
+    .scan_en              (scan_en),
     .ring_reset_n         (ring_rst_n),
     .settings_request     (settings_request),
     .settings_address     (settings_address),

@@ -3,6 +3,7 @@ module out_fifo (
   /* verilator lint_off SYNCASYNCNET */
   input  logic        clk_smp,
   input  logic        rst_smp_n,       // also the data of the reset crossing into clk_fab
+  input  logic        scan_en,
   input  logic        clk_fab,
   input  logic        rst_fab_n,       // also the data of the reset crossing into clk_smp
   /* verilator lint_on SYNCASYNCNET */
@@ -100,9 +101,20 @@ module out_fifo (
     end
   end
 
-  always_ff @(posedge clk_smp)
-    if (write_accept)
-      words[write_binary[4:0]] <= write_word;
+  // One clock gate per word, opened for that word's write
+  for (genvar i = 0; i < 32; i++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_smp),
+      .enable      (write_accept && write_binary[4:0] == 5'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk)
+      words[i] <= write_word;
+  end
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
