@@ -22,7 +22,7 @@ RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_L
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x reset-x-damaged early ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -115,16 +115,27 @@ endif
 # Four-state reset check on the RTL, with the kit's SRAM models and the
 # clock gate's behavioural model.
 SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+RESET_X_MODELS := $(SRAM_MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+  tb/cells/sky130_fd_sc_hd__sdlclkp_2.v
+RESET_X_BENCH := tests/reset_x/gate_check.sv tests/reset_x/reset_x_tb.sv
 RESET_X_DIR := $(BUILD)/reset_x
 
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	@{ printf '%s\n' $(RTL_FILES); \
-	   echo $(SRAM_MODELS)/sky130_sram_2kbyte_1rw1r_32x512_8.v; \
-	   echo $(SRAM_MODELS)/sky130_sram_1kbyte_1rw1r_32x256_8.v; \
-	   echo tb/cells/sky130_fd_sc_hd__sdlclkp_2.v; \
-	   echo tests/reset_x/reset_x_tb.sv; } > $(RESET_X_DIR)/files.f
+	@printf '%s\n' $(RTL_FILES) $(RESET_X_MODELS) $(RESET_X_BENCH) > $(RESET_X_DIR)/files.f
 	$(call run_reset_x,$(RESET_X_DIR)/files.f,$(RESET_X_DIR)/reset_x.log)
+
+# The same check on a copy of the RTL in which the last global settings gate
+# takes its enable from an unreset register. It passes only when the check
+# reports that gate.
+RESET_X_DAMAGED_DIR := $(BUILD)/reset_x_damaged
+
+reset-x-damaged:
+	@mkdir -p $(RESET_X_DAMAGED_DIR)
+	sed 's/= apply_global && held_address/= (w == 3 ? held_data[0] : apply_global) \&\& held_address/' rtl/cfg_smp.sv > $(RESET_X_DAMAGED_DIR)/cfg_smp.sv
+	@grep -q 'w == 3 ? held_data' $(RESET_X_DAMAGED_DIR)/cfg_smp.sv || { echo "reset-x-damaged: the edit no longer applies to rtl/cfg_smp.sv"; exit 1; }
+	@printf '%s\n' $(patsubst rtl/cfg_smp.sv,$(RESET_X_DAMAGED_DIR)/cfg_smp.sv,$(RTL_FILES)) $(RESET_X_MODELS) $(RESET_X_BENCH) > $(RESET_X_DAMAGED_DIR)/files.f
+	$(call run_reset_x_damaged,$(RESET_X_DAMAGED_DIR)/files.f,$(RESET_X_DAMAGED_DIR)/reset_x.log,u_cfg.g_global_gate[3].u_gate)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench
@@ -207,7 +218,7 @@ $(PICTURE): $(PNR_DIR)/$(TOP).def
 	  || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/signoff_bench $(BUILD)/eq $(BUILD)/scan_flush $(BUILD)/reset_x $(PICTURE)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/signoff_bench $(BUILD)/eq $(BUILD)/scan_flush $(BUILD)/reset_x $(BUILD)/reset_x_damaged $(PICTURE)
 
 # HAND-OFF VIEWS
 # The final layout as a block for a parent design: the GDS, an abstract LEF,

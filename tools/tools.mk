@@ -30,12 +30,24 @@ endef
 
 # FOUR-STATE RESET CHECK
 # $(call run_reset_x,FILE_LIST,LOG): the simulator runs the check bench in
-# four states, and exits 1 on an unknown control output.
+# four states, and exits 1 on an unknown control output or clock gate. The
+# last RESETX line must be the pass.
 define run_reset_x
 	@mkdir -p $(dir $(2))
 	$(POPPY) sim -f $(1) --top reset_x_tb --seed 1 > $(2) 2>&1 || { grep -E 'RESETX|FATAL|error' $(2) | tail -n 20; exit 1; }
-	@grep -q 'RESETX PASS' $(2) || { echo "reset check: no verdict in $(2)"; exit 1; }
+	@grep '^RESETX gates ' $(2) || { echo "reset check: no gate count in $(2)"; exit 1; }
+	@test "$$(grep '^RESETX' $(2) | tail -n 1)" = 'RESETX PASS' || { echo "reset check: no verdict in $(2)"; exit 1; }
 	@grep 'RESETX PASS' $(2)
+endef
+
+# $(call run_reset_x_damaged,FILE_LIST,LOG,GATE): the same run on damaged RTL
+# must fail, and name GATE in a line of its own.
+define run_reset_x_damaged
+	@mkdir -p $(dir $(2))
+	@if $(POPPY) sim -f $(1) --top reset_x_tb --seed 1 > $(2) 2>&1; then echo "damaged reset check: the run passed, see $(2)"; exit 1; fi
+	@grep -E '^RESETX (FAIL gate|gates) ' $(2) || true
+	@grep -qF 'RESETX FAIL gate reset_x_tb.dut.$(3).' $(2) || { echo "damaged reset check: no unknown enable reported on $(3), see $(2)"; exit 1; }
+	@echo "damaged reset check: failed on $(3) as expected"
 endef
 
 # CLOCK CHECK AND HAND-OFF VIEWS

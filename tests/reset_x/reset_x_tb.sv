@@ -1,6 +1,11 @@
-// Four-state check that no control output is unknown after reset.
+// Four-state check that no control output or clock gate is unknown after reset.
 `timescale 1ns/1ps
 module reset_x_tb;
+  import reset_x_pkg::*;
+
+  // six lanes of 48 staging words, two comb gates and the lane gate, then
+  // 32 FIFO words, 28 settings words and the three block gates
+  localparam int GATES_EXPECTED = 369;
 
   logic        clk_smp = 1'b0;
   logic        clk_fab = 1'b0;
@@ -78,6 +83,7 @@ module reset_x_tb;
 
     // every domain out of its synchroniser
     #200;
+    armed = 1'b1;
     check_known("after release");
 
     repeat (2000) begin
@@ -87,10 +93,19 @@ module reset_x_tb;
       if (errors > 20) break;
     end
 
-    if (errors == 0)
+    // CLOCK GATES
+    armed = 1'b0;
+    $display("RESETX gates %0d checked, %0d unknown", gates_checked, gates_failed);
+    if (gates_checked == 0)
+      $display("RESETX FAIL gates: no clock gate was watched");
+    else if (gates_checked != GATES_EXPECTED)
+      $display("RESETX FAIL gates: %0d watched, %0d expected", gates_checked, GATES_EXPECTED);
+
+    if (errors == 0 && gates_failed == 0 && gates_checked == GATES_EXPECTED)
       $display("RESETX PASS");
     else
-      $fatal(1, "RESETX FAIL: %0d unknown control outputs", errors);
+      $fatal(1, "RESETX FAIL: %0d unknown control outputs, %0d unknown clock gates, %0d of %0d gates watched",
+             errors, gates_failed, gates_checked, GATES_EXPECTED);
     $finish;
   end
 
