@@ -316,6 +316,32 @@ integration-figures:
 	  --sdc $(SDC_FUNC) --signoff $(SIGNOFF_DIR) --run "$(SIGNOFF_RUN)" \
 	  --corners "$(VIEW_CORNERS)" --output $(INTEGRATION_FIGURES)
 
+# POWER BY GROUP
+# power-groups splits the sign-off's power report by cell class, unit and
+# release 2.1 group, and compares it with POWER_BEFORE when that names an
+# older report. power-groups-damaged shows it failing on a copy whose first
+# instance line lost its last two fields.
+POWER_REPORT = $(SIGNOFF_DIR)/power/instances.tsv
+POWER_BEFORE ?=
+POWER_DAMAGED_DIR := $(BUILD)/power_groups_damaged
+
+.PHONY: power-groups power-groups-damaged
+
+power-groups:
+	python3 scripts/power_groups.py $(if $(POWER_BEFORE),$(POWER_BEFORE) --compare )$(POWER_REPORT)
+
+power-groups-damaged:
+	@rm -rf $(POWER_DAMAGED_DIR)
+	@mkdir -p $(POWER_DAMAGED_DIR)
+	awk 'table && !done {sub(/\t[^\t]*\t[^\t]*$$/, ""); done = 1} /^instance\t/ {table = 1} {print}' \
+	  $(POWER_REPORT) > $(POWER_DAMAGED_DIR)/instances.tsv
+	@if python3 scripts/power_groups.py $(POWER_DAMAGED_DIR)/instances.tsv > $(POWER_DAMAGED_DIR)/power_groups.log 2>&1; then \
+	  echo "FAIL  power-groups passes the damaged report in $(POWER_DAMAGED_DIR)"; exit 1; fi
+	@grep -E '^FAIL ' $(POWER_DAMAGED_DIR)/power_groups.log
+	@grep -Eq '^FAIL .*instances.tsv:[0-9]+: cannot parse' $(POWER_DAMAGED_DIR)/power_groups.log \
+	  || { echo "FAIL  the damaged report failed for another reason"; exit 1; }
+	@echo "PASS  power-groups fails on the damaged report"
+
 # FAULT DAMAGE
 # Damage that the sign-off's faults plant in their copy of the build. The
 # target rewrites the final database in place, so it is run only there.
