@@ -75,3 +75,28 @@ itself it was older than ``4_place.odb`` and was written again, but the
 fault's copy of the project took the stale file. Written again from the
 placed database, it differed from the stale one, and the proof passed in the
 build (in 7 s at one thread) and in the clean record run above.
+
+The release run
+---------------
+
+Once the derived outline was among the locked limits of ``buea_crx6`` (a
+die-area goal of 6.040 to 6.085 mm2, one row either way), the project took
+the locked files as they stand and dropped its own die-area goal from
+``signoff/buea_crx6.toml`` (``146902b``). In a checkout of ``146902b``,
+placed where the locked files are found, on a copy of the record run's
+build (final DEF SHA-256 beginning ``8be0f43534a00d3b``, the recorded one),
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` under ``env -i`` with an
+empty ``HOME`` rebuilt nothing and gave::
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 55 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS buea_crx6: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every own check that ``make signoff`` runs passed on the same layout
+(``RESETX PASS``, both proofs, the scan flush, hold buffers, the clock
+check with insertion 3.822 / 2.094 / 1.399 ns, and the views read back).
+The whole target took 40 min 10 s. ``.ci/run`` then passed in a clean clone
+of ``146902b`` with ``build/`` empty, an empty environment and ``HOME``, in
+1037 s, and its final DEF has the same SHA-256.
