@@ -156,7 +156,7 @@ ci: bench reset-x synth gds early check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,slack,electrical,clocks --out $(BUILD)/signoff_layout
 
 # The whole sign-off, then the project's own checks of what it does not
-# measure. A miss of an own check passes only while signoff/pending lists it.
+# measure. A miss of an own check passes only while tb/pending lists it.
 # SIGNOFF_FLAGS can add --record or --release.
 signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs one of the project's own checks; a failure passes only while
-# signoff/pending lists the check's key.
+# tb/pending lists the check's key.
 set -u
 key=$1
 shift
@@ -12,9 +12,9 @@ if [ $status -eq 0 ]; then
   exit 0
 fi
 
-if grep -qE "^${key}[[:space:]]" signoff/pending 2>/dev/null; then
-  echo "$key: failed (exit $status), listed in signoff/pending: $(grep -E "^${key}[[:space:]]" signoff/pending | head -n 1 | sed -E "s/^${key}[[:space:]]+//")"
+if grep -qE "^${key}[[:space:]]" tb/pending 2>/dev/null; then
+  echo "$key: failed (exit $status), listed in tb/pending: $(grep -E "^${key}[[:space:]]" tb/pending | head -n 1 | sed -E "s/^${key}[[:space:]]+//")"
   exit 0
 fi
-echo "$key: failed (exit $status) and is not listed in signoff/pending"
+echo "$key: failed (exit $status) and is not listed in tb/pending"
 exit $status
