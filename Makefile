@@ -201,6 +201,32 @@ equivalence:
 	$(MAKE) equivalence-placed EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) equivalence-routed
 
+# RELEASE 2.1 AGAINST RELEASE 2.0
+# equivalence-release proves the RTL equal to release 2.0's with each clock
+# gate as an enable. The three boxed units hold none of the gates that
+# release 2.1 added, and their files must equal release 2.0's. The damaged
+# run opens the comb delays' gate on a comb load too, and has to fail.
+RELEASE_EQ_BASE := f681b8b
+RELEASE_EQ_ROOT ?= .
+RELEASE_EQ_DIR ?= $(BUILD)/equivalence_release/proof
+RELEASE_EQ_BOXES := channelizer excision range_compress
+RELEASE_EQ_BOXED_FILES := $(addprefix rtl/,channelizer.sv chan_queue.sv chan_mac.sv fft32.sv excision.sv noise_floor.sv \
+  range_compress.sv fft16.sv range_sdf_stage.sv sram_512x32.sv sram_256x32.sv clock_gate.sv)
+RELEASE_EQ_DAMAGED := $(BUILD)/equivalence_release/damaged
+
+.PHONY: equivalence-release equivalence-release-damaged
+
+equivalence-release: EQ_BUDGET = 1200
+equivalence-release:
+	$(call run_equivalence_release,$(RELEASE_EQ_ROOT),$(RELEASE_EQ_DIR))
+
+equivalence-release-damaged:
+	@rm -rf $(RELEASE_EQ_DAMAGED) && mkdir -p $(RELEASE_EQ_DAMAGED)/root
+	cp -r rtl $(RELEASE_EQ_DAMAGED)/root/
+	sed -i 's/(lane_enable && comb_run && !comb_load)/(lane_enable \&\& (comb_load || comb_run))/' $(RELEASE_EQ_DAMAGED)/root/rtl/cic_decimator.sv
+	@! cmp -s rtl/cic_decimator.sv $(RELEASE_EQ_DAMAGED)/root/rtl/cic_decimator.sv || { echo "FAIL  the damage did not apply"; exit 1; }
+	$(call expect_equivalence_release_failure,$(RELEASE_EQ_DAMAGED))
+
 scan-flush: $(SCAN_FLUSH_NETLIST)
 	@rm -rf $(SCAN_FLUSH_DIR)
 	python3 scripts/scan_flush.py prepare $(SCAN_FLUSH_NETLIST) $(SCAN_FLUSH_DIR)

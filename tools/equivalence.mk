@@ -74,3 +74,61 @@ define run_scan_flush
 	  || { grep -E 'FLUSH|error|fatal' $(2)/sim.log | tail -n 20; exit 1; }
 	@grep -q 'FLUSH DONE' $(2)/sim.log || { echo "scan flush: the simulation ended early, see $(2)/sim.log"; exit 1; }
 endef
+
+# RELEASE 2.1 AGAINST RELEASE 2.0
+# $(call run_equivalence_release,ROOT,FOLDER): proves the RTL below ROOT equal
+# to that of release 2.0, register by register, with scan held off. Both
+# references and the netlist between them leave the units of
+# RELEASE_EQ_BOXES as boxes, which are compared at their pins and whose text
+# must equal release 2.0. The netlist keeps every register under its RTL
+# name. It is proved against ROOT's own reference with the clock gates as
+# cells first, then against release 2.0's with each gate as the enable of
+# its flops.
+define run_equivalence_release
+	@rm -rf $(2) && mkdir -p $(2)/release_2_0/in $(2)/head/in $(2)/source
+	git archive $(RELEASE_EQ_BASE) rtl | tar -x -C $(2)/source
+	@for file in $(RELEASE_EQ_BOXED_FILES); do \
+	  cmp -s $(1)/$$file $(2)/source/$$file || { echo "FAIL  $(1)/$$file differs from release 2.0, so its box is not covered"; exit 1; }; \
+	done
+	cd $(1) && $(GATESYN) -e "set_thread_count $(THREADS)" "read_liberty $(EQ_LIBS)" \
+	  "set_dont_use {sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*}" \
+	  "read_rtl -top $(TOP) $(addprefix -blackbox ,$(RELEASE_EQ_BOXES)) -boxes_by_parameters $$(sed -e 's@//.*@@' -e 's@#.*@@' rtl/files.f | tr '\n' ' ')" \
+	  "set_register_policy keep" "set_keep_registers" "set_design_rules -same_polarity" \
+	  "synthesize -period 9.77 -stages $(abspath $(2))/stages" "write_netlist $(abspath $(2))/net.v" \
+	  > $(abspath $(2))/synth.log 2>&1 || { tail -n 20 $(2)/synth.log; exit 1; }
+	@for side in head:$(1) release_2_0:$(2)/source; do \
+	  folder=$(abspath $(2))/$${side%%:*}; \
+	  ( cd $${side#*:} && $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(RELEASE_EQ_BOXES)) \
+	      --boxes-by-parameters --remove-port scan_out --findings $$folder/in/findings.txt -o $$folder/in/ref.v -f rtl/files.f ) \
+	    > $$folder/ref.log 2>&1 || { tail -n 20 $$folder/ref.log; exit 1; }; \
+	  perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/^\s*output\s+(\[\d+:\d+\]\s+)?scan_out\s*;/  wire $$1scan_out;/m' \
+	    $(2)/net.v > $$folder/in/net.v; \
+	  grep -Eq '^ *wire (\[[0-9]+:[0-9]+\] )?scan_out;' $$folder/in/net.v || { echo "eqcheck: scan_out not found as a port of $(2)/net.v"; exit 1; }; \
+	  cp -r $(2)/stages $$folder/in/stages; \
+	done
+	@cmp -s $(2)/head/in/ref.v.boxes $(2)/release_2_0/in/ref.v.boxes || { echo "FAIL  the boxes of the two releases differ"; exit 1; }
+	$(call write_eqcheck_job,tools/eqcheck_release.tpl,$(2)/head)
+	$(call write_eqcheck_job,tools/eqcheck_release.tpl,$(2)/release_2_0)
+	@echo 'clock_gates: as_enables' >> $(2)/release_2_0/job.yaml
+	@echo "eqcheck: the netlist of $(1)/rtl against its own RTL"
+	$(call run_eqcheck_job,$(2)/head)
+	@echo "eqcheck: the netlist of $(1)/rtl against the RTL of release 2.0"
+	$(call run_eqcheck_job,$(2)/release_2_0)
+endef
+
+# $(call expect_equivalence_release_failure,FOLDER): runs equivalence-release
+# on the damaged copy of the RTL in FOLDER/root. The netlist must still
+# equal its own RTL, and the proof against release 2.0 must end on a
+# difference, not on the budget or a refused input.
+define expect_equivalence_release_failure
+	@if $(MAKE) --no-print-directory equivalence-release RELEASE_EQ_ROOT=$(1)/root RELEASE_EQ_DIR=$(1)/proof \
+	     > $(1)/proof.log 2>&1; then \
+	  echo "FAIL  equivalence-release passes the damaged RTL in $(1)/root"; exit 1; fi
+	@grep -E 'Verdict:|^eqcheck: exit|^FAIL ' $(1)/proof.log
+	@grep -q 'FAIL  equivalence in $(1)/proof/release_2_0: not proved' $(1)/proof.log \
+	  && [ $$(grep -c '^eqcheck: exit 0 ' $(1)/proof.log) -eq 1 ] \
+	  || { echo "FAIL  the damaged run stopped before the proof against release 2.0, see $(1)/proof.log"; exit 1; }
+	@grep -q 'Verdict: .* differs' $(1)/proof/release_2_0/run.log \
+	  || { echo "FAIL  the proof against release 2.0 found no difference in the damaged RTL"; exit 1; }
+	@echo "PASS  equivalence-release fails on the damaged RTL"
+endef
