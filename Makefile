@@ -125,17 +125,17 @@ reset-x:
 	@printf '%s\n' $(RTL_FILES) $(RESET_X_MODELS) $(RESET_X_BENCH) > $(RESET_X_DIR)/files.f
 	$(call run_reset_x,$(RESET_X_DIR)/files.f,$(RESET_X_DIR)/reset_x.log)
 
-# The same check on a copy of the RTL in which the last global settings gate
-# takes its enable from an unreset register. It passes only when the check
-# reports that gate.
+# The same check on a copy of the RTL in which the settings gate takes its
+# enable from an unreset register. It passes only when the check reports
+# that gate.
 RESET_X_DAMAGED_DIR := $(BUILD)/reset_x_damaged
 
 reset-x-damaged:
 	@mkdir -p $(RESET_X_DAMAGED_DIR)
-	sed 's/= apply_global && held_address/= (w == 3 ? held_data[0] : apply_global) \&\& held_address/' rtl/cfg_smp.sv > $(RESET_X_DAMAGED_DIR)/cfg_smp.sv
-	@grep -q 'w == 3 ? held_data' $(RESET_X_DAMAGED_DIR)/cfg_smp.sv || { echo "reset-x-damaged: the edit no longer applies to rtl/cfg_smp.sv"; exit 1; }
+	sed 's/assign settings_write = apply_global || apply_slot;/assign settings_write = held_data[0];/' rtl/cfg_smp.sv > $(RESET_X_DAMAGED_DIR)/cfg_smp.sv
+	@grep -q 'assign settings_write = held_data' $(RESET_X_DAMAGED_DIR)/cfg_smp.sv || { echo "reset-x-damaged: the edit no longer applies to rtl/cfg_smp.sv"; exit 1; }
 	@printf '%s\n' $(patsubst rtl/cfg_smp.sv,$(RESET_X_DAMAGED_DIR)/cfg_smp.sv,$(RTL_FILES)) $(RESET_X_MODELS) $(RESET_X_BENCH) > $(RESET_X_DAMAGED_DIR)/files.f
-	$(call run_reset_x_damaged,$(RESET_X_DAMAGED_DIR)/files.f,$(RESET_X_DAMAGED_DIR)/reset_x.log,u_cfg.g_global_gate[3].u_gate)
+	$(call run_reset_x_damaged,$(RESET_X_DAMAGED_DIR)/files.f,$(RESET_X_DAMAGED_DIR)/reset_x.log,u_cfg.u_settings_gate)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench

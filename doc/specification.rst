@@ -635,8 +635,26 @@ Clock gating and scan
 ---------------------
 
 Every lane, the channelizer, the excision and the range FFT sit behind a
-``sky130_fd_sc_hd__sdlclkp`` clock gate whose test enable is ``scan_en``,
-nine gates with six lanes.
+``sky130_fd_sc_hd__sdlclkp`` clock gate whose test enable is ``scan_en``.
+Registers that hold their value for most cycles have gates of their own,
+which are opened exactly in the cycles in which the register loads, so the
+block behaves at every port as it would with enable flops.
+
+=============================== ======= ======= =====================================
+registers                       gates   flops   gate opens on
+=============================== ======= ======= =====================================
+staging word of a lane          48      32      the lane's write of that word
+CIC comb value of a lane        1       92      comb load or comb step
+CIC comb delays of a lane       1       368     comb step outside the load cycle
+output FIFO word                32      36      the accepted write of that word
+global and slot settings        1       668     any global or slot settings write
+=============================== ======= ======= =====================================
+
+Each of these gates takes the ungated ``clk_smp``. A gate inside a lane
+holds the lane gate's enable in its own, so that it opens only on an edge
+that also reaches the lane, and every register has exactly one gate between
+the clock port and its clock pin. With six lanes there are 342 gates.
+``settings_loaded`` and the status snapshot stay on the ungated clock.
 Scan has 16 chains: 14 on ``clk_smp``, one on ``clk_fab`` and one on
 ``clk_ring``. ``scan_out`` is tied low in the RTL and rewired when the
 chains are stitched.

@@ -55,6 +55,11 @@ Shared cells
 ``clock_gate``
   ``clk, enable, test_enable, gated_clk``. One
   ``sky130_fd_sc_hd__sdlclkp_2`` (``CLK``, ``GATE``, ``SCE``, ``GCLK``).
+  ``lane_staging`` has one for each storage word, ``cic_decimator`` one for
+  the comb values and one for the comb delays, ``out_fifo`` one for each
+  word, and ``cfg_smp`` one for the global and slot settings. The lane's units take
+  the lane's ungated clock and the lane gate's enable for these
+  (``clk_free``, ``lane_enable``).
 
 ``sram_512x32``
   ``clk, enable, write, address[8:0], write_data[31:0], read_data[31:0]``.

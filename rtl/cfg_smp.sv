@@ -131,65 +131,56 @@ module cfg_smp #(
   assign coef_address = held_address[7:0];
   assign coef_data = held_data[17:0];
 
+  // SETTINGS CLOCK GATE
+  // The global and slot settings are clocked only on a settings write. Their
+  // flops spread to the lanes that read them, so they share one gate, which
+  // the clock tree copies beside each group of them.
+  logic settings_write;
+  logic settings_clk;
+
+  assign settings_write = apply_global || apply_slot;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_write),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
   // GLOBAL SETTINGS
-  // Each settings word has a clock gate of its own, opened for its write.
-  logic [3:0] global_write;
-  logic [3:0] global_clk;
+  logic settings_loaded;
 
-  for (genvar w = 0; w < 4; w++) begin : g_global_gate
-    assign global_write[w] = apply_global && held_address[2:0] == 3'(w + 2);
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (global_write[w]),
-      .test_enable (scan_en),
-      .gated_clk   (global_clk[w])
-    );
-  end
-
-  always_ff @(posedge global_clk[0] or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       pps_period <= 27'd102400000;
-    end else begin
-      pps_period <= held_data[26:0];
-    end
-  end
-
-  always_ff @(posedge global_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
       pps_tolerance <= 16'd256;
-    end else begin
-      pps_tolerance <= held_data[15:0];
-    end
-  end
-
-  always_ff @(posedge global_clk[2] or negedge rst_n) begin
-    if (!rst_n) begin
       ashift <= 4'd4;
       threshold <= 4'd4;
       blank_enable <= 1'b1;
-    end else begin
-      ashift <= held_data[3:0];
-      threshold <= held_data[7:4];
-      blank_enable <= held_data[8];
-    end
-  end
-
-  always_ff @(posedge global_clk[3] or negedge rst_n) begin
-    if (!rst_n) begin
       gain_hold <= 8'h10;
       gain_decay <= 5'h14;
       gain_enable <= 1'b1;
       gain_headroom <= 2'd0;
     end else begin
-      gain_hold <= held_data[7:0];
-      gain_decay <= held_data[12:8];
-      gain_enable <= held_data[16];
-      gain_headroom <= held_data[21:20];
+      if (apply_global && held_address[2:0] == 3'd2) begin
+        pps_period <= held_data[26:0];
+      end
+      if (apply_global && held_address[2:0] == 3'd3) begin
+        pps_tolerance <= held_data[15:0];
+      end
+      if (apply_global && held_address[2:0] == 3'd4) begin
+        ashift <= held_data[3:0];
+        threshold <= held_data[7:4];
+        blank_enable <= held_data[8];
+      end
+      if (apply_global && held_address[2:0] == 3'd5) begin
+        gain_hold <= held_data[7:0];
+        gain_decay <= held_data[12:8];
+        gain_enable <= held_data[16];
+        gain_headroom <= held_data[21:20];
+      end
     end
   end
-
-  logic settings_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,53 +191,28 @@ module cfg_smp #(
   end
 
   // SLOT SETTINGS
-  // A gate for each of a slot's four words, opened for its write
   for (genvar s = 0; s < LANES; s++) begin : g_slot
-    logic [3:0] slot_write;
-    logic [3:0] slot_clk;
+    logic slot_hit;
 
-    for (genvar w = 0; w < 4; w++) begin : g_word_gate
-      assign slot_write[w] = apply_slot && slot_select == 3'(s) && held_address[1:0] == 2'(w);
+    assign slot_hit = apply_slot && slot_select == 3'(s);
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (slot_write[w]),
-        .test_enable (scan_en),
-        .gated_clk   (slot_clk[w])
-      );
-    end
-
-    always_ff @(posedge slot_clk[0] or negedge rst_n) begin
+    always_ff @(posedge settings_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_armed[s] <= 1'b0;
         slot_length[s] <= 8'd0;
-      end else begin
-        slot_armed[s] <= held_data[0];
-        slot_length[s] <= held_data[15:8];
-      end
-    end
-
-    always_ff @(posedge slot_clk[1] or negedge rst_n) begin
-      if (!rst_n) begin
         slot_start[s] <= 27'd0;
-      end else begin
-        slot_start[s] <= held_data[26:0];
-      end
-    end
-
-    always_ff @(posedge slot_clk[2] or negedge rst_n) begin
-      if (!rst_n) begin
         slot_freq[s] <= 32'd0;
-      end else begin
-        slot_freq[s] <= held_data;
-      end
-    end
-
-    always_ff @(posedge slot_clk[3] or negedge rst_n) begin
-      if (!rst_n) begin
         slot_rate[s] <= 32'd0;
-      end else begin
-        slot_rate[s] <= held_data;
+      end else if (slot_hit) begin
+        case (held_address[1:0])
+          2'd0: begin
+            slot_armed[s] <= held_data[0];
+            slot_length[s] <= held_data[15:8];
+          end
+          2'd1: slot_start[s] <= held_data[26:0];
+          2'd2: slot_freq[s] <= held_data;
+          default: slot_rate[s] <= held_data;
+        endcase
       end
     end
   end

@@ -24,7 +24,7 @@ GROUPS = [
      r"g_lane\[\d+\]\.u_lane\.u_cic\.u_comb_delay_gate\.u_cell"),
     ("output FIFO words", r"u_fifo\.words", r"u_fifo\.g_word\[\d+\]" + GATE_CELL),
     ("settings registers", r"u_cfg\.(slot_\w+|pps_period|pps_tolerance|ashift|threshold|blank_enable|gain_\w+)",
-     r"u_cfg\.(g_global_gate\[\d+\]|g_slot\[\d+\]\.g_word_gate\[\d+\])" + GATE_CELL),
+     r"u_cfg\.u_settings_gate" + GATE_CELL),
 ]
 HELP = """\
 A cell outside the standard-cell library is a macro, and the report holds

@@ -4,8 +4,8 @@ module reset_x_tb;
   import reset_x_pkg::*;
 
   // six lanes of 48 staging words, two comb gates and the lane gate, then
-  // 32 FIFO words, 28 settings words and the three block gates
-  localparam int GATES_EXPECTED = 369;
+  // 32 FIFO words, the settings gate and the three block gates
+  localparam int GATES_EXPECTED = 342;
 
   logic        clk_smp = 1'b0;
   logic        clk_fab = 1'b0;
