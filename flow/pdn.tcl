@@ -76,7 +76,10 @@ set met5_width 3.2
 set met5_pitch 54.4
 set band_y0 [expr {$band_y0 + $halo}]
 set band_y1 [expr {$band_y1 - $halo}]
-set band_straps [expr {int(($band_y1 - $band_y0 - $met5_width) / $met5_pitch) + 1}]
+# Each pitch holds a VDD and a VSS strap half a pitch apart, so the count
+# leaves room for the second. On 740 rows a count of whole pitches put the
+# last VSS strap 0.9 um from the north tier's VSS strap.
+set band_straps [expr {int(($band_y1 - $band_y0 - $met5_width - $met5_pitch / 2) / $met5_pitch) + 1}]
 add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch \
   -offset [expr {$band_y0 + $met5_width / 2 - [microns [$core yMin]]}] -number_of_straps $band_straps \
   -extend_to_boundary
