@@ -199,19 +199,60 @@ proc port_net {name} {
   return [[$::block findBTerm $name] getNet]
 }
 
+# The flops of a storage word stay together in the chain, ordered along the
+# serpentine within the word and placed in the chain at the word's centre.
+# Each word has a gate and a small tree of its own, so a shift from one word
+# into another crosses two branches, and hold repair must fix it. Chained
+# by place alone, about 2,700 such hops needed more than the 2% of hold
+# buffers that repair may add.
 set strip_width [expr {50 * $dbu}]
+set word_limit 64
+proc serpentine {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set strip [expr {$x / $::strip_width}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] $inst]
+  }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+}
+
+proc word_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    if {[regexp {__(sdlclkp|dlclkp)_} [[[$iterm getInst] getMaster] getName]] \
+        && [llength [$net getITerms]] <= $::word_limit + 1} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
 set first_chain 0
 set chain_report {}
 dict for {domain chains} $scan_domains {
-  set keyed {}
+  set units [dict create]
   foreach inst [dict get $flops $domain] {
-    lassign [centre $inst] x y
-    set strip [expr {$x / $strip_width}]
-    set rank [expr {$strip % 2 ? -$y : $y}]
-    lappend keyed [list $strip $rank $inst]
+    set word [word_of $inst]
+    dict lappend units [expr {$word eq "" ? [$inst getName] : $word}] $inst
   }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  set keyed {}
+  dict for {unit members} $units {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [centre $inst] px py
+      incr x $px
+      incr y $py
+    }
+    set strip [expr {$x / [llength $members] / $strip_width}]
+    set rank [expr {$y / [llength $members]}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$rank : $rank}] [lmap item [serpentine $members] {lindex $item 2}]]
+  }
+  set ordered [concat {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]]
   set total [llength $ordered]
+  puts "place: $domain has [dict size $units] scan units, [llength [lmap {unit members} $units {expr {[llength $members] > 1 ? 1 : [continue]}}]] of them storage words"
 
   for {set index 0} {$index < $chains} {incr index} {
     set chain [expr {$first_chain + $index}]
