@@ -167,8 +167,14 @@ foreach inst [$block getInsts] {
 set early_pins [concat {*}[dict values $early_groups]]
 
 # Domains: the free registers on the pin, and the registers behind each gate.
+# A gate of at most word_limit registers, such as a storage word's, is a word
+# gate. It stays a single cell beside its registers and drives them directly,
+# and its clock pin is a sink of a word cluster below a plain root. Making
+# each word gate a domain would give about 455 roots, most on the west taps.
+set word_limit 64
 set gates {}
-set domains [dict create free {}]
+set word_gates {}
+set domains [dict create free {} words {}]
 foreach iterm [sinks $port_net] {
   if {$iterm in $early_pins} { continue }
   if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
@@ -179,9 +185,13 @@ foreach iterm [sinks $port_net] {
 }
 set early_gate [dict create]
 foreach gate $gates {
-  set gated [[$gate findITerm GCLK] getNet]
+  set gated [sinks [[$gate findITerm GCLK] getNet]]
+  if {[llength $gated] <= $word_limit && [llength [lmap iterm $gated {expr {$iterm in $early_pins ? $iterm : [continue]}}]] == 0} {
+    lappend word_gates $gate
+    continue
+  }
   dict set domains [$gate getName] {}
-  foreach iterm [sinks $gated] {
+  foreach iterm $gated {
     if {$iterm in $early_pins} {
       dict set early_gate [regsub {\.u_macro$|\.read_data.*$} [[$iterm getInst] getName] {}] $gate
     } else {
@@ -189,7 +199,35 @@ foreach gate $gates {
     }
   }
 }
-puts "cts: clk_smp has [llength [dict get $domains free]] free registers, [llength $gates] clock gates and [dict size $early_groups] SRAMs on early branches"
+# A storage word's flops lie along its bit columns, a median 210 um apart,
+# and the tree below one gate took three levels to reach them. Each word gate
+# therefore gets a copy beside every group of at most copy_limit of its flops
+# within copy_reach um, and each copy drives its group directly.
+set copy_limit 16
+set copy_reach 100.0
+set gates [lmap gate $gates {expr {$gate in $word_gates ? [continue] : $gate}}]
+set word_copies 0
+foreach gate $word_gates {
+  $gate swapMaster [$db findMaster $gate_master]
+  set parts [split_sinks [sinks [[$gate findITerm GCLK] getNet]] $copy_limit $copy_reach]
+  set index 0
+  foreach part $parts {
+    lassign [mean_place $part] x y
+    if {[incr index] == 1} {
+      set copy $gate
+      $gate setLocation [um $x] [um $y]
+    } else {
+      move_sinks $part [add_gate [$gate getName]_copy$index $gate $x $y $port_net]
+      set copy [$block findInst [$gate getName]_copy$index]
+      incr word_copies
+    }
+    dict lappend domains words [$copy findITerm CLK]
+  }
+  lappend clock_cells $gate
+}
+puts "cts: [llength $word_gates] word gates with $word_copies copies"
+puts "cts: clk_smp has [llength [dict get $domains free]] free registers, [llength $gates] clock gates,\
+  [llength $word_gates] word gates and [dict size $early_groups] SRAMs on early branches"
 dict for {name pins} $domains { puts [format "cts: domain %-36s %5d registers" $name [llength $pins]] }
 foreach iterm [concat {*}[dict values $domains] $early_pins] { $iterm disconnect }
 foreach gate $gates { [$gate findITerm CLK] disconnect }
@@ -280,6 +318,11 @@ set root_limit 200
 set root_reach 300.0
 set east_limit 100
 set east_reach 200.0
+# A word root drives its gates directly. With up to 43 gates over 300 um
+# that stage took 0.47 ns at ss, so a word root takes at most 24 gates within
+# 150 um.
+set word_root_limit 24
+set word_root_reach 150.0
 set tap_places [dict map {name entry} $taps {lrange $entry 1 2}]
 set entries {}
 dict for {domain pins} $domains {
@@ -289,7 +332,9 @@ dict for {domain pins} $domains {
   }
   dict for {tap tap_pins} $by_tap {
     set far [expr {[string index $tap 0] eq "e"}]
-    foreach cluster [split_sinks $tap_pins [expr {$far ? $east_limit : $root_limit}] [expr {$far ? $east_reach : $root_reach}]] {
+    set limit [expr {$domain eq "words" ? $word_root_limit : ($far ? $east_limit : $root_limit)}]
+    set reach [expr {$domain eq "words" ? $word_root_reach : ($far ? $east_reach : $root_reach)}]
+    foreach cluster [split_sinks $tap_pins $limit $reach] {
       lappend entries [list {*}[mean_place $cluster] $domain $tap $cluster]
     }
   }
@@ -402,6 +447,8 @@ for {set index 0} {$index < [llength $entries]} {incr index} {
   set count [dict get $domain_index $domain]
   if {$domain eq "free"} {
     set net [add_buffer clk_root_${tap}_$count $trunk_master $x $y $input]
+  } elseif {$domain eq "words"} {
+    set net [add_buffer clk_word_root_${tap}_$count $trunk_master $x $y $input]
   } else {
     set original [$block findInst $domain]
     if {$count == 1} {
@@ -419,6 +466,23 @@ for {set index 0} {$index < [llength $entries]} {incr index} {
   dict set roots [$net getName] [list $domain $tap [llength $cluster]]
 }
 puts "cts: [dict size $roots] cluster roots, $copies clock gate copies"
+foreach tap [lsort [dict keys $taps]] {
+  set kinds [dict create free 0 words 0 lane 0 comb 0 other 0]
+  dict for {name entry} $roots {
+    lassign $entry domain root_tap
+    if {$root_tap ne $tap} { continue }
+    if {$domain in {free words}} {
+      dict incr kinds $domain
+    } elseif {[string match *u_comb_* $domain]} {
+      dict incr kinds comb
+    } elseif {[string match *u_lane.u_gate* $domain]} {
+      dict incr kinds lane
+    } else {
+      dict incr kinds other
+    }
+  }
+  puts [format "cts: tap %-3s roots: %2d free, %2d word, %2d lane, %2d comb, %2d other" $tap {*}[dict values $kinds]]
+}
 
 # SRAM BRANCHES
 # Each SRAM takes its clock pins and capture registers onto a branch of its
@@ -484,7 +548,7 @@ puts "cts: [llength $clock_cells] trunk, H-tree, root and branch cells"
 # The tree builder works below each cluster root and each SRAM branch, and
 # on the two small clocks. The taps and sub-taps drive their few loads
 # directly: a tree on a tap net cost three more stages.
-set tree_nets [concat [lmap name [dict keys $roots] {$block findNet $name}] $early_nets \
+set tree_nets [concat [lmap name [dict keys $roots] {expr {[string match clk_word_root_* $name] ? [continue] : [$block findNet $name]}}] $early_nets \
   [[$block findBTerm clk_fab] getNet] [[$block findBTerm clk_ring] getNet]]
 set start [clock milliseconds]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -max_skew 0.3 -apply_ndr none
@@ -547,6 +611,7 @@ proc branch_registers {net} {
     foreach iterm [sinks $current] {
       set inst [$iterm getInst]
       set output [tree_output $inst]
+      if {[string match *dlclkp* [[$inst getMaster] getName]]} { set output [$inst findITerm GCLK] }
       if {$output ne "NULL"} {
         if {![dict exists $::branches [[$output getNet] getName]]} { lappend queue [$output getNet] }
       } elseif {[[$iterm getMTerm] getName] eq "CLK" || [[$inst getMaster] isBlock]} {
@@ -684,11 +749,12 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set start [clock milliseconds]
 # The flow reads long clock wires slower than signoff does, which hides
-# about 0.12 ns of hold skew, so repair keeps that much in hand.
-# The margin is wider than the flow's timer needs, since it reads long clock
-# wires slower than the sign-off does and balances the tree accordingly. The
-# setup margin keeps a hold cell off input paths that have little to spare.
-repair_timing -hold -hold_margin 0.2 -setup_margin 0.15 -max_buffer_percent 2
+# about 0.12 ns of hold skew, so repair keeps 0.15 ns in hand. A margin of
+# 0.2 ns also took every shift between two comb delays on one leaf, which
+# has 0.187 ns at ff now that no enable cell stands before D, and ran out of
+# buffers. The setup margin keeps a hold cell off input paths that have
+# little to spare.
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.15 -max_buffer_percent 2
 stage_time "hold repair" $start
 set added [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
 set hold_area [cell_area $added]
