@@ -163,6 +163,7 @@ signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	$(MAKE) reset-x check-floorplan
 	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
 	$(MAKE) equivalence
+	$(MAKE) equivalence-release
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
 	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
 	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks

@@ -258,3 +258,48 @@ to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
        floorplan check fails on two swapped slots. On the signed-off
        layout of release 2.0 (``runs/release_2_0.rst``) the floorplan check
        holds every slot to its instance, and the sign-off passes.
+   * - 23
+     - With release 2.0's tree each word gate would be a domain of its own
+       cut at 300 um, about 455 roots; the south-west tap would go from 47
+       roots to about 328 and gain a mid-tap level. A mid-tap level cost
+       0.2 ns and a 16-load tap stage 1.04 ns, against 0.178 ns of insertion
+       margin.
+     - high
+     - Word gates are sinks of word roots, not domains. Release 2.1's first
+       layouts show that a gate beside a word spread over 210 um of bit
+       columns needs a tree of its own, so each word gate gets a copy beside
+       every group of at most 16 of its flops.
+     - ``runs/closure_gating.rst``: 328 cluster roots (release 2.0: 317),
+       insertion 3.974 ns at ss on the routed layout. The south-west tap
+       has 74 roots on 16 sub-taps below 4 mid-taps (release 2.0: 47 on 8),
+       and esw and enw have more sub-taps than in release 2.0, so the
+       sub-tap rule is missed at three taps while insertion holds.
+   * - 24
+     - One comb gate opened on load or run would shift the comb delays in
+       the load cycle, five places per output, and every CIC output from the
+       second on would be wrong in all six lanes.
+     - medium
+     - Two gates per lane: the comb value's on load or a comb step, the comb
+       delays' on a comb step outside the load cycle.
+     - The locked bench's workload passes on the gated RTL, and ``make
+       equivalence-release`` proves the RTL equal to release 2.0's register
+       by register; its damaged run, with the delays' gate opened on load
+       too, differs at ``comb_delay[3]``.
+   * - 25
+     - Of 27.5 mW in ``clkinv_16`` and ``inv_16``, 21.1 mW is switching of
+       flop clock pins and wire; a ``clkinv_4`` leaf is 0.08 to 0.11 ns
+       slower on the lane branches that set the latest arrival, for about
+       5 mW.
+     - medium
+     - The tree builder keeps its default cells.
+     - Power by group on the first 2.1 layouts: clock tree 57.6 mW in
+       release 2.0, 28.0 mW on the first 2.1 layout (``runs/closure_gating.rst``)
+   * - 26
+     - The settings gate was counted on every ``cfg_smp`` flop: 669 of 874
+       flops are settings written on a ring write, and the status snapshot,
+       overrange counters and ``held_*`` load often. The gain is 3.1 mW.
+     - low
+     - Row corrected. Release 2.1 puts the 668 settings flops behind one
+       gate; one gate for each settings word made a four-level tree for a
+       slot's flops, which spread to their lane, and 4.399 ns of insertion.
+     - Power by group: settings registers 3.2 mW in release 2.0

@@ -339,3 +339,28 @@ that path). The script reports the placed timing at ss_100C_1v60 by unit,
 the centre of each unit's named cells, the longest net from a channelizer
 capture register to the MAC with its slack, checks pin access, and writes the
 database and DEF before a global route that only measures congestion.
+
+Release 2.1 outline
+-------------------
+
+Release 2.1 keeps release 2.0's slot order, pin plan and power grid on a
+smaller outline. Its gates remove the enable cells in front of about 13,800
+flops, and the netlist synthesizes to 0.972 mm2 against 1.101 mm2. The plan
+estimated 744 rows (2871.23 x 2050.88 um), which placed at 49.6%
+utilization, under the placed window of 50 to 54%. Release 2.0 grew by 7.4%
+from placement to its final layout, so the first outline has 740 rows:
+
+================================ ======================
+item                             figure
+================================ ======================
+rows                             740
+die                              2856.00 x 2040.00 um
+die area                         5.826 mm2
+band between the tiers           641.7 um
+tiers from x                     519.24 um
+placed utilization               51.0%
+final utilization                54.8% (first full pass)
+================================ ======================
+
+The outline of release 2.1 is derived again from final layouts of its
+netlist once its RTL is frozen, as release 2.0's was.
