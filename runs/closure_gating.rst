@@ -104,8 +104,8 @@ skew ss / tt / ff          0.640 ss (over)        0.464 ss               0.481 /
 SRAM offsets at ss         all within 0.133 ns    one capture at 0.172   four gated clk0 pins
                                                                          at 0.170 to 0.205
 hold buffers               ``-``                  0.16%                  0.27%
-setup / hold, sign-off     +0.234 / +0.116 ns     +0.390 / +0.120 ns     full run below
-power, tt                  204.4 mW               204.7 mW               full run below
+setup / hold, sign-off     +0.234 / +0.116 ns     +0.390 / +0.120 ns     +0.303 / +0.121 ns
+power, tt                  204.4 mW               204.7 mW               211.9 mW
 final utilization          55.6%                  54.9%                  54.8%
 ========================== ====================== ====================== ======================
 
@@ -150,6 +150,69 @@ south-west tap at eight sub-taps only with larger word roots, and those
 made the latest word branch later. Insertion is still within its limit, at
 3.974 ns, but over the aim of 3.8 ns.
 
+First full pass
+---------------
+
+``make signoff THREADS=8`` in a clean clone of ``44cc768``, with ``build/``
+empty and an empty environment, built the layout with the word gate copies
+(final DEF equal to the working build's) and took 46 min 17 s to the
+sign-off's verdict::
+
+   SIGNOFF FAIL buea_crx6lp (not signed off): 27 passed; failed: rtl, clocks, faults, record; not applicable: frozen, rebuilt, levels
+
+============== ==============================================================
+check          result
+============== ==============================================================
+rtl            error: the reader keeps the staging and FIFO words as a
+               memory (``$mem_v2``), since each word of one unpacked array
+               is written by the process of its own gate, and the fallback
+               reader fails on ``rtl/fft32.sv``
+clocks         slew at tt 247 ps against 150 ps at 2,216 of 23,967 flop
+               clock pins, behind the word gate copies that drive up to 16
+               flops directly
+faults         ``upsized_hold_buffers`` no longer fails the hold check: the
+               layout has 0.27% of hold buffers, and the upsized ones stay
+               under 2%
+record         no ``buea_crx6lp`` rows yet
+all others     passed: setup +0.303 ns, hold +0.121 ns, power 211.91 mW
+               (goal at most 240), DRC, LVS, antenna, IR, grid, bench,
+               mutants, coverage, gate-level runs, crossings, equivalence
+============== ==============================================================
+
+Because ``signoff run`` failed, ``make signoff`` stopped before its own
+checks. Those ran on the working build of the same layout: the clock check
+(insertion 3.974 / 2.176 / 1.444 ns, four SRAM pins over their tolerance at
+ss), hold buffers 0.27%, the floorplan check at 54.8%, the reset check and
+the proof against release 2.0. ``.ci/run`` in a clean clone of ``ce5e69c``
+built the same final DEF and passed in 997 s, with the proofs of the placed
+and routed netlists (exit 0), the scan flush through all 16 chains (FLUSH
+DONE) and the clock item listed. The view check was not run on this
+layout.
+
+The bench's mutants pass with a new survivor: the staging word gate's
+``lane_enable && write`` stuck at 1. The word at the write pointer is then
+written every cycle until its own write, which the bench cannot see unless
+the staging memory is full, and the workload never fills it.
+
+Power by cell class, release 2.0's record layout against this one
+(``scripts/power_groups.py``; standard cells and the SRAMs' Liberty part,
+without the 93.0 mW that the sign-off adds for the macros):
+
+=========== ============ =========== =========== ========= =============
+class       cells before cells after mW before   mW after  difference mW
+=========== ============ =========== =========== ========= =============
+flip-flops  23,967       23,967      86.496      33.618    -52.878
+clock gates 258          1,588       2.791       5.334     +2.542
+clock tree  2,383        1,778       57.638      32.364    -25.274
+other logic 355,483      307,627     28.145      26.870    -1.275
+macros      11           11          20.720      20.720    0.000
+total                                195.791     118.905   -76.886
+=========== ============ =========== =========== ========= =============
+
+The gated groups went from 52.9 mW to 4.4 mW with their gates: staging
+words 34.5 to 3.6, comb value 2.1 to 0.1, comb delays 8.3 to 0.3, FIFO
+words 4.7 to 0.4, settings 3.2 to 0.0.
+
 Open after these runs
 ---------------------
 
@@ -163,3 +226,6 @@ Open after these runs
   aim.
 * The settings' enable cells stay, since one gate serves all the settings
   words.
+* The rtl, clocks, faults and record items of the full pass, each in
+  ``tb/pending``.
+* Release 2.1's RTL is not frozen and its outline is not derived yet.
