@@ -59,7 +59,10 @@ Shared cells
   the comb values and one for the comb delays, ``out_fifo`` one for each
   word, and ``cfg_smp`` one for the global and slot settings. The lane's units take
   the lane's ungated clock and the lane gate's enable for these
-  (``clk_free``, ``lane_enable``).
+  (``clk_free``, ``lane_enable``). Each staging and output FIFO word is a
+  register of its own generate block (``g_word[i].word``) beside its gate
+  (``g_word[i].u_gate``); ``storage`` and ``words`` are the packed wires
+  that the read multiplexers take.
 
 ``sram_512x32``
   ``clk, enable, write, address[8:0], write_data[31:0], read_data[31:0]``.

@@ -20,7 +20,7 @@ module lane_staging #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [31:0]             storage [DEPTH];
+  logic [DEPTH-1:0][31:0]  storage;         // the words, as their registers give them
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   word_count;
@@ -45,9 +45,15 @@ module lane_staging #(
       .gated_clk   (word_clk)
     );
 
+    // Each word is a register of its own block, so that no process writes
+    // into an array that another process writes too.
+    logic [31:0] word;
+
     always_ff @(posedge word_clk) begin
-      storage[i] <= write_data;
+      word <= write_data;
     end
+
+    assign storage[i] = word;
   end
 
   // explicit mux, so that pointer values past the last entry read as 0

@@ -26,7 +26,7 @@ module out_fifo (
     return binary;
   endfunction
 
-  logic [35:0] words [32];
+  logic [31:0][35:0] words;   // the words, as their registers give them
   logic [5:0]  write_gray;
   logic [5:0]  read_gray;
 
@@ -112,8 +112,14 @@ module out_fifo (
       .gated_clk   (word_clk)
     );
 
+    // Each word is a register of its own block, so that no process writes
+    // into an array that another process writes too.
+    logic [35:0] word;
+
     always_ff @(posedge word_clk)
-      words[i] <= write_word;
+      word <= write_word;
+
+    assign words[i] = word;
   end
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin

@@ -16,13 +16,13 @@ TREE_NAME = re.compile(r"(clk_|clkbuf_|clkload)")        # names that clock tree
 CLASSES = ["flip-flops", "clock gates", "clock tree", "other logic", "macros"]
 GATE_CELL = r"\.u_gate\.u_cell"
 GROUPS = [
-    ("staging storage", r"g_lane\[\d+\]\.u_lane\.u_staging\.storage",
+    ("staging storage", r"g_lane\[\d+\]\.u_lane\.u_staging\.(storage|g_word\[\d+\]\.word)",
      r"g_lane\[\d+\]\.u_lane\.u_staging\.g_word\[\d+\]" + GATE_CELL),
     ("CIC comb value", r"g_lane\[\d+\]\.u_lane\.u_cic\.g_channel\[\d+\]\.comb_value\w*",
      r"g_lane\[\d+\]\.u_lane\.u_cic\.u_comb_value_gate\.u_cell"),
     ("CIC comb delays", r"g_lane\[\d+\]\.u_lane\.u_cic\.g_channel\[\d+\]\.comb_delay\w*",
      r"g_lane\[\d+\]\.u_lane\.u_cic\.u_comb_delay_gate\.u_cell"),
-    ("output FIFO words", r"u_fifo\.words", r"u_fifo\.g_word\[\d+\]" + GATE_CELL),
+    ("output FIFO words", r"u_fifo\.(words|g_word\[\d+\]\.word)", r"u_fifo\.g_word\[\d+\]" + GATE_CELL),
     ("settings registers", r"u_cfg\.(slot_\w+|pps_period|pps_tolerance|ashift|threshold|blank_enable|gain_\w+)",
      r"u_cfg\.u_settings_gate" + GATE_CELL),
 ]
