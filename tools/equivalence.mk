@@ -83,7 +83,10 @@ endef
 # must equal release 2.0. The netlist keeps every register under its RTL
 # name. It is proved against ROOT's own reference with the clock gates as
 # cells first, then against release 2.0's with each gate as the enable of
-# its flops.
+# its flops. The words of the staging memories and the output FIFO are
+# registers of their own generate blocks in release 2.1 and words of an array
+# in release 2.0, so the second job reads a copy of the netlist with release
+# 2.0's names (scripts/release_names.py, which only renames).
 define run_equivalence_release
 	@rm -rf $(2) && mkdir -p $(2)/release_2_0/in $(2)/head/in $(2)/source
 	git archive $(RELEASE_EQ_BASE) rtl | tar -x -C $(2)/source
@@ -106,6 +109,7 @@ define run_equivalence_release
 	  grep -Eq '^ *wire (\[[0-9]+:[0-9]+\] )?scan_out;' $$folder/in/net.v || { echo "eqcheck: scan_out not found as a port of $(2)/net.v"; exit 1; }; \
 	  cp -r $(2)/stages $$folder/in/stages; \
 	done
+	python3 scripts/release_names.py $(2)/release_2_0/in/net.v $(2)/release_2_0/in/net.v
 	@cmp -s $(2)/head/in/ref.v.boxes $(2)/release_2_0/in/ref.v.boxes || { echo "FAIL  the boxes of the two releases differ"; exit 1; }
 	$(call write_eqcheck_job,tools/eqcheck_release.tpl,$(2)/head)
 	$(call write_eqcheck_job,tools/eqcheck_release.tpl,$(2)/release_2_0)
