@@ -150,14 +150,18 @@ command = "make -o build/pnr/buea_crx.def check-hold"
 says = "FAIL  hold buffers by name 0,"
 needs = ["build/pnr/buea_crx.def"]
 
-# Hold buffers that keep their names but take a larger master leave the count
-# equal to the repair logs and raise the share above the limit.
+# Hold repair that inserts far more buffers than it should, with the repair
+# log counting every one, leaves names and count consistent, so only the
+# share sees it. Release 2.1 has about 0.3% of hold buffers, which even the
+# largest buffer of the kit cannot lift past 2%: the fault turns every
+# buf_2, buf_4 and buf_6 (about 5,200 cells, 30,000 um2) into a hold buffer
+# and logs them as inserted by hold repair.
 [[fault]]
-name = "upsized_hold_buffers"
-build = "sed -i -E 's/^(    - hold[0-9]+) sky130_fd_sc_hd__[a-z0-9_]+ /\\1 sky130_fd_sc_hd__buf_8 /' build/pnr/buea_crx.def"
+name = "hold_buffers_beyond_share"
+build = '''n=$(grep -cP '^    - (?!hold\d+ )\S+ sky130_fd_sc_hd__buf_[246] ' build/pnr/buea_crx.def) && perl -pi -e 's/^    - (?!hold\d+ )\S+ (sky130_fd_sc_hd__buf_[246] )/"    - hold" . (900000 + $i++) . " $1"/e' build/pnr/buea_crx.def && echo "Inserted $n hold buffers by the fault." >> build/pnr/8_eco.log'''
 command = "make -o build/pnr/buea_crx.def check-hold"
 says = "FAIL  hold-buffer share"
-needs = ["build/pnr/buea_crx.def"]
+needs = ["build/pnr/buea_crx.def", "build/pnr/5_cts.log", "build/pnr/8_eco.log"]
 
 # The routed netlist is proved against the placed one, which the command
 # writes from the placed database first. A swapped gate leaves a register
