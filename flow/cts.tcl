@@ -202,9 +202,13 @@ foreach gate $gates {
 # A storage word's flops lie along its bit columns, a median 210 um apart,
 # and the tree below one gate took three levels to reach them. Each word gate
 # therefore gets a copy beside every group of at most copy_limit of its flops
-# within copy_reach um, and each copy drives its group directly.
-set copy_limit 16
-set copy_reach 100.0
+# within copy_reach um, and each copy drives its group directly. Groups of 16
+# within 100 um gave 247 ps of clock slew at tt (limit 150) at 2,216 flops: a
+# copy reaches 150 ps at about 48 fF, and such a group's wire alone took up
+# to 60 fF. Groups of 8 within 60 um keep the estimated load (1.8 fF a clock
+# pin, 0.17 fF/um of wire) at most 49 fF, where the old groups reached 97.
+set copy_limit 8
+set copy_reach 60.0
 set gates [lmap gate $gates {expr {$gate in $word_gates ? [continue] : $gate}}]
 set word_copies 0
 foreach gate $word_gates {
@@ -554,6 +558,88 @@ set start [clock milliseconds]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -max_skew 0.3 -apply_ndr none
 stage_time "clock_tree_synthesis" $start
 
+# SRAM PINS AT THE DEPTH OF THE REGISTERS
+# The tree builder gives an SRAM clock pin a leaf of its own, at another
+# depth than the capture registers of its branch. On the first routed layout
+# of release 2.1 such pins came 0.2 to 0.3 ns before or after their capture
+# registers at ss, while the balance and the ECO hold only the branch to its
+# plan. Each SRAM clock pin therefore gets a copy of the driver of the
+# register leaf nearest to it, fed from the same net and placed beside that
+# driver, so that pin and registers sit equally deep below the branch root,
+# with the same inversions. Moving the pin onto that leaf itself slowed the
+# leaf: a pin 584 um away took its registers to 165 ps of slew at tt (limit
+# 150). A copy placed at the pin put that wire on the net above the leaves,
+# and the capture registers of one branch then spread over 0.25 ns at ss.
+# The cells that then drive nothing go.
+proc branch_leaves {net} {
+  set leaves {}
+  set macros {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [sinks $current] {
+      set inst [$iterm getInst]
+      set output [tree_output $inst]
+      if {$output ne "NULL"} {
+        lappend queue [$output getNet]
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend macros $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && $current ni $leaves} {
+        lappend leaves $current
+      }
+    }
+  }
+  return [list $leaves $macros]
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  error "cts: [$inst getName] has no input"
+}
+
+set macro_leaves 0
+set removed_cells 0
+foreach net $early_nets {
+  lassign [branch_leaves $net] leaves macros
+  if {[llength $leaves] == 0} { error "cts: [$net getName] has no register leaf" }
+  foreach pin $macros {
+    set old [$pin getNet]
+    if {$old in $leaves} { continue }
+    set box [$pin getBBox]
+    set px [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set py [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set places [dict create]
+    foreach leaf $leaves { dict set places $leaf [centre [[driver $leaf] getInst]] }
+    set leaf [nearest $px $py $places]
+    set model [[driver $leaf] getInst]
+    set name [$model getName]_sram[incr macro_leaves]
+    set copy [odb::dbInst_create $block [$model getMaster] $name]
+    $copy setLocation {*}[$model getLocation]
+    $copy setPlacementStatus PLACED
+    set model_input [input_of $model]
+    [$copy findITerm [[$model_input getMTerm] getName]] connect [$model_input getNet]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$copy findITerm [[[tree_output $model] getMTerm] getName]] connect $output
+    $pin disconnect
+    $pin connect $output
+    puts [format "cts: %s/%s on %s (%s), a copy of the driver of %s" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+      $name [[$model getMaster] getName] [$leaf getName]]
+    while {[llength [sinks $old]] == 0 && $old ne $net} {
+      set inst [[driver $old] getInst]
+      set above [[input_of $inst] getNet]
+      foreach iterm [$inst getITerms] { $iterm disconnect }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+      incr removed_cells
+      set old $above
+    }
+  }
+}
+puts "cts: $macro_leaves SRAM clock pins on copies of register leaf drivers, $removed_cells tree cells removed"
+
 # A clock of ten registers or fewer can be left without a tree.
 foreach port {clk_fab clk_ring} {
   set net [[$block findBTerm $port] getNet]
@@ -577,13 +663,21 @@ foreach port {scan_en test_mode} {
 # that each drives one pin and the driver keeps the tree's slew.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-# The SRAM branches aim 50 ps ahead of their plans, because routing makes
-# them later and the ECO round can only add delay.
-set routing_margin 0.05
+# The SRAM branches aim at their plans. In release 2.0 routing made them
+# later, and they aimed 50 ps ahead; in release 2.1 routing makes the mean
+# of all registers later than the SRAM branches by 0.06 ns on average (-0.11
+# to +0.02 ns at ss, from this estimate to the routed layout), since the
+# word branches grow most, and the ECO round can only add delay.
+set routing_margin 0.0
 # Branches padded up to the latest one came 0.05 to 0.09 ns later than it at
 # ss once routed: their long wires in the west strip route longer than the
-# placement estimate. They are padded to 0.08 ns short of it.
+# placement estimate. They are padded to 0.08 ns short of it. The word roots
+# drive their gates over more wire than the estimate sees: once routed, the
+# staging words arrived latest of all (95th percentile 3.93 ns at ss, 4.04
+# ns at most, against 3.90 ns at most for every other kind of register), so
+# they are padded to a further 0.12 ns short of it.
 set pad_allowance 0.08
+set word_allowance 0.12
 set tolerance 0.05
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 1.0
@@ -662,7 +756,13 @@ for {set round 1} {$round <= 8} {incr round} {
   dict for {name mean} $means {
     set kind [dict get $branches $name]
     if {$kind eq "early" && $round < 3} { continue }
-    set target [expr {$kind eq "normal" ? $latest - $pad_allowance : $register_mean + [dict get $branch_offsets $name] - $routing_margin}]
+    if {$kind eq "early"} {
+      set target [expr {$register_mean + [dict get $branch_offsets $name] - $routing_margin}]
+    } elseif {[string match clk_word_root_* $name]} {
+      set target [expr {$latest - $pad_allowance - $word_allowance}]
+    } else {
+      set target [expr {$latest - $pad_allowance}]
+    }
     set deficit [expr {$target - $mean}]
     puts [format "cts: round %d %-36s %6.3f ns, %+6.3f to go" $round $name $mean $deficit]
     foreach {cell delay} $delay_cells {

@@ -78,11 +78,12 @@ proc route_changes {before} {
 
 # SKEW SCHEDULE
 # Each SRAM branch is measured on the routed wires at the slow corner, as
-# the clock check measures it, and a branch that comes more than 0.1 ns
-# ahead of its plan gets the delay cell in front of its root that brings it
-# nearest to the plan, passing it by 80 ps at most. The delays are those
-# seen at ss in front of a root on the routed layout, and vary by some
-# 40 ps with the branch. Two rounds at most, each routed and extracted again.
+# the clock check measures it, at its macro pins and capture registers. A
+# branch that comes ahead of its plan, with a pin more than 0.1 ns from it,
+# gets the delay cell in front of its root that leaves the farthest pin
+# nearest to the plan, if that gains 20 ps. The delays are those seen at ss
+# in front of a root on the routed layout, and vary by some 40 ps with the
+# branch. Two rounds at most, each routed and extracted again.
 source [file join [file dirname [info script]] .. scripts skew_plan.tcl]
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.60
@@ -100,6 +101,11 @@ proc middle {pin} {
 }
 
 proc mean_of {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+# The largest distance from PLAN of the OFFSETS moved by DELAY.
+proc worst_from_plan {offsets plan delay} {
+  return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset + $delay - $plan)}}]]
+}
 
 # Branch roots drive the nets named clk_sram_*, and their sinks are the
 # macro clock pins and the capture registers below them.
@@ -157,17 +163,22 @@ proc pad_early_branches {} {
   set mean [free_mean]
   set added 0
   dict for {name pins} [early_branches] {
-    set offset [expr {[mean_of [lmap pin $pins {middle $pin}]] - $mean}]
+    set offsets [lmap pin $pins {expr {[middle $pin] - $mean}}]
+    set offset [mean_of $offsets]
     set plan [branch_plan $name]
-    set deficit [expr {$plan - $offset}]
-    puts [format "eco: %-44s offset %+6.3f ns, plan %+6.3f" $name $offset $plan]
-    if {$deficit < 0.1} { continue }
+    set worst [worst_from_plan $offsets $plan 0.0]
+    puts [format "eco: %-44s offset %+6.3f ns, plan %+6.3f, %+6.3f to %+6.3f at its %d pins" $name $offset $plan \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $offsets]]
+    if {$plan - $offset < 0.05 || $worst < 0.1} { continue }
+    # The cell that leaves the pin farthest from the plan nearest to it: the
+    # macro pins and capture registers of a branch spread by up to 0.1 ns.
     set best ""
-    set best_error 1e9
+    set best_worst $worst
     foreach {cell delay} $::delay_cells {
-      if {$delay <= $deficit + 0.08 && abs($deficit - $delay) < $best_error} {
+      set after [worst_from_plan $offsets $plan $delay]
+      if {$after < $best_worst - 0.02} {
         set best $cell
-        set best_error [expr {abs($deficit - $delay)}]
+        set best_worst $after
       }
     }
     if {$best eq ""} { continue }
