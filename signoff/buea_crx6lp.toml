@@ -91,7 +91,7 @@ reason = "the settings and status handshakes are four-phase, with level requests
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.g_word"]
+from = ["u_fifo.g_word[*].word"]
 reason = "a FIFO word is read only once the synchronised write pointer has passed it, and written again only once the synchronised read pointer has"
 
 [[crossing]]
