@@ -362,5 +362,43 @@ placed utilization               51.0%
 final utilization                54.8% (first full pass)
 ================================ ======================
 
-The outline of release 2.1 is derived again from final layouts of its
-netlist once its RTL is frozen, as release 2.0's was.
+Outline at release 2.1's RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 2.1 is frozen as ``rtl/`` stands at commit ``2a85def``,
+which gives each staging and FIFO word a register of its own. The outline
+is derived again, as release 2.0's was, from final layouts of that netlist
+built by the flow with its final clock tree (``scripts/derive_outline.py``,
+aim 55% at 1.40:1):
+
+============================= ====== ============ ============= ============
+final layout on               rows   cells (mm2)  free (mm2)    utilization
+============================= ====== ============ ============= ============
+2856.00 x 2040.00 (first)     740    1.3243       2.375         55.75%
+2863.62 x 2045.44             742    1.3391       2.409         55.59%
+2867.42 x 2048.16             743    1.3483       2.418         55.76%
+============================= ====== ============ ============= ============
+
+The layout on 740 rows has the clock tree of the final scripts but for the
+SRAM pins, which it moved onto their register leaves; the other two have
+the final scripts. The cell area moves by 1.8% with the placement, as
+release 2.0's did, and grew with the outline here, so the outline takes
+the mean of the three (1.3372 mm2 of cells, 3.3177 mm2 of macros and
+halos): 744 rows read 54.87%, 743 rows 55.24% and 745 rows 54.53%.
+
+================================================ ===========
+item                                             figure
+================================================ ===========
+rows                                             744
+die                                              2871.23 x 2050.88 um
+die area                                         5.889 mm2
+aspect ratio                                     1.400:1
+band between the tiers                           655.5 um
+tiers from x                                     534.42 um
+================================================ ===========
+
+This is the plan's estimate. Its own final layout has 1.3270 mm2 of cells,
+54.31% of its free area, inside the floorplan check's final window of 54
+to 56%; with it the mean of four would read 743 rows, and the outline stays
+at the three layouts that stood at the freeze. ``signoff/buea_crx6lp.toml``
+holds the die to this area by a goal of its own.

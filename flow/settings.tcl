@@ -61,8 +61,8 @@ proc read_corner_views {} {
 
 # FLOORPLAN
 # The die and the lane count are fixed together at RTL freeze (doc/floorplan.rst).
-set die_width 2856.00
-set die_height 2040.00                    ;# 740 rows, north tier 3.90 um under the core top
+set die_width 2871.23
+set die_height 2050.88                    ;# 744 rows, derived at release 2.1's RTL freeze
 set core_margin 13.6                      ;# 5 rows, south tier 1.0 um over the core bottom
 set halo 20.0
 set data_channel 60.1
