@@ -54,11 +54,12 @@ synth: $(NETLIST)
 # build/pnr/N_name.odb. The floorplan and the placed design are also written
 # as DEF for the checks. Routing writes the final DEF and netlist, which the
 # ECO round rewrites only when it changes the layout, so the GDS follows it.
-# $(call layout_stage,STAGE,SCRIPT,INPUT,DEF): INPUT is the previous
-# database, or the netlist for the floorplan.
+# $(call layout_stage,STAGE,SCRIPT,INPUT,DEF,SOURCED): INPUT is the previous
+# database, or the netlist for the floorplan; SOURCED names files that the
+# script sources besides the flow settings.
 define layout_stage
 $(PNR_DIR)/$(1).sha256: FORCE | $(3)
-	$$(call stamp,$(2) $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(3),'$$(TOOL_VERSIONS)')
+	$$(call stamp,$(2) $(5) $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(3),'$$(TOOL_VERSIONS)')
 
 $(PNR_DIR)/$(1).odb $(if $(4),$(PNR_DIR)/$(1).def) &: $(PNR_DIR)/$(1).sha256 | $(3)
 	$$(call run_layout,$(2),$(PNR_DIR)/$(1).log,$(if $(filter %.odb,$(3)),ODB_IN=$(3)) ODB_OUT=$(PNR_DIR)/$(1).odb $(if $(4),DEF_OUT=$(PNR_DIR)/$(1).def))
@@ -68,7 +69,7 @@ $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST),def))
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(PNR_DIR)/1_floorplan.odb,))
 $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(PNR_DIR)/2_pdn.odb,))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(PNR_DIR)/3_scan_swap.odb,def))
-$(eval $(call layout_stage,5_cts,flow/cts.tcl,$(PNR_DIR)/4_place.odb,))
+$(eval $(call layout_stage,5_cts,flow/cts.tcl,$(PNR_DIR)/4_place.odb,,scripts/skew_plan.tcl))
 $(eval $(call layout_stage,6_route,flow/route.tcl,$(PNR_DIR)/5_cts.odb,))
 
 # The ECO round times the routed database with the flow's own extraction,
