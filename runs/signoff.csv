@@ -54,3 +54,24 @@ buea_crx6,setup_slack_ns,0.305129
 buea_crx6,synth_cells,111251
 buea_crx6,timed_endpoints,100218
 buea_crx6,wire_length_um,5.66046e+06
+buea_crx6lp,bench_block_cycles,406
+buea_crx6lp,bench_drain_cycles,9363
+buea_crx6lp,bench_holdoff_dropped,5232
+buea_crx6lp,bench_hunt_blanks_h0,28
+buea_crx6lp,bench_hunt_blanks_h1,0
+buea_crx6lp,bench_hunt_blanks_h2,0
+buea_crx6lp,bench_hunt_blanks_h3,0
+buea_crx6lp,cell_area_um2,1.32698e+06
+buea_crx6lp,core_area_um2,5.75478e+06
+buea_crx6lp,die_area_um2,5.88855e+06
+buea_crx6lp,die_aspect_ratio,1.4
+buea_crx6lp,excepted_endpoints,902
+buea_crx6lp,exceptions,25
+buea_crx6lp,hold_slack_ns,0.129279
+buea_crx6lp,max_delays_ns,9.76562
+buea_crx6lp,period_ns,9.76562
+buea_crx6lp,power_mw,218.41
+buea_crx6lp,setup_slack_ns,0.285694
+buea_crx6lp,synth_cells,94201
+buea_crx6lp,timed_endpoints,105008
+buea_crx6lp,wire_length_um,5.35161e+06

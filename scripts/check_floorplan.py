@@ -11,8 +11,12 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Utilization bounds in percent, by stage. The final layout is held to 55%,
 # and the placed design must leave room for the clock tree, timing repair and
-# hold buffers, which add 3 to 6 points.
-UTILIZATION = {"placed": (50.0, 54.0), "final": (54.0, 56.0)}
+# hold buffers, which add 3 to 6 points, so a placement between 48% and 53%
+# can end inside the final window. Release 2.0 added 3.8 points; release
+# 2.1, whose word gate copies come with the tree, 4.8 (49.5% to 54.3% on its
+# derived outline), under the placed window of 50 to 54% that release 2.0
+# had used.
+UTILIZATION = {"placed": (48.0, 53.0), "final": (54.0, 56.0)}
 
 EXPECTED_CHAINS = {"clk_smp": 14, "clk_fab": 1, "clk_ring": 1}
 PIN_SIDES = [
