@@ -268,12 +268,15 @@ to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
      - Word gates are sinks of word roots, not domains. Release 2.1's first
        layouts show that a gate beside a word spread over 210 um of bit
        columns needs a tree of its own, so each word gate gets a copy beside
-       every group of at most 16 of its flops.
-     - ``runs/closure_gating.rst``: 328 cluster roots (release 2.0: 317),
-       insertion 3.974 ns at ss on the routed layout. The south-west tap
-       has 74 roots on 16 sub-taps below 4 mid-taps (release 2.0: 47 on 8),
-       and esw and enw have more sub-taps than in release 2.0, so the
-       sub-tap rule is missed at three taps while insertion holds.
+       every group of at most 8 of its flops within 60 um (16 in 100 um
+       left 247 ps of clock slew at tt), and the word roots are padded
+       0.12 ns shorter than other roots, since routing makes them latest.
+     - ``runs/closure_gating.rst``: on the final layout 372 cluster roots
+       (release 2.0: 317), insertion 3.900 ns at ss, clock slew within its
+       limit. The south-west tap has 101 roots on 16 sub-taps below 4
+       mid-taps (release 2.0: 47 on 8), wse 8 sub-taps against 7 and enw 8
+       against 5, so the sub-tap rule is missed at three taps while
+       insertion holds.
    * - 24
      - One comb gate opened on load or run would shift the comb delays in
        the load cycle, five places per output, and every CIC output from the
@@ -292,8 +295,9 @@ to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
        5 mW.
      - medium
      - The tree builder keeps its default cells.
-     - Power by group on the first 2.1 layouts: clock tree 57.6 mW in
-       release 2.0, 28.0 mW on the first 2.1 layout (``runs/closure_gating.rst``)
+     - Power by group: clock tree 57.6 mW in release 2.0, 32.4 mW on the
+       first 2.1 layout and 35.3 mW on the final one, whose 2,135 word gate
+       copies add 8.4 mW of clock gates (``runs/closure_gating.rst``)
    * - 26
      - The settings gate was counted on every ``cfg_smp`` flop: 669 of 874
        flops are settings written on a ring write, and the status snapshot,
@@ -302,4 +306,6 @@ to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
      - Row corrected. Release 2.1 puts the 668 settings flops behind one
        gate; one gate for each settings word made a four-level tree for a
        slot's flops, which spread to their lane, and 4.399 ns of insertion.
-     - Power by group: settings registers 3.2 mW in release 2.0
+     - Power by group: settings registers 3.2 mW in release 2.0, 0.001 mW
+       with their gate on release 2.1's final layout
+       (``runs/closure_gating.rst``)

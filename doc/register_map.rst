@@ -91,7 +91,7 @@ address        name             acc  default      content
 0x0203+16*s    RATE[s]          RW   0            bits 31:0 signed, frequency step (2**-48 cycles)
 ============== ================ ==== ============ =================================================
 
-``s`` runs from 0 to ``LANES - 1``, that is 0 to 5 in release 2.0, so the
+``s`` runs from 0 to ``LANES - 1``, that is 0 to 5 in releases 2.0 and 2.1, so the
 slot registers lie in 0x0200 to 0x0253. Slot addresses of absent lanes
 (``s`` of 6 and 7) and words 4 to 15 of each slot are unmapped. With
 ``GAIN.enable`` at 0 the attenuation stays at 0. ``GAIN.headroom`` holds the
@@ -114,6 +114,12 @@ the ``clk_smp`` working copy through the handshake. Slot settings are taken
 by the lane at its next start. ``PPS_*``, ``EXCISION`` and ``GAIN`` apply
 from the cycle the working copy changes. A ``COEF`` write goes through the
 same handshake straight to the coefficient SRAM.
+
+Release 2.1 keeps this map, its reset values and its timing at the ring.
+The ``clk_smp`` working copy of the global and slot settings sits behind one
+clock gate there, which opens on any settings write while each register
+keeps its own load enable (specification, section Clock gating and scan),
+so the working copy changes in the same cycle as in release 2.0.
 
 After ``rst_smp_n`` the ring side copies every RW register to ``clk_smp``
 again, and ``STATUS`` bit 1 is set once that is done. The reload sends the

@@ -53,31 +53,40 @@ arithmetic, not a separate run.
 wrapper                          into the SRAM  out of capture into, other    out, other
                                                                offset         offset
 ================================ ============== ============== ============== ==============
-``u_range.g_buffer[0]``          +2.599         +5.315         +1.599         +6.315
-``u_range.g_buffer[1]``          +3.221         +5.749         +2.221         +6.749
-``u_range.g_buffer[2]``          +1.994         +4.338         +0.994         +5.338
-``u_range.g_buffer[3]``          +3.150         +5.825         +2.150         +6.825
-``u_range.g_buffer[4]``          +4.195         +4.886         +3.195         +5.886
-``u_range.g_buffer[5]``          +3.112         +3.977         +2.112         +4.977
-``u_chan.u_mac.g_line[0]``       +4.809         +5.410         +3.809         +6.410
-``u_chan.u_mac.g_line[1]``       +4.769         +5.076         +3.769         +6.076
-``u_chan.u_mac.g_line[2]``       +4.851         +5.148         +3.851         +6.148
-``u_chan.u_mac.u_coef``          +4.883         +7.458         +3.883         +8.458
-``u_exc.u_power``                +5.062         +0.142         +6.062         -0.858
+``u_range.g_buffer[0]``          +2.738         +4.557         +1.738         +5.557
+``u_range.g_buffer[1]``          +3.156         +4.077         +2.156         +5.077
+``u_range.g_buffer[2]``          +2.588         +4.356         +1.588         +5.356
+``u_range.g_buffer[3]``          +3.347         +5.870         +2.347         +6.870
+``u_range.g_buffer[4]``          +3.422         +4.264         +2.422         +5.264
+``u_range.g_buffer[5]``          +3.345         +4.913         +2.345         +5.913
+``u_chan.u_mac.g_line[0]``       +4.348         +6.439         +3.348         +7.439
+``u_chan.u_mac.g_line[1]``       +4.487         +5.967         +3.487         +6.967
+``u_chan.u_mac.g_line[2]``       +4.805         +5.962         +3.805         +6.962
+``u_chan.u_mac.u_coef``          +5.377         +7.183         +4.377         +8.183
+``u_exc.u_power``                +5.341         +1.550         +6.341         +0.550
 ================================ ============== ============== ============== ==============
 
-Slacks in ns, ss_100C_1v60, on the final layout of release 2.0 (section
+Slacks in ns, ss_100C_1v60, on the final layout of release 2.1 (section
 Schedule as delivered). The other offset is -1.0 ns for the memories at the
-mean and 0 for the power memory. The power memory needs its offset. Its
-capture registers start the noise-floor estimate, whose compare, clip,
-subtract and add run in one cycle, and without the offset that path would
-miss by 0.86 ns. Every other memory has at least 1.99 ns on both sides at
-the mean, and still 0.99 ns at -1.0 ns, so none of them needs an offset, and
-release 1.x's -1.0 ns on every memory is not kept.
+mean and 0 for the power memory. Every memory at the mean has at least
+2.59 ns on both sides, and still 1.59 ns at -1.0 ns, so none of them needs
+an offset. The power memory's capture registers start the noise-floor
+estimate, whose compare, clip, subtract and add run in one cycle. On release
+2.0's final layout that path had +0.142 ns with the offset and would have
+missed by 0.86 ns without it. On release 2.1's it has +1.550 ns with the
+offset, +0.550 ns at the mean by the arithmetic above, and +1.114 ns on a
+trial layout of the same scripts with the power memory planned at the mean.
+That trial missed the tolerance by 7 ps at the memory's capture registers
+(-0.157 ns at ss, whose 32 registers spread over 0.08 ns while the macro
+pins stood at -0.057 and -0.075 ns, and no delay cell brought the farthest
+pin nearer). The schedule therefore keeps release 2.0's offset of the power
+memory, although release 2.1's paths no longer need it.
 
 ``flow/cts.tcl`` makes no other register offset. The clock gates are copied
 to the clusters they feed, and their registers are balanced with delay
-cells to 0.08 ns short of the latest cluster and count as free registers. The noise-floor and
+cells to 0.08 ns short of the latest cluster (the word roots of release 2.1
+to 0.20 ns short, since routing makes them later than the estimate) and
+count as free registers. The noise-floor and
 integrator loops run through one register each and get no offset.
 
 Planned values at each corner
@@ -151,19 +160,28 @@ stops before its last line. The check exits non-zero on any of them.
 Setting the branches on the routed layout
 -----------------------------------------
 
-The tree aims each early branch 50 ps ahead of its plan, because routing
-makes a branch later and delay can only be added. The ECO round
-(``flow/eco.tcl``) then measures each branch on the routed wires at ss, as
-the clock check does but over every eighth free register, and a branch that
-is more than 0.1 ns ahead of its plan gets the delay cell in front of its
-root that brings it nearest to the plan without passing it by more than
-80 ps. The round routes and extracts the changed nets again. In the final
-layout of release 2.0 it put a ``clkbuf_4`` in front of the branches of
-``g_line[2]`` and of the range buffers 4 and 5, and a ``clkbuf_1`` in front
-of those of ``g_line[0]`` and the power memory. The smallest cells add
-0.1 to 0.2 ns, so a branch just over 0.1 ns ahead of its plan may keep its
-offset (``u_range.g_buffer[0]`` in the table below, 0.117 ns ahead at the
-round's count).
+The tree builder gives each SRAM clock pin a leaf of its own, at another
+depth than the capture registers of its branch, and on release 2.1's first
+layout such pins came 0.2 to 0.3 ns before or after their registers at ss.
+``flow/cts.tcl`` therefore drives each SRAM clock pin from a copy of the
+driver of the register leaf nearest to it, placed beside that driver and fed
+from the same net, so that the pin and its registers sit equally deep below
+the branch root with the same inversions. The tree then pads each early
+branch to its plan at ss. Release 2.0's tree aimed 50 ps ahead of the plan,
+because routing made a branch later; in release 2.1 routing leaves the SRAM
+branches 0.06 ns earlier than the mean of the registers on average, since
+the storage word branches grow most, and the tree aims at the plan.
+
+The ECO round (``flow/eco.tcl``) then measures each branch on the routed
+wires at ss, as the clock check does but over every eighth free register,
+at every macro pin and capture register of the branch. A branch that comes
+ahead of its plan, with a pin more than 0.1 ns from it, gets the delay cell
+in front of its root that leaves its farthest pin nearest to the plan, if
+that gains 20 ps. The round routes and extracts the changed nets again. In
+the final layout of release 2.1 it put a ``clkbuf_4`` in front of the
+branches of the power memory and of range buffer 4. The smallest cells add
+0.2 ns or more at ss, so a branch up to about 0.13 ns ahead of its plan may
+keep its offset.
 
 Hold buffers
 ------------
@@ -204,46 +222,47 @@ out exceptions with ``-through`` or ``-to``, so the crossing bounds of
 Schedule as delivered
 ---------------------
 
-Measured by ``make check-clocks`` on the final layout of release 2.0, the
-layout that the head builds on the outline derived at its RTL freeze (its
-final DEF has the SHA-256 beginning ``8be0f43534a00d3b``; the clock tree
-record, section Insertion and sub-tap slew). Each value is the middle
-arrival minus the mean of the free registers, in ns. For the capture
-registers it is the register farthest from the plan. The reason of each
-offset is in the section Reasons from the paths.
+Measured by ``make check-clocks`` on the final layout of release 2.1, the
+layout of its record run on the outline derived at its RTL freeze (final
+DEF with the SHA-256 beginning ``ffc41078d0e37dcf``; record in the gating
+record, section The record run). Each value is the middle arrival minus the
+mean of the free registers, in ns. For the capture registers it is the
+register farthest from the plan. The reason of each offset is in the
+section Reasons from the paths.
 
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 wrapper, pins                   ss plan  ss     tt plan  tt     ff plan  ff     reason
 =============================== ======== ====== ======== ====== ======== ====== ========================================
-``u_range.g_buffer[0]`` clk0    0.00     -0.128 0.00     -0.073 0.00     -0.057 at the mean: 1.99 ns or more
-``u_range.g_buffer[0]`` capture 0.00     -0.120 0.00     -0.068 0.00     -0.052
-``u_range.g_buffer[1]`` clk0    0.00     -0.063 0.00     -0.037 0.00     -0.034 at the mean: 1.99 ns or more
-``u_range.g_buffer[1]`` capture 0.00     -0.056 0.00     -0.033 0.00     -0.031
-``u_range.g_buffer[2]`` clk0    0.00     -0.045 0.00     -0.006 0.00     -0.008 at the mean: 1.99 ns or more
-``u_range.g_buffer[2]`` capture 0.00     -0.036 0.00     +0.002 0.00     -0.003
-``u_range.g_buffer[3]`` clk0    0.00     -0.103 0.00     -0.056 0.00     -0.041 at the mean: 1.99 ns or more
-``u_range.g_buffer[3]`` capture 0.00     -0.102 0.00     -0.059 0.00     -0.043
-``u_range.g_buffer[4]`` clk0    0.00     +0.004 0.00     +0.020 0.00     +0.004 at the mean: 1.99 ns or more
-``u_range.g_buffer[4]`` capture 0.00     +0.018 0.00     +0.028 0.00     +0.011
-``u_range.g_buffer[5]`` clk0    0.00     +0.021 0.00     +0.018 0.00     +0.005 at the mean: 1.99 ns or more
-``u_range.g_buffer[5]`` capture 0.00     +0.029 0.00     +0.025 0.00     +0.011
-``g_line[0]`` clk0              0.00     -0.077 0.00     -0.053 0.00     -0.051 at the mean: 1.99 ns or more
-``g_line[0]`` capture           0.00     -0.078 0.00     -0.053 0.00     -0.049
-``g_line[1]`` clk0              0.00     -0.086 0.00     -0.056 0.00     -0.046 at the mean: 1.99 ns or more
-``g_line[1]`` capture           0.00     +0.087 0.00     +0.058 0.00     +0.040
-``g_line[2]`` clk0              0.00     +0.067 0.00     +0.034 0.00     +0.011 at the mean: 1.99 ns or more
-``g_line[2]`` capture           0.00     +0.067 0.00     +0.036 0.00     +0.014
-``u_coef`` clk0                 0.00     -0.096 0.00     -0.050 0.00     -0.040 at the mean: 1.99 ns or more
-``u_coef`` capture              0.00     -0.099 0.00     -0.051 0.00     -0.041
-``u_power`` clk0                -1.00    -1.061 -0.58    -0.598 -0.41    -0.408 noise-floor path: -0.86 ns without
-``u_power`` clk1                -1.00    -1.060 -0.58    -0.596 -0.41    -0.405 the offset (section Reasons from the
-``u_power`` capture             -1.00    -1.050 -0.58    -0.590 -0.41    -0.401 paths)
+``u_range.g_buffer[0]`` clk0    0.00     +0.011 0.00     +0.023 0.00     +0.011 at the mean: 2.59 ns or more
+``u_range.g_buffer[0]`` capture 0.00     -0.034 0.00     -0.003 0.00     -0.006
+``u_range.g_buffer[1]`` clk0    0.00     +0.007 0.00     +0.024 0.00     +0.015 at the mean: 2.59 ns or more
+``u_range.g_buffer[1]`` capture 0.00     -0.022 0.00     +0.010 0.00     +0.006
+``u_range.g_buffer[2]`` clk0    0.00     -0.010 0.00     +0.013 0.00     +0.006 at the mean: 2.59 ns or more
+``u_range.g_buffer[2]`` capture 0.00     -0.060 0.00     -0.016 0.00     -0.013
+``u_range.g_buffer[3]`` clk0    0.00     -0.070 0.00     -0.016 0.00     -0.009 at the mean: 2.59 ns or more
+``u_range.g_buffer[3]`` capture 0.00     -0.100 0.00     -0.036 0.00     -0.024
+``u_range.g_buffer[4]`` clk0    0.00     +0.093 0.00     +0.058 0.00     +0.028 at the mean: 2.59 ns or more
+``u_range.g_buffer[4]`` capture 0.00     +0.073 0.00     +0.050 0.00     +0.024
+``u_range.g_buffer[5]`` clk0    0.00     -0.088 0.00     -0.026 0.00     -0.024 at the mean: 2.59 ns or more
+``u_range.g_buffer[5]`` capture 0.00     -0.124 0.00     -0.048 0.00     -0.039
+``g_line[0]`` clk0              0.00     +0.010 0.00     -0.011 0.00     -0.013 at the mean: 2.59 ns or more
+``g_line[0]`` capture           0.00     +0.024 0.00     -0.023 0.00     -0.018
+``g_line[1]`` clk0              0.00     +0.006 0.00     -0.014 0.00     -0.029 at the mean: 2.59 ns or more
+``g_line[1]`` capture           0.00     -0.035 0.00     -0.037 0.00     -0.045
+``g_line[2]`` clk0              0.00     -0.058 0.00     -0.046 0.00     -0.047 at the mean: 2.59 ns or more
+``g_line[2]`` capture           0.00     -0.070 0.00     -0.052 0.00     -0.050
+``u_coef`` clk0                 0.00     -0.012 0.00     -0.019 0.00     -0.025 at the mean: 2.59 ns or more
+``u_coef`` capture              0.00     -0.003 0.00     -0.012 0.00     -0.018
+``u_power`` clk0                -1.00    -0.882 -0.58    -0.495 -0.41    -0.337 offset kept from release 2.0, not
+``u_power`` clk1                -1.00    -0.959 -0.58    -0.543 -0.41    -0.371 needed by the paths of this layout
+``u_power`` capture             -1.00    -0.937 -0.58    -0.528 -0.41    -0.359 (section Reasons from the paths)
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 
 ``g_line[i]`` stands for ``u_chan.u_mac.g_line[i].u_line``, ``u_coef`` for
 ``u_chan.u_mac.u_coef`` and ``u_power`` for ``u_exc.u_power``. Every offset
-lies within 0.128 ns of its plan at every corner, against the 0.15 ns
-allowed; the one nearest the tolerance is ``u_range.g_buffer[0]``'s ``clk0``
-at ss. The insertion is 3.822, 2.094 and 1.399 ns at ss, tt and ff, and the
-skew of the free registers 0.351, 0.198 and 0.146 ns. Release 1.2's
-schedule, with every memory at -1.0 ns, is delivered with its commit.
+lies within 0.124 ns of its plan at every corner, against the 0.15 ns
+allowed; the one nearest the tolerance is the capture registers of
+``u_range.g_buffer[5]`` at ss. The insertion is 3.900, 2.144 and 1.423 ns at
+ss, tt and ff, and the skew of the free registers 0.421, 0.234 and
+0.169 ns. Release 2.0's schedule as delivered is in this note at its
+commit, and release 1.2's, with every memory at -1.0 ns, at its own.
