@@ -3,7 +3,11 @@ Buea-CRX floorplan
 
 Release 2.0 of Buea-CRX, with six lanes, is placed flat on a die of
 2913.12 x 2080.80 um (6.062 mm2, 1.400:1), derived at its RTL freeze
-(section Outline and utilization). Ten SRAMs that use port 0 alone
+(section Outline and utilization). Release 2.1, the head, keeps its slot
+order, pins and power grid on a die of 2871.23 x 2050.88 um (5.889 mm2,
+1.400:1), derived at its own RTL freeze (section Release 2.1 outline); the
+figures of the sections before that one are release 2.0's, with the tiers
+from x = 534 um in release 2.1. Ten SRAMs that use port 0 alone
 stand turned 90 degrees in two tiers of five along the north and south edges
 of the core, from x = 576 um to the east edge of the core. The lanes fill the
 strip west of the tiers and the west part of the band between them. The
@@ -397,8 +401,10 @@ band between the tiers                           655.5 um
 tiers from x                                     534.42 um
 ================================================ ===========
 
-This is the plan's estimate. Its own final layout has 1.3270 mm2 of cells,
-54.31% of its free area, inside the floorplan check's final window of 54
-to 56%; with it the mean of four would read 743 rows, and the outline stays
+This is the plan's estimate. It places at 49.5% and its own final layout
+has 1.3270 mm2 of cells, 54.31% of its free area, inside the floorplan
+check's final window of 54 to 56%. Release 2.1 thus grows by 4.8 points
+from placement, within the 3 to 6 points that the check allows for, and
+its placed window is 48 to 53% (release 2.0's was 50 to 54%); with it the mean of four would read 743 rows, and the outline stays
 at the three layouts that stood at the freeze. ``signoff/buea_crx6lp.toml``
 holds the die to this area by a goal of its own.
