@@ -425,6 +425,24 @@ Every other check passed: setup +0.286 ns, hold +0.129 ns, power 218.41 mW
 antenna, IR, grid, bench, mutants, coverage, gate-level runs, crossings,
 rtl and equivalence.
 
+The sign-off run
+----------------
+
+``make signoff THREADS=8`` in a clean clone of ``d9be0a7``, with ``build/``
+empty, ``env -i`` with only ``PATH``, an empty ``HOME`` and ``TERM``, built
+the same layout (final DEF ``ffc41078d0e37dcf``) and took 46 min 11 s,
+own checks included::
+
+   SIGNOFF PASS buea_crx6lp: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record compared 23 of 23 figures with ``runs/signoff.csv``, and the
+faults check caught all 9 faults. The own checks that ``make signoff``
+runs then passed: the floorplan check on the placed (49.5%) and final
+(54.3%) layouts, the two-step proof of the routed netlist and the proof
+against release 2.0 (four jobs, exit 0), the scan flush (17 passed, 0
+failed), hold buffers 0.31%, the clock check at ss, tt and ff, and the
+views written and read back with 0 failures at each corner.
+
 Power by cell class, release 2.0's record layout against release 2.1's
 final one (``scripts/power_groups.py`` on both sign-off power reports;
 standard cells and the SRAMs' Liberty part, without the 93.0 mW that the
