@@ -83,8 +83,17 @@ max = 512
 figure = "die_area_um2"
 max = 7000000
 
-# OUTLINE
-# The die is 1.40:1 wide. Its area at 55% utilization joins at RTL freeze.
+# OUTLINE AT RTL FREEZE
+# 55% utilization (standard-cell area over the core outside the macros and
+# their halos) for the frozen netlist's mean 1.337 mm2 of cells on its final
+# layouts, at 1.40:1, gives 744 rows and a die of 2871.23 x 2050.88 um,
+# 5.889 mm2. The bounds admit one row either way.
+[[goal]]
+figure = "die_area_um2"
+min = 5872000
+max = 5905000
+
+# The die is 1.40:1 wide.
 [[goal]]
 figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"

@@ -22,14 +22,6 @@ sdc = ["constraints/shift.sdc"]
 figure = "power_mw"
 max = 240
 
-# OUTLINE
-# The outline derived at release 2.1's RTL freeze (floorplan note, section
-# Release 2.1 outline) is 2871.23 x 2050.88 um, 5,888,548 um2. This goal
-# holds the die to it, inside the 7 mm2 of the locked goals.
-[[goal]]
-figure = "die_area_um2"
-max = 5888600
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
