@@ -1,7 +1,8 @@
 # EQUIVALENCE CHECK
 # $(call run_equivalence,NETLIST,FOLDER): proves NETLIST equal to the RTL with
 # scan held off. scan_out is taken off the reference, and a copy of the
-# netlist keeps it as a plain wire.
+# netlist keeps it as a plain wire. Both proofs leave out the spare cells,
+# which the copy checks are joined to nothing else.
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 EQ_LIBS := $(CELL_LIB_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -17,6 +18,7 @@ define run_equivalence
 	perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/^\s*output\s+(\[\d+:\d+\]\s+)?scan_out\s*;/  wire $$1scan_out;/m' \
 	  $(1) > $(2)/in/net.v
 	@grep -Eq '^ *wire (\[[0-9]+:[0-9]+\] )?scan_out;' $(2)/in/net.v || { echo "eqcheck: scan_out not found as a port of $(1)"; exit 1; }
+	python3 scripts/spares.py $(2)/in/net.v $(2)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
 	$(call write_eqcheck_job,tools/eqcheck_job.tpl,$(2))
 	@echo "eqcheck: $(1) against the RTL"
@@ -30,8 +32,8 @@ endef
 # the routed netlist.
 define run_equivalence_routed
 	@rm -rf $(3)/in && mkdir -p $(3)/in
-	cp $(1) $(3)/in/placed.v
-	cp $(2) $(3)/in/routed.v
+	python3 scripts/spares.py $(1) $(3)/in/placed.v
+	python3 scripts/spares.py $(2) $(3)/in/routed.v
 	$(call write_eqcheck_job,tools/eqcheck_routed.tpl,$(3))
 	@echo "eqcheck: $(2) against $(1)"
 	$(call run_eqcheck_job,$(3))

@@ -109,3 +109,40 @@ define run_view_check
 	  done; \
 	done; exit $$status
 endef
+
+# STAGING OCCUPANCY CHECK
+# $(call run_staging_bound,FILE_LIST,FOLDER,RUN): one run of the main bench
+# with the occupancy check bound into every lane staging. The simulator must
+# end the run at $finish with exit status 0, and the log must hold the bench's
+# pass, one maximum a lane and the check's pass. The bench itself exits 0 on
+# BENCH FAIL, so the status alone is not enough.
+define run_staging_bound
+	@mkdir -p $(2)
+	@rm -f $(2)/$(3).log $(2)/$(3).status
+	$(POPPY) sim --timescale 1ns/1ps --threads 1 -f $(1) --top buea_crx_tb --seed 1 +test=$(3) +period_ns=9.765625 \
+	  --status $(2)/$(3).status --status-ended > $(2)/$(3).log 2>&1 \
+	  || { grep -E '^(STAGING|BENCH)|ERROR|FATAL|error' $(2)/$(3).log | tail -n 20; exit 1; }
+	@grep -E '^(STAGING|BENCH|FIGURE block_cycles)' $(2)/$(3).log
+	@grep -qx 'ran 0' $(2)/$(3).status && grep -q '^finish ' $(2)/$(3).status \
+	  || { echo "staging bound: $(3) did not end at its finish, see $(2)/$(3).status"; exit 1; }
+	@grep -qx 'BENCH PASS' $(2)/$(3).log || { echo "staging bound: no BENCH PASS in $(2)/$(3).log"; exit 1; }
+	@test "$$(grep -c '^STAGING MAX ' $(2)/$(3).log)" = "$(STAGING_LANES)" \
+	  || { echo "staging bound: not $(STAGING_LANES) lanes watched in $(2)/$(3).log"; exit 1; }
+	@grep -q '^STAGING PASS ' $(2)/$(3).log || { echo "staging bound: no STAGING PASS in $(2)/$(3).log"; exit 1; }
+endef
+
+# $(call run_staging_bound_damaged,FILE_LIST,FOLDER,RUN,BOUND): the same run
+# with the check built for a shallower BOUND must end at the check's $fatal,
+# with a line that names the lane and the count above BOUND.
+define run_staging_bound_damaged
+	@mkdir -p $(2)
+	@rm -f $(2)/$(3).log $(2)/$(3).status
+	@if $(POPPY) sim --timescale 1ns/1ps --threads 1 -f $(1) -DSTAGING_BOUND=$(4) --top buea_crx_tb --seed 1 \
+	  +test=$(3) +period_ns=9.765625 --status $(2)/$(3).status --status-ended > $(2)/$(3).log 2>&1; then \
+	  echo "damaged staging bound: the run passed, see $(2)/$(3).log"; exit 1; fi
+	@grep -E '^STAGING (FAIL|MAX)' $(2)/$(3).log || true
+	@grep -q '^fatal ' $(2)/$(3).status || { echo "damaged staging bound: the run did not end at the check, see $(2)/$(3).status"; exit 1; }
+	@grep -Eq '^STAGING FAIL [^ ]+\.g_lane\[[0-9]+\]\.u_lane\.u_staging cycle [0-9]+ count [0-9]+ bound $(4) depth [0-9]+: word_count above the bound' $(2)/$(3).log \
+	  || { echo "damaged staging bound: no excess over $(4) reported, see $(2)/$(3).log"; exit 1; }
+	@echo "damaged staging bound: $(3) failed on the bound of $(4) as expected"
+endef
