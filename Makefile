@@ -145,11 +145,12 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 # CI runs the bench, mutants and coverage, the four-state reset check, the
-# flow to the GDS, the early sign-off on the placed DEF, the floorplan and
+# staging occupancy check, the flow to the GDS, the early sign-off on the placed DEF, the floorplan and
 # scan check, the proof of the routed netlist, the scan flush, the hold and
 # clock checks, and the sign-off's layout checks.
 ci: bench reset-x synth gds early check-floorplan
 	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
+	$(MAKE) staging-bound staging-bound-damaged
 	$(MAKE) equivalence
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
 	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
@@ -163,6 +164,7 @@ signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-x check-floorplan
 	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
+	$(MAKE) staging-bound staging-bound-damaged
 	$(MAKE) equivalence
 	$(MAKE) equivalence-release
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
@@ -379,3 +381,32 @@ fault-sram-clock-delay:
 	$(call run_layout,tests/faults/delay_sram_clock.tcl,$(PNR_DIR)/fault_damage.log,ODB_IN=$(FINAL_ODB) ODB_OUT=$(FINAL_ODB).damaged)
 	mv $(FINAL_ODB).damaged $(FINAL_ODB)
 
+# STAGING BOUND
+# The main bench on the RTL with a check bound into every lane staging, which
+# fails when word_count exceeds the six-lane figure of the staging depth or
+# reaches DEPTH. Both runs end every lane's blocks in the same cycle, and
+# holdoff also holds rng_ready low for most of two dwells. The damaged run
+# builds the check for 38 words, one below the deepest lane of workload, and
+# passes only when the check reports the excess.
+STAGING_BOUND_DIR := $(BUILD)/staging_bound
+STAGING_BOUND_DAMAGED_DIR := $(BUILD)/staging_bound_damaged
+STAGING_LANES := 6
+STAGING_BOUND_FILES = $(RTL_FILES) \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+  tb/cells/sky130_fd_sc_hd__sdlclkp_2.v \
+  $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])') \
+  tests/staging_bound/staging_bound.sv
+
+.PHONY: staging-bound staging-bound-damaged
+
+staging-bound:
+	@mkdir -p $(STAGING_BOUND_DIR)
+	@printf '%s\n' $(STAGING_BOUND_FILES) > $(STAGING_BOUND_DIR)/files.f
+	$(call run_staging_bound,$(STAGING_BOUND_DIR)/files.f,$(STAGING_BOUND_DIR),workload)
+	$(call run_staging_bound,$(STAGING_BOUND_DIR)/files.f,$(STAGING_BOUND_DIR),holdoff)
+
+staging-bound-damaged:
+	@mkdir -p $(STAGING_BOUND_DAMAGED_DIR)
+	@printf '%s\n' $(STAGING_BOUND_FILES) > $(STAGING_BOUND_DAMAGED_DIR)/files.f
+	$(call run_staging_bound_damaged,$(STAGING_BOUND_DAMAGED_DIR)/files.f,$(STAGING_BOUND_DAMAGED_DIR),workload,38)

@@ -836,6 +836,33 @@ module buea_crx_tb;
     end
   endtask
 
+  // The block that ends at start_edge + BLOCK_SAMPLES has left the back end
+  // well within 4096 edges, even behind a block of every other lane.
+  task automatic report_first_block(longint start_edge);
+    wait_until_edge(start_edge + BLOCK_SAMPLES + 4096);
+    settle_status();
+    report_block_cycles();
+  endtask
+
+  // For runs that sweep no lane of their own: slot 0 sweeps one dwell from a
+  // new pulse, and its first block is timed.
+  task automatic time_first_block();
+    logic [31:0] status;
+
+    host.write_accepted(slot_address(0, SLOT_START), 32'd200);
+    host.write_accepted(slot_address(0, SLOT_FREQ), 32'h1234_5678);
+    host.write_accepted(slot_address(0, SLOT_CTRL), 32'h0000_0101);
+    pps_rise_edge = this_edge() + 10;
+    pps_fall_edge = pps_rise_edge + 40;
+    wait_until_edge(pps_rise_edge + COUNT_DELAY + 200 + 100);
+    settle_status();
+    read_status(status);
+    if (!status[8]) begin
+      fail($sformatf("STATUS %08h, slot 0 did not start to time a block", status));
+    end
+    report_first_block(pps_rise_edge + COUNT_DELAY + 200);
+  endtask
+
   // clk_smp cycles from the first to the last word of one dwell's readouts, the
   // longest over the dwells of the case
   task automatic report_drain();
@@ -1242,6 +1269,7 @@ module buea_crx_tb;
     check_lanes_sweeping(armed_lanes(), "after a new PPS");
     host.expect_register(ADDR_WRITES_REJECTED, host.rejected_seen, "WRITES_REJECTED");
     host.expect_register(ADDR_ADC_OVR, ovr_accepted, "ADC_OVR");
+    report_first_block(pps_rise_edge + COUNT_DELAY + latest_slot_start());
   endtask
 
   // The comb sequence of CIC output m starts 11 edges after the edge that takes
@@ -1443,6 +1471,7 @@ module buea_crx_tb;
     host.expect_register(ADDR_BINS_DROPPED, 0, "BINS_DROPPED");
     host.expect_register(ADDR_ADC_OVR, ovr_accepted, "ADC_OVR");
     host.expect_register(ADDR_WRITES_REJECTED, host.rejected_seen, "WRITES_REJECTED");
+    report_block_cycles();
   endtask
 
   // Sends pulses whose E_p is known exactly and checks acceptance through the counts.
@@ -1579,6 +1608,7 @@ module buea_crx_tb;
     end
     pps_pulse_at(pulse);
     expect_pps_counts(0, 0, 1'b1, "pulse one period after rst_smp_n");
+    report_first_block(accepted + COUNT_DELAY + 2500);
   endtask
 
   task automatic run_gain();
@@ -1712,6 +1742,7 @@ module buea_crx_tb;
     host.expect_register(ADDR_ADC_OVR, ovr_accepted, "ADC_OVR");
 
     run_gain_headroom();
+    time_first_block();
   endtask
 
   // GAIN HEADROOM
@@ -2364,6 +2395,7 @@ module buea_crx_tb;
     test_mode = 1'b0;
     #200ns;
     host.expect_register(ADDR_PPS_TOL, 32'd55, "PPS_TOL after test mode");
+    time_first_block();
   endtask
 
   task automatic random_inputs(realtime duration);
@@ -2486,6 +2518,9 @@ module buea_crx_tb;
       host.expect_register(ADDR_WRITES_REJECTED, 0, "WRITES_REJECTED");
       sink.expect_none = 1'b0;
     end
+
+    // the lane of the last round
+    report_first_block(pps_rise_edge + COUNT_DELAY + 200);
   endtask
 
   // RUN CONTROL
