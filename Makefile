@@ -15,7 +15,7 @@ FILE_LIST := rtl/files.f
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-SIGNOFF_CONFIG := signoff/$(TOP)6lp.toml
+SIGNOFF_CONFIG := signoff/$(TOP)6sp.toml
 FLOW_SETTINGS := flow/settings.tcl
 
 RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_LIST)))

@@ -46,15 +46,21 @@ proc snapshot {} {
   return $before
 }
 
+# Fixed cells (FIRM in the database), the spares among them, stay fixed.
 proc route_changes {before} {
-  foreach inst [$::block getInsts] { if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED } }
+  set status [dict create]
+  foreach inst [$::block getInsts] {
+    if {![dict exists $before [$inst getName]]} { continue }
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
+  }
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
   detailed_placement
   set touched 0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]} {
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus [expr {[dict get $status $name] eq "FIRM" ? "FIRM" : "PLACED"}]
       if {[dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} { continue }
     }
     foreach iterm [$inst getITerms] {

@@ -17,17 +17,17 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 90
 # UNITS
 # Highlight groups by the first name of the instance path: green and dark
 # green lanes, yellow channelizer, cyan excision, magenta range compression,
-# red output FIFO, purple ring, map, settings and scheduler, blue ADC port.
-# Cells that synthesis left unnamed stay grey.
+# red output FIFO, purple ring, map, settings, scheduler and ADC port, blue
+# spare clusters. Cells that synthesis left unnamed stay grey.
 set unit_groups {
+  {^spare_} 7
   {^g_lane\[[024]\]\.} 0
   {^g_lane\[[135]\]\.} 5
   {^u_chan\.} 1
   {^u_exc\.} 2
   {^u_range\.} 3
   {^u_fifo\.} 4
-  {^u_(ring|map|cfg|sched)\.} 6
-  {^u_adc\.} 7
+  {^u_(ring|map|cfg|sched|adc)\.} 6
 }
 if {[gui::enabled]} {
   foreach inst [$block getInsts] {

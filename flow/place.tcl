@@ -323,6 +323,244 @@ estimate_parasitics -placement
 repair_design
 stage_time "repair_design" $start
 
+# SPARE CELLS
+# Spares go in after the scan stitch and the incremental placement, which
+# would chain a spare flop or move it off the grid, as FIXED cells that
+# detailed placement legalizes the logic around. Every spare gate is
+# dont_touch. A spare flop is not, because the tree builder stops on one, and
+# its clock, data and scan inputs are tied low and its reset high: the block
+# has three clocks, and a metal-only change joins the flop to a leaf of the
+# clock it needs.
+set start [clock milliseconds]
+set db [ord::get_db]
+set core [$block getCoreArea]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+# Tier macros by tier, west to east, and the channels between them.
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set tier_rows [dict create south {} north {}]
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne [lindex $sram_masters 0]} { continue }
+  set box [$inst getBBox]
+  dict lappend tier_rows [expr {[$box yMax] < $middle_y ? "south" : "north"}] [list [$box xMin] $inst]
+}
+set channels {}
+dict for {tier row} $tier_rows {
+  set row [lmap item [lsort -integer -index 0 $row] {lindex $item 1}]
+  dict set tier_rows $tier $row
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    lappend channels [list $tier [[$west getBBox] xMax] [[$east getBBox] xMin] \
+      [expr {[[$east getBBox] xMin] - [[$west getBBox] xMin]}]]
+  }
+}
+if {[llength $channels] == 0} { error "place: no channel between tier macros" }
+lassign [lindex $channels 0] - first_west first_east slot_pitch
+set pitch [expr {$slot_pitch / 4}]
+set phase_x [expr {($first_west + $first_east) / 2}]
+set band_y0 [expr {[tcl::mathfunc::max {*}[lmap inst [dict get $tier_rows south] {[$inst getBBox] yMax}]] + [um $halo]}]
+set band_y1 [expr {[tcl::mathfunc::min {*}[lmap inst [dict get $tier_rows north] {[$inst getBBox] yMin}]] - [um $halo]}]
+set phase_y [expr {($band_y0 + $band_y1) / 2}]
+
+# Cluster outline, for the grid's margins and the snap out of a halo.
+set row_widths {}
+foreach row [concat $spare_rows [list $spare_flop_row]] {
+  set width 0
+  foreach cell $row {
+    incr width [expr {$cell eq "-" ? $site_width : [[$db findMaster sky130_fd_sc_hd__$cell] getWidth]}]
+  }
+  lappend row_widths $width
+}
+set half_width [expr {[tcl::mathfunc::max {*}$row_widths] / 2 + $site_width}]
+set half_height [expr {([llength $spare_rows] + 1) * $row_height / 2}]
+set x_min [expr {[$core xMin] + $half_width}]
+set x_max [expr {[$core xMax] - $half_width}]
+set y_min [expr {[$core yMin] + $half_height}]
+set y_max [expr {[$core yMax] - $half_height}]
+
+# Columns on the channel centres, and one more along an edge that the
+# grid leaves more than half a pitch away.
+set columns {}
+for {set x [expr {$phase_x - $pitch * floor(($phase_x - $x_min) / $pitch)}]} {$x <= $x_max} {set x [expr {$x + $pitch}]} {
+  lappend columns [expr {round($x)}]
+}
+if {[lindex $columns 0] - [$core xMin] > $pitch / 2} { set columns [linsert $columns 0 [expr {round($x_min)}]] }
+if {[$core xMax] - [lindex $columns end] > $pitch / 2} { lappend columns [expr {round($x_max)}] }
+set grid_rows {}
+for {set y [expr {$phase_y - $pitch * floor(($phase_y - $y_min) / $pitch)}]} {$y <= $y_max} {set y [expr {$y + $pitch}]} {
+  lappend grid_rows [expr {round($y)}]
+}
+
+proc in_halo {x y} {
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    set margin [um $::halo]
+    if {$x >= [$box xMin] - $margin - $::half_width && $x <= [$box xMax] + $margin + $::half_width
+        && $y >= [$box yMin] - $margin - $::half_height && $y <= [$box yMax] + $margin + $::half_height} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# A point in a halo moves to the nearest side of it within spare_snap um,
+# else it is dropped.
+proc snap_point {x y} {
+  set box [in_halo $x $y]
+  if {$box eq ""} { return [list $x $y] }
+  set margin [expr {[um $::halo] + 1}]
+  set best ""
+  foreach candidate [list \
+      [list [expr {[$box xMin] - $margin - $::half_width}] $y] [list [expr {[$box xMax] + $margin + $::half_width}] $y] \
+      [list $x [expr {[$box yMin] - $margin - $::half_height}]] [list $x [expr {[$box yMax] + $margin + $::half_height}]]] {
+    lassign $candidate cx cy
+    if {$cx < $::x_min || $cx > $::x_max || $cy < $::y_min || $cy > $::y_max || [in_halo $cx $cy] ne ""} { continue }
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
+    if {$distance <= [um $::spare_snap] && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $cx $cy]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set points {}
+foreach x $columns {
+  foreach y $grid_rows {
+    set point [snap_point $x $y]
+    if {$point ne "" && $point ni $points} { lappend points $point }
+  }
+}
+
+# Free stretches of each row: the rows less the fixed cells and the
+# registers held at their pins.
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $row_spans]]
+set taken [dict create]
+proc take {inst} {
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} { dict lappend ::taken $y [list [$box xMin] [$box xMax]] }
+}
+set held [dict create]
+foreach inst [concat $capture_registers $port_registers] { dict set held [$inst getName] 1 }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} || [dict exists $held [$inst getName]]} { take $inst }
+}
+
+proc fits {y x width} {
+  if {![dict exists $::row_spans $y]} { return "" }
+  foreach span [dict get $::row_spans $y] {
+    lassign $span x0 x1 orient
+    if {$x < $x0 || $x + $width > $x1} { continue }
+    if {[dict exists $::taken $y]} {
+      foreach item [dict get $::taken $y] {
+        lassign $item t0 t1
+        if {$x < $t1 && $x + $width > $t0} { return "" }
+      }
+    }
+    return $orient
+  }
+  return ""
+}
+
+# Each row of a cluster searches the sites near its column, and the cluster
+# moves a row at a time until every row fits.
+proc place_cluster {x y rows} {
+  set count [llength $rows]
+  set target [expr {$y - $count * $::row_height / 2}]
+  set base [lsearch -sorted -integer -bisect $::row_ys $target]
+  if {$base < 0} { set base 0 }
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set first [expr {$base + $step}]
+    if {$first < 0 || $first + $count > [llength $::row_ys]} { continue }
+    set placed {}
+    foreach cells $rows index [lsearch -all $rows *] {
+      set row_y [lindex $::row_ys [expr {$first + $index}]]
+      if {$index > 0 && $row_y != [lindex $placed end 1] + $::row_height} { set placed {}; break }
+      set width 0
+      foreach cell $cells { incr width [expr {$cell eq "-" ? $::site_width : [[$::db findMaster sky130_fd_sc_hd__$cell] getWidth]}] }
+      set origin [$::core xMin]
+      set start [expr {$origin + round(($x - $width / 2.0 - $origin) / $::site_width) * $::site_width}]
+      set found ""
+      for {set shift 0} {$shift <= 40} {incr shift} {
+        foreach try [lsort -unique [list [expr {$start + $shift * $::site_width}] [expr {$start - $shift * $::site_width}]]] {
+          set orient [fits $row_y $try $width]
+          if {$orient ne ""} { set found [list $try $row_y $orient $cells]; break }
+        }
+        if {$found ne ""} { break }
+      }
+      if {$found eq ""} { set placed {}; break }
+      lappend placed $found
+    }
+    if {[llength $placed] == $count} { return $placed }
+  }
+  return ""
+}
+
+set clusters 0
+set spare_area 0
+set spare_flops 0
+set report {}
+foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
+  lassign $point x y
+  set rows $spare_rows
+  set flop [expr {$clusters % $spare_flop_every == 0}]
+  if {$flop} { lappend rows $spare_flop_row }
+  set placed [place_cluster $x $y $rows]
+  if {$placed eq ""} { error [format "place: no room for a spare cluster at %.2f %.2f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] }
+  set name [format "spare_%03d" $clusters]
+  set low [odb::dbNet_create $block ${name}_lo]
+  set nets [list $low]
+  if {$flop} { lappend nets [set high [odb::dbNet_create $block ${name}_hi]] }
+  set cells {}
+  foreach item $placed {
+    lassign $item cell_x row_y orient row
+    foreach cell $row {
+      if {$cell eq "-"} { incr cell_x $site_width; continue }
+      set cell_name ${name}_$cell
+      for {set copy 2} {[$block findInst $cell_name] ne "NULL"} {incr copy} { set cell_name ${name}_${cell}_$copy }
+      set master [$db findMaster sky130_fd_sc_hd__$cell]
+      set inst [odb::dbInst_create $block $master $cell_name]
+      $inst setOrient $orient
+      $inst setLocation $cell_x $row_y
+      $inst setPlacementStatus FIRM
+      take $inst
+      incr cell_x [$master getWidth]
+      incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    set is_flop [expr {[$inst findITerm CLK] ne "NULL"}]
+    if {$is_flop} { incr spare_flops }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND}} { continue }
+      if {$pin eq "HI" && $flop} { $iterm connect $high }
+      if {$pin eq "LO"} { $iterm connect $low }
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} { continue }
+      $iterm connect [expr {$pin eq "RESET_B" ? $high : $low}]
+    }
+  }
+  foreach inst $cells { if {[$inst findITerm CLK] eq "NULL"} { $inst setDoNotTouch 1 } }
+  foreach net $nets { $net setDoNotTouch 1 }
+  lappend report [format "%s %9.2f %9.2f %s" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$flop ? "flop" : "-"}]]
+  incr clusters
+}
+global_connect
+set handle [open $reports/spares.rpt w]
+puts $handle [join $report \n]
+close $handle
+puts [format "place: %d spare clusters with %d flops, %.0f um2, column pitch %.2f um, %d columns by %d rows" \
+  $clusters $spare_flops [expr {$spare_area / double($dbu) / $dbu}] [expr {$pitch / double($dbu)}] [llength $columns] [llength $grid_rows]]
+stage_time "spare cells" $start
+
 # DETAILED PLACEMENT
 set start [clock milliseconds]
 # conb_1 and and2_0 break the implant spacing (npc.2) beside some cells when

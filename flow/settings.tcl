@@ -131,6 +131,20 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
+# SPARE CELLS
+# Each cluster is two abutted rows of gates, and every fourth cluster a third
+# row with a scan flop of the design's own type. A free site stands on either
+# side of the tie cell (npc.2). The grid pitch is a quarter of the tier slot
+# pitch in both directions, and a grid point that falls in a macro's halo
+# moves out of it when no more than spare_snap um away.
+set spare_rows {
+  {- conb_1 - mux2_2 xor2_1 a21oi_2}
+  {o21ai_2 nand2_2 nor2_2 buf_4 inv_2 inv_2}
+}
+set spare_flop_row {sdfrtp_1}
+set spare_flop_every 4
+set spare_snap 30.0
+
 # SCAN
 set scan_chains 16
 set scan_domains {clk_smp 14 clk_fab 1 clk_ring 1}

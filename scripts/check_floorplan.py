@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from spares import is_spare
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # Utilization bounds in percent, by stage. The final layout is held to 55%,
@@ -36,6 +38,25 @@ INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv|clkinvlp)_")
 CLOCK_PASS = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|inv|clkinv|clkinvlp|bufinv|dlclkp|sdlclkp)_\d+$")
 SITE = 0.46                             # rows are cut to whole sites
 SKIPPED_CELLS = re.compile(r"^sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|fakediode)")
+
+# Spare fabric. The grid of the settings gives 230 clusters on this outline
+# (25 columns by 17 rows, less the points in macros). A 119.16 um grid cell
+# has a half diagonal of 84 um. The band's rows next to the north tier stand
+# 68 um above the last grid row, whose next point falls in the tier, so the
+# largest distance is about 90 um, and the bound leaves 5 um for placement.
+# A channel between tier macros holds a cluster for each grid pitch of its
+# length, the pitch being a quarter of the slot pitch.
+SPARE_CLUSTERS = (200, 260)
+SPARE_AREA_SHARE = 1.5                  # percent of the standard cells, at most
+SPARE_DISTANCE = 95.0                   # um, cell centre to cluster centre
+SPARE_REGIONS = [
+    (f"lane {index}", rf"^g_lane\[{index}\]\.") for index in range(6)
+] + [
+    ("channelizer", r"^u_chan\."), ("excision", r"^u_exc\."), ("range compression", r"^u_range\."),
+    ("output FIFO", r"^u_fifo\."), ("ring", r"^u_(ring|map)\."), ("settings", r"^u_cfg\."),
+    ("ADC front end", r"^u_adc\."), ("scheduler", r"^u_sched\."),
+]
+PORT_REGISTER_REACH = 20.0              # um from the west or east core edge
 
 
 class Failure(Exception):
@@ -112,7 +133,8 @@ def read_def(path):
         name, master, rest = match.groups()
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
         location = (int(place.group(2)) / units, int(place.group(3)) / units, place.group(4)) if place else None
-        design["components"][unescape(name)] = {"master": master, "location": location}
+        design["components"][unescape(name)] = {"master": master, "location": location,
+                                                "status": place.group(1) if place else None}
 
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for record in section.split(";"):
@@ -534,6 +556,7 @@ def main():
     # SCAN
     sinks = defaultdict(list)
     drivers = {}
+    unknown = set()
     for net, connections in design["nets"].items():
         for owner, pin in connections:
             if owner == "PIN":
@@ -541,6 +564,9 @@ def main():
                     sinks[net].append(("PIN", pin))
                 else:
                     drivers[net] = ("PIN", pin)
+                continue
+            if owner not in components:
+                unknown.add(owner)
                 continue
             master = components[owner]["master"]
             direction = masters[master]["pins"][pin]["direction"]
@@ -552,6 +578,8 @@ def main():
     for net, connections in design["nets"].items():
         for owner, pin in connections:
             net_of[(owner, pin)] = net
+    report.item("net pins", not unknown, "every net pin on a component" if not unknown
+                else f"nets name {len(unknown)} missing components, such as {sorted(unknown)[0]}")
 
     # Walk back from a pin through cells that pass the signal, to a port or
     # to the first other cell; an odd number of inverters on the way counts
@@ -589,7 +617,8 @@ def main():
 
     chains = {}
     chain_error = []
-    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"])}
+    # Spare flops take no chain and have their scan enable tied low.
+    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"]) and not is_spare(n)}
     for index in range(int(settings["scan_chains"])):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
         members = []
@@ -670,6 +699,144 @@ def main():
                             missing.append(owner)
         return found > 0 and not missing, f"{found} SRAM capture registers in chains" + (f", {len(missing)} outside" if missing else "")
     check(report, "capture registers", captures)
+
+    # SPARE CELLS
+    # Clusters by the name spare_NNN_*, each centred on the mean of its cells.
+    spare_mix = [cell for row in tcl_words(settings["spare_rows"]) for cell in row.split() if cell != "-"]
+    flop_mix = settings["spare_flop_row"].split()
+    every = int(settings["spare_flop_every"])
+    cluster_cells = defaultdict(list)
+    for name, c in components.items():
+        if is_spare(name):
+            match = re.match(r"^(spare_\d+)_", name)
+            cluster_cells[match.group(1) if match else "spare_unnumbered"].append(name)
+    centres = {}
+    for cluster, names in cluster_cells.items():
+        points = []
+        for name in names:
+            box = placed_box(components[name], masters)
+            points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        centres[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    logic = {}
+    for name, c in components.items():
+        if c["master"] in SRAM_MASTERS or SKIPPED_CELLS.match(c["master"]) or is_spare(name) or c["location"] is None:
+            continue
+        box = placed_box(c, masters)
+        logic[name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    # Nearest cluster by buckets of the grid pitch.
+    bucket = 120.0
+    buckets = defaultdict(list)
+    for cluster, (x, y) in centres.items():
+        buckets[(int(x // bucket), int(y // bucket))].append((x, y, cluster))
+
+    def nearest(x, y):
+        best = (math.inf, None)
+        column, row = int(x // bucket), int(y // bucket)
+        for reach in range(0, 40):
+            for i in range(column - reach, column + reach + 1):
+                for j in range(row - reach, row + reach + 1):
+                    if max(abs(i - column), abs(j - row)) != reach:
+                        continue
+                    for cx, cy, cluster in buckets.get((i, j), []):
+                        distance = math.hypot(cx - x, cy - y)
+                        if distance < best[0]:
+                            best = (distance, cluster)
+            if best[1] is not None and best[0] <= reach * bucket:
+                return best
+        return best
+
+    distances = {name: nearest(*point) for name, point in logic.items()} if centres else {}
+
+    def spare_cells():
+        if not cluster_cells:
+            raise Failure("no spare cell")
+        wrong = []
+        flops = 0
+        area = 0.0
+        for cluster, names in sorted(cluster_cells.items()):
+            kinds = sorted(components[n]["master"].replace("sky130_fd_sc_hd__", "") for n in names)
+            if cluster == "spare_unnumbered":
+                wrong.append(f"{len(names)} spare cells without a cluster number, such as {names[0]}")
+                continue
+            index = int(cluster.split("_")[1])
+            wanted = sorted(spare_mix + (flop_mix if index % every == 0 else []))
+            if kinds != wanted:
+                wrong.append(f"{cluster} holds {' '.join(kinds)}")
+            flops += sum(1 for k in kinds if k in flop_mix)
+            for n in names:
+                if components[n]["status"] != "FIXED":
+                    wrong.append(f"{n} is {components[n]['status']}")
+                w, h = masters[components[n]["master"]]["size"]
+                area += w * h
+        cells = sum(masters[components[n]["master"]]["size"][0] * masters[components[n]["master"]]["size"][1]
+                    for n in logic) + area
+        share = 100 * area / cells
+        low, high = SPARE_CLUSTERS
+        ok = low <= len(cluster_cells) <= high and share <= SPARE_AREA_SHARE and not wrong
+        return ok, (f"{len(cluster_cells)} clusters (bounds {low}..{high}) with {flops} flops, "
+                    f"{sum(len(v) for v in cluster_cells.values())} cells, {area:.0f} um2, {share:.2f}% of the "
+                    f"standard cells (at most {SPARE_AREA_SHARE}%)" + (f"; {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
+    check(report, "spare cells", spare_cells)
+
+    # Each unit's cells, and the port registers along the west and east
+    # edges, are served by the clusters nearest to them.
+    def spare_regions():
+        if not distances:
+            raise Failure("no spare cluster")
+        regions = [(label, re.compile(pattern)) for label, pattern in SPARE_REGIONS]
+        members = defaultdict(list)
+        for name, point in logic.items():
+            for label, pattern in regions:
+                if pattern.search(name):
+                    members[label].append(name)
+            if components[name]["master"] and SCAN_FLOP.match(components[name]["master"]):
+                if point[0] < core[0] + PORT_REGISTER_REACH:
+                    members["west port registers"].append(name)
+                elif point[0] > core[2] - PORT_REGISTER_REACH:
+                    members["east port registers"].append(name)
+        lines = []
+        bad = []
+        for label in [label for label, _ in SPARE_REGIONS] + ["west port registers", "east port registers"]:
+            names = members.get(label, [])
+            if not names:
+                bad.append(f"{label} has no cells")
+                continue
+            serving = {distances[n][1] for n in names}
+            worst = max(distances[n][0] for n in names)
+            lines.append(f"{label} {len(serving)} clusters, {worst:.0f} um")
+            if worst > SPARE_DISTANCE:
+                bad.append(f"{label} {worst:.0f} um from its nearest cluster")
+        return not bad, ("; ".join(lines) if not bad else "; ".join(bad)) + f" (bound {SPARE_DISTANCE:.0f} um)"
+    check(report, "spare regions", spare_regions)
+
+    def spare_channels():
+        pitch = (boxes[tiers["south"][1]][0] - boxes[tiers["south"][0]][0]) / 4
+        lines = []
+        bad = []
+        for tier, names in tiers.items():
+            for west, east in zip(names, names[1:]):
+                x0, x1 = boxes[west][2] + halo, boxes[east][0] - halo
+                y0, y1 = max(boxes[west][1], boxes[east][1]), min(boxes[west][3], boxes[east][3])
+                inside = [c for c, (x, y) in centres.items()
+                          if x0 <= x - 0.5 and x + 0.5 <= x1 and y0 <= y <= y1]
+                wanted = int((y1 - y0) // pitch)
+                lines.append(f"{len(inside)} of {wanted}")
+                if len(inside) < wanted:
+                    bad.append(f"{tier} channel east of {west} holds {len(inside)} of {wanted}")
+        return not bad, (f"clusters by channel, south then north: {', '.join(lines)}, at least one for each "
+                         f"{pitch:.2f} um of channel") if not bad else "; ".join(bad)
+    check(report, "spare channels", spare_channels)
+
+    def spare_distance():
+        if not distances:
+            raise Failure("no spare cluster")
+        name = max(distances, key=lambda n: distances[n][0])
+        worst = distances[name][0]
+        return worst <= SPARE_DISTANCE, (f"largest {worst:.1f} um, from {name} at {logic[name][0]:.1f} "
+                                         f"{logic[name][1]:.1f} (bound {SPARE_DISTANCE:.0f} um)")
+    check(report, "spare distance", spare_distance)
 
     print(f"{'FAIL' if report.failed else 'PASS'} floorplan: {report.failed} failed")
     return 1 if report.failed else 0

@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+from spares import is_spare
+
 CHAINS = 16
 MARGIN = 8
 
@@ -25,12 +27,16 @@ class Netlist:
         self.alias = {}
         self.loads = {}
         self.scan_flops = 0
+        self.spare_flops = 0
         self.plain_flops = []
         for kind, name, body in INSTANCE.findall(text):
             if kind in ("module", "input", "output", "wire", "assign"):
                 continue
             pins = {pin: net_name(net) for pin, net in PIN.findall(body) if net.strip()}
-            if "SCD" in pins:
+            # Spare flops take no chain until a metal-only change uses them.
+            if "SCD" in pins and is_spare(name):
+                self.spare_flops += 1
+            elif "SCD" in pins:
                 self.scan_flops += 1
             elif "CLK" in pins and ("Q" in pins or "Q_N" in pins):
                 self.plain_flops.append(net_name(name))
@@ -125,7 +131,8 @@ def prepare(arguments):
         longest = max(longest, len(flops))
         rows.append(f"{chain}\t{len(flops)}\t{inversions}\t{flops[0]} .. {flops[-1]}")
     (folder / "chains.tsv").write_text("chain\tlength\tinversions\tflops\n" + "\n".join(rows) + "\n")
-    print(f"scan flush: {on_chains} of {netlist.scan_flops} scan flops on traced chains, longest {longest}")
+    print(f"scan flush: {on_chains} of {netlist.scan_flops} scan flops on traced chains, longest {longest}, "
+          f"{netlist.spare_flops} spare flops off the chains")
 
     # A chain that could not be traced may be up to every flop long.
     if on_chains < netlist.scan_flops:
