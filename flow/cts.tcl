@@ -729,17 +729,27 @@ set branches [dict create]
 foreach name [dict keys $roots] { dict set branches $name normal }
 foreach net $early_nets { dict set branches [$net getName] early }
 
+# An SRAM branch counts by the middle of its earliest and latest pin, the
+# macro pins and capture registers together, since the check holds each pin
+# to the plan. The power memory's capture registers spread over 0.08 ns and
+# stood 0.08 ns earlier than its macro pins, so a branch aimed by the macro
+# pins alone left them 0.157 ns early of a plan at the mean.
+proc branch_middle {pins} {
+  set values [lmap iterm $pins {arrival $iterm}]
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+
 proc measure_branches {} {
   estimate_parasitics -placement
   set means [dict create]
   dict for {name kind} $::branches {
     set pins [branch_registers [$::block findNet $name]]
     if {$kind eq "early"} {
-      set pins [lmap iterm $pins {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+      dict set means $name [branch_middle $pins]
     } else {
       set pins [lmap iterm $pins {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
+      dict set means $name [branch_mean $pins]
     }
-    dict set means $name [branch_mean $pins]
   }
   return $means
 }
