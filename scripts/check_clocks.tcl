@@ -68,6 +68,27 @@ note "[dict size $free] free registers, $capture_count capture registers, extrac
 verdict [expr {[llength $missing] == 0}] "registers without a clk_smp arrival" [llength $missing] [lrange $missing 0 2]
 if {[dict size $free] == 0} { error "check_clocks: no clk_smp register found" }
 
+# UNCLOCKED REGISTERS
+# Spare flops have their clock pin tied low until a metal-only change joins
+# one to a clock, so they are the only registers that no clock reaches. They
+# are known by their names alone, by the rule of scripts/spares.py.
+set spare_prefix spare_
+set clocked [dict create]
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] { dict set clocked [get_full_name $pin] 1 }
+set spare_flops 0
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[dict exists $clocked $name]} { continue }
+  if {[string first $spare_prefix [string map {\\ {}} $name]] == 0} {
+    incr spare_flops
+  } else {
+    lappend unclocked $name
+  }
+}
+note "$spare_flops spare flops without a clock, by the name $spare_prefix*"
+verdict [expr {[llength $unclocked] == 0}] "registers without a clock, not spares" [llength $unclocked] [lrange $unclocked 0 2]
+
 # MACRO CLOCK PINS
 # Every macro pin that clk_smp reaches must be in the schedule, and every
 # scheduled pin must be reached.
