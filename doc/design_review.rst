@@ -309,3 +309,73 @@ to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
      - Power by group: settings registers 3.2 mW in release 2.0, 0.001 mW
        with their gate on release 2.1's final layout
        (``runs/closure_gating.rst``)
+   * - 27
+     - A 115 um grid misses the channels between the tier macros. The
+       channel strips are 20.1 um wide and start 476.64 um apart, 4.14 grid
+       pitches, so a 13.8 um cluster fits at most one of the four channel
+       columns. About 190 capture registers stand 160 to 550 um from the
+       nearest cluster, and the distance check would need a bound of about
+       600 um, which no longer sees a region stripped of its clusters.
+     - medium
+     - The column pitch is a quarter of the slot pitch, 119.16 um, phased
+       onto the channel centres, and the rows have the same pitch. The
+       distance bound is a straight line from a cell to its nearest cluster,
+       95 um against the grid's 90 um (Buea-CRX floorplan, section Release
+       2.2 spare cells).
+     - ``make check-floorplan`` on the placed and final layouts of release
+       2.2: 6 clusters in each 683 um channel and 4 in each beside the
+       coefficient memory, largest distance 89.5 um placed and 89.6 um
+       final. The fault ``lanes_without_spares`` takes out the clusters west
+       of x = 500 um, and the check fails at lane 0 with 295 um (largest
+       distance 937 um).
+   * - 28
+     - The staging occupancy cannot be checked in the main bench. It is
+       ``word_count`` inside ``lane_staging``, which no port or register
+       shows. The bench keeps to the ports, the gate-level runs repeat it on
+       flattened netlists, and it already has its 12 runs.
+     - medium
+     - A checker is bound into ``lane_staging`` in a simulation of the RTL
+       on ``workload`` and on the run that ends every lane's block together,
+       and is seen to fail with a shallower bound. Every bench run holds its
+       block-cycle figure to 512 at the ports. A sequence that fills the
+       staging would have been folded into an existing run.
+     - ``make staging-bound``: ``workload`` and ``holdoff``, which both end
+       every lane's block in the same cycle, deepest lane 39 words against
+       42. ``make staging-bound-damaged``: bound 38, fails at lane 5 with 39
+       words. Every bench run reports ``block_cycles`` against 512 (406 in
+       ``workload``, 399 in the others). No port sequence fills the staging,
+       so the mutant stays listed as unkillable (Top-level testbench,
+       sections Staging occupancy check and Known survivors).
+   * - 29
+     - Spares of 1.5% leave less room than the placement spread. 0.0197 mm2
+       of spares on the layouts of this outline (1.327 to 1.348 mm2 of cells
+       over 2.443 mm2) reads 55.1% to 55.99%, and 1.327 mm2 with release
+       2.0's spread of 2% reads 56.2%, over the final window while the die
+       is locked.
+     - medium
+     - About 0.013 mm2 (175 clusters) was decided. The fabric as built has
+       230 clusters, 0.0176 mm2 (1.31% of the final cells), because the
+       90 um bound needs the full grid. The channel columns alone take 44
+       clusters, and sparser grids on release 2.1's final layout left 94 to
+       128 um at the core edges and channel ends (Buea-CRX floorplan,
+       section Release 2.2 spare cells).
+     - The floorplan check's final utilization: 55.1% (1.347 mm2 of cells,
+       spares included) on the final layout of release 2.2, window 54 to
+       56%. Release 2.1's largest cell area on this outline, 1.348 mm2, with
+       the built fabric would read 55.9%, and 1.327 mm2 with release 2.0's
+       spread of 2% would read 56.1%, so that spread is not covered.
+   * - 30
+     - Spares created before the scan stitch stop the placement script. It
+       walks the clock of every scan flop back to its source, and a spare
+       flop's clock pin is tied to a ``conb_1``. The incremental placement
+       would also move the spares off the grid, and FIRM cells return to
+       PLACED.
+     - medium
+     - Spares are created after the incremental placement and
+       ``repair_design``, just before detailed placement, as FIXED cells
+       with a free site on either side of each ``conb_1``.
+     - The first placement of release 2.2, whose picture shows the grid.
+       ``make check-floorplan`` counts 230 clusters with every cell FIXED on
+       the placed and final layouts of release 2.2, so the ECO round kept
+       them fixed. The scan flush of the final netlist traces all 23,967 scan
+       flops on the chains and leaves the 58 spare flops off them.

@@ -3,11 +3,12 @@ Buea-CRX floorplan
 
 Release 2.0 of Buea-CRX, with six lanes, is placed flat on a die of
 2913.12 x 2080.80 um (6.062 mm2, 1.400:1), derived at its RTL freeze
-(section Outline and utilization). Release 2.1, the head, keeps its slot
+(section Outline and utilization). Release 2.1 keeps its slot
 order, pins and power grid on a die of 2871.23 x 2050.88 um (5.889 mm2,
 1.400:1), derived at its own RTL freeze (section Release 2.1 outline); the
 figures of the sections before that one are release 2.0's, with the tiers
-from x = 534 um in release 2.1. Ten SRAMs that use port 0 alone
+from x = 534 um in release 2.1. Release 2.2 adds spare cells on the same
+outline (section Release 2.2 spare cells). Ten SRAMs that use port 0 alone
 stand turned 90 degrees in two tiers of five along the north and south edges
 of the core, from x = 576 um to the east edge of the core. The lanes fill the
 strip west of the tiers and the west part of the band between them. The
@@ -408,3 +409,179 @@ from placement, within the 3 to 6 points that the check allows for, and
 its placed window is 48 to 53% (release 2.0's was 50 to 54%); with it the mean of four would read 743 rows, and the outline stays
 at the three layouts that stood at the freeze. ``signoff/buea_crx6lp.toml``
 holds the die to this area by a goal of its own.
+
+Release 2.2 spare cells
+-----------------------
+
+Release 2.2 (sign-off name ``buea_crx6sp``) places release 2.1's frozen RTL
+(``2a85def``) on release 2.1's outline of 744 rows and adds a fabric of spare
+cells, so that a later functional change can be made with spares and metal
+alone. That change follows as release 2.3.
+
+Cluster
+~~~~~~~
+
+The spares stand in clusters of two abutted rows. Every fourth cluster, those
+whose number divides by 4, has a third row with a ``sdfrtp_1``, the design's
+own scan flop with reset. The tie cell has a free site on either side for the
+npc.2 implant rule.
+
+====== ================================================================ ===========
+row    cells, from the west                                             width (um)
+====== ================================================================ ===========
+1      free site, ``conb_1``, free site, ``mux2_2``, ``xor2_1``,        12.88
+       ``a21oi_2``
+2      ``o21ai_2``, ``nand2_2``, ``nor2_2``, ``buf_4``, ``inv_2``,      13.34
+       ``inv_2``
+3      ``sdfrtp_1``, every fourth cluster                               11.50
+====== ================================================================ ===========
+
+A cluster thus offers nine gates in 68.8 um2 with its tie cell, and a flop
+adds 31.3 um2. ``spare_rows`` and ``spare_flop_row`` in ``flow/settings.tcl``
+give the mix.
+
+Grid
+~~~~
+
+The column pitch is a quarter of the tier slot pitch, 476.64 / 4 = 119.16 um,
+phased onto the centre of the first channel between tier macros
+(x = 981.01 um). One column thus runs down the middle of every channel. The
+channel keeps 20.1 um of rows between the halos and a cluster is at most
+13.34 um wide, so it fits there. The grid rows have the same pitch, phased on
+the centre of the band between the tiers (y = 1025.45 um). The last grid
+column stood 89 um from the east core edge, so one more column runs along
+that edge, for 25 columns by 17 rows. A grid point in a macro or its 20 um
+halo moves to the nearest side just outside the halo if that is within
+30 um (``spare_snap``), and is dropped otherwise. ``flow/place.tcl`` finds
+the tiers, channels and band from the macros in the database, so the grid
+follows the floorplan.
+
+Each cluster is then legalized onto free sites, that is the rows less the tap
+cells, the SRAM capture registers and ADC port registers held at their pins,
+and the spares already placed. It searches 40 sites either way of its point
+and moves by up to 8 rows. The grid gives 230 clusters with 58 flops,
+2,358 cells and 17,642 um2.
+
+The plan counted about 175 clusters (0.013 mm2) over the field between the
+channels. The channel columns alone add 44 clusters, six in each 683 um
+channel between 512-word macros and four in each of the two north channels
+beside the coefficient memory, which is 479.78 um tall. Grids tried on release
+2.1's final layout gave these figures for the largest distance from a cell to
+its nearest cluster centre:
+
+============================================== ========= ==========================================
+grid                                           clusters  largest distance
+============================================== ========= ==========================================
+row pitch 134 um                               212       94 um, at the core's bottom edge
+staggered, row pitch 165 um                    181       105 to 128 um, at core edges and channel ends
+square 119.16 um, halo snap, east column       230       90.9 um
+============================================== ========= ==========================================
+
+We keep the square grid. Its cell has a half diagonal of 84 um, and the band's
+rows next to the north tier stand 68 um above the last grid row, whose next
+point falls in the tier, so the largest distance is about 90 um.
+
+Placement and ties
+~~~~~~~~~~~~~~~~~~
+
+``flow/place.tcl`` creates the spares after the incremental global placement
+and ``repair_design``, just before detailed placement, as FIXED cells (FIRM in
+the database), and detailed placement legalizes the logic around them. The
+scan stitch has run by then, so it never sees a spare. Every spare gate and
+every tie net is dont_touch.
+
+The spare flops are not dont_touch, because the clock tree builder stops on a
+dont_touch flop. They belong to no chain. Their ``CLK``, ``D``, ``SCD`` and
+``SCE`` are tied to the ``LO`` output of the cluster's ``conb_1`` and
+``RESET_B`` to its ``HI``. All spare outputs are open.
+
+===================== ===============================================================
+item                  name
+===================== ===============================================================
+cell                  ``spare_NNN_<cell>``, with ``_2`` on a cell's second copy
+low tie net           ``spare_NNN_lo``
+high tie net          ``spare_NNN_hi``, in clusters with a flop
+===================== ===============================================================
+
+The placement lists each cluster's grid point, and whether it has a flop, in
+``build/pnr/reports/spares.rpt``. The ECO round keeps fixed cells fixed.
+
+The project's own checks know a spare by the prefix ``spare_`` of its name
+alone (``scripts/spares.py``). Both netlist proofs read copies of the netlist
+without the spares, and the copy fails if any other cell or port shares a net
+with a spare. It was seen to fail on a netlist with one logic input moved onto
+a spare tie net. The scan flush and the floorplan check leave the spare flops
+out of their chain counts. The four-state reset check and the proof against
+release 2.0 run on the RTL and see no spare.
+
+Spare checks
+~~~~~~~~~~~~
+
+``scripts/check_floorplan.py`` measures the fabric on every placed and final
+DEF. A cluster's centre is the mean of its cells' centres, and a distance runs
+in a straight line from a cell's centre to the nearest cluster centre.
+
+================ ================================================================= ====================================
+item             rule                                                              final layout of release 2.2
+================ ================================================================= ====================================
+spare cells      200 to 260 clusters, the exact mix, every cell FIXED, at most     230 clusters, 58 flops, 2,358 cells,
+                 1.5% of the standard-cell area                                    17,642 um2, 1.31%
+spare regions    largest distance from each unit's cells and from the port         59 to 89 um, by region below
+                 registers (scan flops within 20 um of the west or east core
+                 edge), at most 95 um
+spare channels   at least one cluster for each 119.16 um of a channel's length     6 in each 683 um channel (5 needed),
+                                                                                   4 in each beside the coefficient
+                                                                                   memory (4 needed)
+spare distance   largest distance over every standard cell, at most 95 um          89.6 um (placed 89.5 um)
+================ ================================================================= ====================================
+
+The bound leaves 5 um over the 90 um that the grid gives for placement.
+
+=================== ======== ================
+region              clusters largest (um)
+=================== ======== ================
+lanes 0 to 5        33 to 46 84 to 89
+channelizer         68       86
+excision            25       83
+range compression   64       87
+output FIFO         12       87
+ring                15       83
+settings            24       85
+ADC front end       18       79
+scheduler           8        73
+west port registers 14       59
+east port registers 4        61
+=================== ======== ================
+
+The spares take 1.44% of the standard-cell area on the placed layout and
+1.31% on the final one. Release 2.2 places at 50.2% and its final layout reads
+55.1% (1.347 mm2 of cells, spares included), against 49.5% and 54.3% for
+release 2.1 on the same outline.
+
+The sign-off's fault ``lanes_without_spares`` removes the clusters west of
+x = 500 um from the placed DEF, and the check then fails with
+``FAIL spare regions: lane 0 295 um ...`` and a largest distance of 937 um.
+
+Reach of a change
+~~~~~~~~~~~~~~~~~
+
+A change of about 20 gates and two flops needs three clusters (27 gates) and
+two spare flops. We measured, for every standard cell of the final layout of
+release 2.2 (117,763 cells, without taps, fillers, decaps and spares), the
+distance from its centre to the centre of its third nearest cluster and of its
+second nearest spare flop. The measurement was run once with the cell set and
+centres of the floorplan check, and no check repeats it.
+
+=============================== ============ ================ ============
+from a cell to                  largest (um) 99th percentile  median (um)
+=============================== ============ ================ ============
+nearest cluster                 89.6         78.6             47.2
+third nearest cluster           298.7        166.6            110.5
+second nearest spare flop       517.4        296.0            171.8
+=============================== ============ ================ ============
+
+The largest distances are at the ends of the channels by the core's north and
+south edges, where the clusters stand in a single line up the channel. Only
+117 cells are more than 200 um from their third cluster. Only one cluster in
+four has a flop, and half the cells have their second spare flop more than
+172 um away.

@@ -267,6 +267,44 @@ their own synchroniser, but no budget. They are asynchronous, so the chip gives
 them no input delay and those arcs stay untimed. ``func.sdc`` bounds their wire
 and buffer delay inside the block to one ``clk_smp`` period instead.
 
+Metal-only changes
+------------------
+
+Release 2.2 carries 230 clusters of spare gates on a 119.16 um grid, with a
+spare scan flop in every fourth (Buea-CRX floorplan, section Release 2.2
+spare cells). A later change can be made with these spares and metal alone,
+so the base layers, the pins and the outline stay as they are. The change's
+own sign-off configuration freezes them.
+
+A spare is found by its name, ``spare_NNN_<cell>``, and its cluster's tie
+nets are ``spare_NNN_lo`` and ``spare_NNN_hi``. ``build/pnr/reports/spares.rpt``
+lists the grid point of every cluster, and the database gives each spare's
+place (``[$block findInst spare_042_nand2_2]`` and its ``getBBox``). A change
+of about 20 gates and two flops finds its three clusters within 167 um and its
+two flops within 296 um for 99% of the cells (Buea-CRX floorplan, section
+Reach of a change). The change is made as follows:
+
+* Pick the clusters nearest the change and lift dont_touch on each spare that
+  is used. Unused spares keep it.
+* Disconnect every used input from the tie net and connect it to its logic
+  net. Outputs are open until the change connects them.
+* A spare flop takes ``CLK`` from a leaf net near it of the clock that the
+  change needs (``clk_smp``, ``clk_fab`` or ``clk_ring``), and ``RESET_B``
+  from that domain's synchronized reset (the output of ``u_rst_smp``,
+  ``u_rst_fab`` or ``u_rst_ring``, or a buffer of it). ``SCE`` stays on the
+  low tie net, so the flop stays off the scan chains.
+
+The edits are routed in one incremental round:
+
+1. ``global_route -start_incremental``
+2. the edits above
+3. ``odb::dbWire_destroy`` on the wire of every net that was touched
+4. ``global_route -end_incremental``
+5. ``detailed_route``, then fill
+
+No cell moves, and the ECO round of the flow keeps every fixed cell, the
+spares among them, where it stands.
+
 Open items
 ----------
 
@@ -275,6 +313,9 @@ Open items
 * The IR drop was measured with every strap end ideal. A drop with the chip's
   ring, or with one edge fed, has not been run.
 * The views were read back only by the router's timer, which wrote them.
+* The netlist proofs leave out every cell named ``spare_`` and stop when one
+  shares a net with other logic, which every used spare does. How the proofs
+  of a metal-only change treat the used spares is not settled.
 * Global routing of the final layout leaves 1 track of overflow on one gcell
   edge, at (511, 1504) um in the west strip beside slot N1, which detailed
   routing clears.

@@ -18,18 +18,19 @@ Scheduled offsets
 ================= =============================================== ========= ========= =========
 offset            pins                                            ss (ns)   tt (ns)   ff (ns)
 ================= =============================================== ========= ========= =========
-power memory      ``clk0`` and ``clk1`` of ``u_exc.u_power`` and   -1.00     -0.58     -0.41
-                  its 32 capture registers
-other memories    ``clk0`` of the six range buffers, the three     0.00      0.00      0.00
-                  delay lines and the coefficient memory, and
+every memory      ``clk0`` of the six range buffers, the three     0.00      0.00      0.00
+                  delay lines and the coefficient memory,
+                  ``clk0`` and ``clk1`` of ``u_exc.u_power``, and
                   their capture registers
 ================= =============================================== ========= ========= =========
 
-The early power memory moves 1.0 ns at ss from the paths into the macro to
-the paths out of its capture registers. The macro's inputs lose 1.0 ns of
-their full cycle, and hold at them becomes 1.0 ns easier. The paths from the
-capture registers into the logic gain 1.0 ns of setup and lose as much of
-hold margin, which hold repair makes up.
+Release 2.2 plans every memory at the mean. Releases 2.0 and 2.1 clocked the
+power memory 1.0 ns early at ss (section Reasons from the paths). An early
+branch moves slack from the paths into the macro to the paths out of its
+capture registers. The macro's inputs lose the offset from their full cycle,
+and hold at them becomes as much easier. The paths from the capture
+registers into the logic gain the same setup and lose as much hold margin,
+which hold repair makes up.
 
 The capture registers take the macro's own branch because the kit's SRAM
 model makes ``dout`` unknown 1.0 ns after the rising clock, while timing
@@ -53,53 +54,63 @@ arithmetic, not a separate run.
 wrapper                          into the SRAM  out of capture into, other    out, other
                                                                offset         offset
 ================================ ============== ============== ============== ==============
-``u_range.g_buffer[0]``          +2.738         +4.557         +1.738         +5.557
-``u_range.g_buffer[1]``          +3.156         +4.077         +2.156         +5.077
-``u_range.g_buffer[2]``          +2.588         +4.356         +1.588         +5.356
-``u_range.g_buffer[3]``          +3.347         +5.870         +2.347         +6.870
-``u_range.g_buffer[4]``          +3.422         +4.264         +2.422         +5.264
-``u_range.g_buffer[5]``          +3.345         +4.913         +2.345         +5.913
-``u_chan.u_mac.g_line[0]``       +4.348         +6.439         +3.348         +7.439
-``u_chan.u_mac.g_line[1]``       +4.487         +5.967         +3.487         +6.967
-``u_chan.u_mac.g_line[2]``       +4.805         +5.962         +3.805         +6.962
-``u_chan.u_mac.u_coef``          +5.377         +7.183         +4.377         +8.183
-``u_exc.u_power``                +5.341         +1.550         +6.341         +0.550
+``u_range.g_buffer[0]``          +2.180         +4.603         +1.180         +5.603
+``u_range.g_buffer[1]``          +3.028         +3.821         +2.028         +4.821
+``u_range.g_buffer[2]``          +2.274         +4.154         +1.274         +5.154
+``u_range.g_buffer[3]``          +3.333         +5.710         +2.333         +6.710
+``u_range.g_buffer[4]``          +3.337         +4.276         +2.337         +5.276
+``u_range.g_buffer[5]``          +3.174         +4.931         +2.174         +5.931
+``u_chan.u_mac.g_line[0]``       +4.268         +6.487         +3.268         +7.487
+``u_chan.u_mac.g_line[1]``       +4.366         +5.993         +3.366         +6.993
+``u_chan.u_mac.g_line[2]``       +4.883         +5.847         +3.883         +6.847
+``u_chan.u_mac.u_coef``          +5.022         +7.207         +4.022         +8.207
+``u_exc.u_power``                +6.527         +0.948         +5.527         +1.948
 ================================ ============== ============== ============== ==============
 
-Slacks in ns, ss_100C_1v60, on the final layout of release 2.1 (section
-Schedule as delivered). The other offset is -1.0 ns for the memories at the
-mean and 0 for the power memory. Every memory at the mean has at least
-2.59 ns on both sides, and still 1.59 ns at -1.0 ns, so none of them needs
-an offset. The power memory's capture registers start the noise-floor
-estimate, whose compare, clip, subtract and add run in one cycle. On release
-2.0's final layout that path had +0.142 ns with the offset and would have
-missed by 0.86 ns without it. On release 2.1's it has +1.550 ns with the
-offset, +0.550 ns at the mean by the arithmetic above, and +1.114 ns on a
-trial layout of the same scripts with the power memory planned at the mean.
-That trial missed the tolerance by 7 ps at the memory's capture registers
-(-0.157 ns at ss, whose 32 registers spread over 0.08 ns while the macro
-pins stood at -0.057 and -0.075 ns, and no delay cell brought the farthest
-pin nearer). The schedule therefore keeps release 2.0's offset of the power
-memory, although release 2.1's paths no longer need it.
+Slacks in ns, ss_100C_1v60, on the final layout of release 2.2 (section
+Schedule as delivered). The other offset is -1.0 ns for every memory. The
+ten memories other than the power memory have at least 2.18 ns on both
+sides, and still 1.18 ns at -1.0 ns, so none of them needs an offset.
 
-``flow/cts.tcl`` makes no other register offset. The clock gates are copied
-to the clusters they feed, and their registers are balanced with delay
-cells to 0.08 ns short of the latest cluster (the word roots of release 2.1
-to 0.20 ns short, since routing makes them later than the estimate) and
-count as free registers. The noise-floor and
-integrator loops run through one register each and get no offset.
+The power memory's capture registers start the noise-floor estimate, whose
+compare, clip, subtract and add run in one cycle. On release 2.0's final
+layout that path had +0.142 ns at -1.0 ns and would have missed by 0.86 ns
+at the mean. On release 2.1's it had +1.550 ns at -1.0 ns, which the
+arithmetic above puts at +0.550 ns at the mean, and a trial layout with the
+memory at the mean gave +1.114 ns. On the final layout of release 2.2 it
+keeps +0.948 ns at the mean, so the power memory needs no offset either.
+
+Release 2.1 nevertheless kept the offset, because its trial at the mean
+missed the tolerance by 7 ps at the memory's capture registers (-0.157 ns at
+ss). The 32 registers spread over 0.08 ns and stood earlier than the macro
+pins (-0.057 and -0.075 ns), while the tree balanced the branch by its macro
+pins alone. A first trial of release 2.2 with that balance read -0.052 ns at
+``clk0``, -0.076 ns at ``clk1`` and -0.156 to -0.083 ns at the capture
+registers at ss, 6 ps outside for the same reason. The ECO round could not
+help there, since its smallest cell (``clkbuf_4``, 0.21 ns) would have taken
+the farthest pin past the tolerance the other way. The tree now balances an
+SRAM branch by all of its pins (section Setting the branches on the routed
+layout), and the power memory is planned at the mean with the others.
+
+``flow/cts.tcl`` makes no register offset. The clock gates are copied to
+the clusters they feed, and their registers are balanced with delay cells to
+0.08 ns short of the latest cluster (the word roots to 0.20 ns short, since
+routing makes them later than the estimate) and count as free registers.
+The noise-floor and integrator loops run through one register each and get
+no offset.
 
 Planned values at each corner
 -----------------------------
 
-An early branch leaves the tree before stages that the free registers pass.
-The power memory's branch starts with a copy of its gate beside the east
-arm end, fed from the trunk, and skips the arm, tap and sub-tap stages, a
-cluster root and the tree builder's stages below it. The offset is therefore
-a difference of clock cell delays, and at another corner it is the ss offset
-times that corner's delay ratio of the clock cells. Every other memory hangs
-on a feed beside its nearest arm buffer and is padded to the mean, so its
-plan is 0 at every corner.
+Every memory hangs on a feed beside its nearest arm buffer and is padded to
+the mean at ss, so its plan is 0 at every corner.
+
+An early branch, as the power memory had until release 2.1, leaves the tree
+before stages that the free registers pass. It starts with a copy of its
+gate beside the arm end, fed from the trunk, and skips the arm, tap and
+sub-tap stages, a cluster root and the tree builder's stages below it. Its
+offset is therefore a difference of clock cell delays, and at another corner
+it is the ss offset times that corner's delay ratio of the clock cells.
 
 We take the ratios from the kit's Liberty tables. Each repeater drives its
 wire on met3 (0.215 fF/um) and the next repeater, and is fed with the slew
@@ -117,15 +128,15 @@ cell                               load (pF)  ss (ps)  tt (ps)  ff (ps)  tt/ss  
 ``clkbuf_4``                       0.02       364      204      138      0.559   0.378
 ================================== ========== ======== ======== ======== ======= =======
 
-The repeaters give 0.58 to 0.59 at tt and 0.41 at ff, so the plan is
--0.58 ns at tt and -0.41 ns at ff. The last three rows are delay cells that
-``flow/cts.tcl`` puts on a branch that comes too soon. They scale a
-little more than the repeaters, so a branch that carries P ns of them at ss
-comes out up to 0.03 P ns earlier than plan at tt and 0.04 P ns at ff. Wire
-delay does not scale with the cells, on either side of the difference, so a
-branch whose own wires differ from those it skips lands some tens of
-picoseconds off the plan. Both stay inside the tolerance below for branches
-with up to 1 ns of delay cells.
+The repeaters give 0.58 to 0.59 at tt and 0.41 at ff, so an offset of
+-1.0 ns at ss was planned as -0.58 ns at tt and -0.41 ns at ff. The last three
+rows are delay cells that ``flow/cts.tcl`` puts on a branch that comes too
+soon. They scale a little more than the repeaters, so a branch that carries
+P ns of them at ss comes out up to 0.03 P ns earlier than plan at tt and
+0.04 P ns at ff. Wire delay does not scale with the cells, on either side of
+the difference, so a branch whose own wires differ from those it skips lands
+some tens of picoseconds off the plan. Both stay inside the tolerance below
+for branches with up to 1 ns of delay cells.
 
 Measurement
 -----------
@@ -166,22 +177,32 @@ layout such pins came 0.2 to 0.3 ns before or after their registers at ss.
 ``flow/cts.tcl`` therefore drives each SRAM clock pin from a copy of the
 driver of the register leaf nearest to it, placed beside that driver and fed
 from the same net, so that the pin and its registers sit equally deep below
-the branch root with the same inversions. The tree then pads each early
-branch to its plan at ss. Release 2.0's tree aimed 50 ps ahead of the plan,
-because routing made a branch later; in release 2.1 routing leaves the SRAM
-branches 0.06 ns earlier than the mean of the registers on average, since
-the storage word branches grow most, and the tree aims at the plan.
+the branch root with the same inversions. The tree then pads each SRAM
+branch to its plan at ss. It measures the branch at the middle of its
+earliest and latest pin, the macro pins and capture registers together,
+because the clock check holds every pin to the plan. Through release 2.1 it
+measured the macro pins alone, which left capture registers that stand
+earlier than their macro pins out of the balance (section Reasons from the
+paths). Release 2.0's tree aimed 50 ps ahead of the plan, because routing
+made a branch later. Since release 2.1 routing leaves the SRAM branches
+0.06 ns earlier than the mean of the registers on average, as the storage
+word branches grow most, and the tree aims at the plan.
 
 The ECO round (``flow/eco.tcl``) then measures each branch on the routed
 wires at ss, as the clock check does but over every eighth free register,
 at every macro pin and capture register of the branch. A branch that comes
 ahead of its plan, with a pin more than 0.1 ns from it, gets the delay cell
 in front of its root that leaves its farthest pin nearest to the plan, if
-that gains 20 ps. The round routes and extracts the changed nets again. In
-the final layout of release 2.1 it put a ``clkbuf_4`` in front of the
-branches of the power memory and of range buffer 4. The smallest cells add
-0.2 ns or more at ss, so a branch up to about 0.13 ns ahead of its plan may
-keep its offset.
+that gains 20 ps. The round routes and extracts the changed nets again. The
+smallest cells add 0.2 ns or more at ss, so a branch up to about 0.13 ns
+ahead of its plan may keep its offset.
+
+In the final layout of release 2.2 the tree left the power memory's branch
+0.049 ns short of its plan, within the tree's 50 ps tolerance and well under
+its smallest delay cell (``clkbuf_4``, 0.21 ns). Routing made the branch
+earlier, and the ECO round found its pins at -0.163 to -0.076 ns. Its first
+pass put one ``clkbuf_4`` in front of the branch root, which brought the
+pins to +0.037 to +0.124 ns, and left every other branch as it was.
 
 Hold buffers
 ------------
@@ -222,47 +243,46 @@ out exceptions with ``-through`` or ``-to``, so the crossing bounds of
 Schedule as delivered
 ---------------------
 
-Measured by ``make check-clocks`` on the final layout of release 2.1, the
-layout of its record run on the outline derived at its RTL freeze (final
-DEF with the SHA-256 beginning ``ffc41078d0e37dcf``; record in the gating
-record, section The record run). Each value is the middle arrival minus the
-mean of the free registers, in ns. For the capture registers it is the
-register farthest from the plan. The reason of each offset is in the
-section Reasons from the paths.
+Measured by ``make check-clocks`` on the final layout of release 2.2 (final
+DEF with the SHA-256 beginning ``c0b393008b064498``). Each value is the
+middle arrival minus the mean of the free registers, in ns. For the capture
+registers it is the register farthest from the plan. The reason of each
+plan is in the section Reasons from the paths.
 
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 wrapper, pins                   ss plan  ss     tt plan  tt     ff plan  ff     reason
 =============================== ======== ====== ======== ====== ======== ====== ========================================
-``u_range.g_buffer[0]`` clk0    0.00     +0.011 0.00     +0.023 0.00     +0.011 at the mean: 2.59 ns or more
-``u_range.g_buffer[0]`` capture 0.00     -0.034 0.00     -0.003 0.00     -0.006
-``u_range.g_buffer[1]`` clk0    0.00     +0.007 0.00     +0.024 0.00     +0.015 at the mean: 2.59 ns or more
-``u_range.g_buffer[1]`` capture 0.00     -0.022 0.00     +0.010 0.00     +0.006
-``u_range.g_buffer[2]`` clk0    0.00     -0.010 0.00     +0.013 0.00     +0.006 at the mean: 2.59 ns or more
-``u_range.g_buffer[2]`` capture 0.00     -0.060 0.00     -0.016 0.00     -0.013
-``u_range.g_buffer[3]`` clk0    0.00     -0.070 0.00     -0.016 0.00     -0.009 at the mean: 2.59 ns or more
-``u_range.g_buffer[3]`` capture 0.00     -0.100 0.00     -0.036 0.00     -0.024
-``u_range.g_buffer[4]`` clk0    0.00     +0.093 0.00     +0.058 0.00     +0.028 at the mean: 2.59 ns or more
-``u_range.g_buffer[4]`` capture 0.00     +0.073 0.00     +0.050 0.00     +0.024
-``u_range.g_buffer[5]`` clk0    0.00     -0.088 0.00     -0.026 0.00     -0.024 at the mean: 2.59 ns or more
-``u_range.g_buffer[5]`` capture 0.00     -0.124 0.00     -0.048 0.00     -0.039
-``g_line[0]`` clk0              0.00     +0.010 0.00     -0.011 0.00     -0.013 at the mean: 2.59 ns or more
-``g_line[0]`` capture           0.00     +0.024 0.00     -0.023 0.00     -0.018
-``g_line[1]`` clk0              0.00     +0.006 0.00     -0.014 0.00     -0.029 at the mean: 2.59 ns or more
-``g_line[1]`` capture           0.00     -0.035 0.00     -0.037 0.00     -0.045
-``g_line[2]`` clk0              0.00     -0.058 0.00     -0.046 0.00     -0.047 at the mean: 2.59 ns or more
-``g_line[2]`` capture           0.00     -0.070 0.00     -0.052 0.00     -0.050
-``u_coef`` clk0                 0.00     -0.012 0.00     -0.019 0.00     -0.025 at the mean: 2.59 ns or more
-``u_coef`` capture              0.00     -0.003 0.00     -0.012 0.00     -0.018
-``u_power`` clk0                -1.00    -0.882 -0.58    -0.495 -0.41    -0.337 offset kept from release 2.0, not
-``u_power`` clk1                -1.00    -0.959 -0.58    -0.543 -0.41    -0.371 needed by the paths of this layout
-``u_power`` capture             -1.00    -0.937 -0.58    -0.528 -0.41    -0.359 (section Reasons from the paths)
+``u_range.g_buffer[0]`` clk0    0.00     +0.025 0.00     +0.030 0.00     +0.016 at the mean: 2.18 ns or more
+``u_range.g_buffer[0]`` capture 0.00     -0.022 0.00     +0.008 0.00     +0.003
+``u_range.g_buffer[1]`` clk0    0.00     +0.030 0.00     +0.036 0.00     +0.020 at the mean: 2.18 ns or more
+``u_range.g_buffer[1]`` capture 0.00     -0.007 0.00     +0.020 0.00     +0.011
+``u_range.g_buffer[2]`` clk0    0.00     -0.059 0.00     -0.014 0.00     -0.010 at the mean: 2.18 ns or more
+``u_range.g_buffer[2]`` capture 0.00     -0.101 0.00     -0.038 0.00     -0.026
+``u_range.g_buffer[3]`` clk0    0.00     -0.053 0.00     -0.008 0.00     -0.004 at the mean: 2.18 ns or more
+``u_range.g_buffer[3]`` capture 0.00     -0.091 0.00     -0.033 0.00     -0.022
+``u_range.g_buffer[4]`` clk0    0.00     +0.009 0.00     +0.028 0.00     +0.006 at the mean: 2.18 ns or more
+``u_range.g_buffer[4]`` capture 0.00     +0.004 0.00     +0.027 0.00     +0.007
+``u_range.g_buffer[5]`` clk0    0.00     -0.091 0.00     -0.026 0.00     -0.024 at the mean: 2.18 ns or more
+``u_range.g_buffer[5]`` capture 0.00     -0.130 0.00     -0.050 0.00     -0.039
+``g_line[0]`` clk0              0.00     -0.050 0.00     -0.033 0.00     -0.036 at the mean: 2.18 ns or more
+``g_line[0]`` capture           0.00     -0.060 0.00     -0.039 0.00     -0.040
+``g_line[1]`` clk0              0.00     -0.101 0.00     -0.063 0.00     -0.051 at the mean: 2.18 ns or more
+``g_line[1]`` capture           0.00     -0.122 0.00     -0.073 0.00     -0.057
+``g_line[2]`` clk0              0.00     +0.053 0.00     +0.012 0.00     -0.012 at the mean: 2.18 ns or more
+``g_line[2]`` capture           0.00     +0.046 0.00     +0.009 0.00     -0.016
+``u_coef`` clk0                 0.00     +0.000 0.00     -0.011 0.00     -0.019 at the mean: 2.18 ns or more
+``u_coef`` capture              0.00     +0.015 0.00     -0.002 0.00     -0.011
+``u_power`` clk0                0.00     +0.123 0.00     +0.075 0.00     +0.044 at the mean: 0.95 ns or more
+``u_power`` clk1                0.00     +0.114 0.00     +0.067 0.00     +0.038
+``u_power`` capture             0.00     +0.107 0.00     +0.064 0.00     +0.036
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 
 ``g_line[i]`` stands for ``u_chan.u_mac.g_line[i].u_line``, ``u_coef`` for
 ``u_chan.u_mac.u_coef`` and ``u_power`` for ``u_exc.u_power``. Every offset
-lies within 0.124 ns of its plan at every corner, against the 0.15 ns
-allowed; the one nearest the tolerance is the capture registers of
-``u_range.g_buffer[5]`` at ss. The insertion is 3.900, 2.144 and 1.423 ns at
-ss, tt and ff, and the skew of the free registers 0.421, 0.234 and
-0.169 ns. Release 2.0's schedule as delivered is in this note at its
-commit, and release 1.2's, with every memory at -1.0 ns, at its own.
+lies within 0.130 ns of its plan at every corner, against the 0.15 ns
+allowed. The one nearest the tolerance is the capture registers of
+``u_range.g_buffer[5]`` at ss, and the power memory's ``clk0`` comes next
+(+0.123 ns at ss). The insertion is 3.907, 2.134 and 1.417 ns at ss, tt and
+ff, and the skew of the free registers 0.438, 0.237 and 0.161 ns. Release
+2.1's schedule as delivered, with the power memory at -1.0 ns, is in this
+note at its commit, and those of earlier releases at theirs.

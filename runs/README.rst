@@ -260,3 +260,33 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 1.445
      - release_2_0.rst
+   * - release 2.1, ``--release`` with the outline among the locked limits
+     - ``9ccc257`` on the build of ``d9be0a7``
+     - sign-off, own checks, views
+     - +0.286 (ss)
+     - 0
+     - +0.129 (ff)
+     - ``-``
+     - 0
+     - 1.327
+     - release_2_1.rst
+   * - release 2.2, first layout with the spare fabric
+     - ``3109dc5``
+     - GDS, sign-off without DRC and LVS, clock check
+     - +0.177 (ss)
+     - 0
+     - +0.118 (ff)
+     - ``-``
+     - ``-``
+     - 1.345
+     - spares_2_2.rst
+   * - release 2.2, power memory at the mean, branches by their middle pin
+     - ``a7a8ace``
+     - GDS, own checks, faults
+     - +0.204 (ss, flow's extraction)
+     - 0
+     - +0.108 (flow)
+     - ``-``
+     - ``-``
+     - 1.347
+     - spares_2_2.rst
