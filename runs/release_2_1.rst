@@ -35,3 +35,7 @@ release 2.0 (``EQUIVALENT``), the scan flush (17 passed), hold buffers
 2.144 / 1.423 ns, 0 failed) and the views read back (0 failed at each
 corner). The whole target took 47 min 20 s. The final DEF still has the
 SHA-256 beginning ``ffc41078d0e37dcf``.
+
+``.ci/run`` then passed in a clean clone of ``9ccc257`` with ``build/``
+empty, an empty environment and ``HOME``, in 1824 s, while release 2.2's
+record run shared the machine. Its final DEF has the same SHA-256.
