@@ -511,8 +511,13 @@ alone (``scripts/spares.py``). Both netlist proofs read copies of the netlist
 without the spares, and the copy fails if any other cell or port shares a net
 with a spare. It was seen to fail on a netlist with one logic input moved onto
 a spare tie net. The scan flush and the floorplan check leave the spare flops
-out of their chain counts. The four-state reset check and the proof against
-release 2.0 run on the RTL and see no spare.
+out of their chain counts. The clock check requires every register that no
+clock reaches to be a spare (58 spare flops, and 58 failures with the rule
+renamed). The four-state reset check and the proof against release 2.0 run
+on the RTL and see no spare. The hold check counts hold buffers by the
+repair's names and logs, which no spare carries, and takes the spares into
+the cell area like any cell. The view check reads the spares like any cell
+of the netlist, and needs no rule.
 
 Spare checks
 ~~~~~~~~~~~~

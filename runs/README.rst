@@ -290,3 +290,23 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - ``-``
      - 1.347
      - spares_2_2.rst
+   * - release 2.2, ``--record``
+     - ``a7a8ace``
+     - GDS, sign-off (faults stopped by a full disk, 10 of 10 afterwards)
+     - +0.388 (ss)
+     - 0
+     - +0.120 (ff)
+     - ``-``
+     - 0
+     - 1.347
+     - spares_2_2.rst
+   * - release 2.2, ``--release``
+     - ``deadf92``
+     - GDS, sign-off, own checks, views
+     - +0.388 (ss)
+     - 0
+     - +0.120 (ff)
+     - ``-``
+     - 0
+     - 1.347
+     - spares_2_2.rst

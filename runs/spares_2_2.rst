@@ -1,5 +1,5 @@
 Release 2.2: spare cells and the power memory at the mean
-========================================================
+=========================================================
 
 Release 2.2 is release 2.1's frozen RTL (``2a85def``) on release 2.1's
 outline (744 rows, 2871.23 x 2050.88 um) with a fabric of spare cells for
@@ -83,3 +83,88 @@ cells left out of each netlist (``EQUIVALENT``), the scan flush (17 passed,
 check at three corners (0 failed, insertion 3.907 ns at ss) and the views
 read back. The sign-off's faults passed 10 of 10 there, the new
 ``lanes_without_spares`` among them.
+
+The record run
+--------------
+
+In a clean clone of ``a7a8ace``, placed where the locked files are found,
+with ``build/`` an empty folder, ``env -i`` with only ``PATH``, an empty
+``HOME`` and ``TERM``::
+
+   make signoff SIGNOFF_FLAGS=--record THREADS=8
+
+built the design from the RTL to the GDS (final DEF SHA-256 beginning
+``c0b393008b064498``, the same as the working build of ``a7a8ace``) and ran
+the whole sign-off of ``buea_crx6sp`` in 46 min 43 s::
+
+   PASS  mutants      2 of 2 items passed, 1601 s
+   PASS  drc          3 of 3 items passed, 2483 s
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR faults       0 of 10 items passed, 8 s
+           error flipped_delay_memory: the project could not be copied: [Errno 28] No space left on device: ...
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL buea_crx6sp (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+
+The faults could not copy the project, because the machine's disk was full
+of earlier builds, and ``make`` stopped before the own checks. Once the old
+builds were removed, ``signoff run signoff/buea_crx6sp.toml --only faults``
+on the same build passed 10 of 10 in 74 s. The 21 figures are the
+``buea_crx6sp`` rows of ``runs/signoff.csv`` (``deadf92``): setup slack
++0.388 ns and hold slack +0.120 ns over both modes and all corners,
+218.89 mW, 5.37 m of wire, 94,201 cells synthesized, 1.347 mm2 of standard
+cells on the die of 5.889 mm2 (1.400:1), 105,006 timed endpoints. The
+mutation check caught 30 of 30 mutants over all modules and 18 of 20 in
+control logic (``turn_active`` and the staging word gate, both argued
+unkillable in ``tb/README.rst``), and the runs covered 98.1% of the lines
+and 97.9% of the branches.
+
+The release run
+---------------
+
+The outline of release 2.2 is release 2.1's, which the locked limits of
+``buea_crx6sp`` hold already, so the sign-off run was made with
+``--release``. In a clean clone of ``deadf92`` (the record's commit), placed
+where the locked files are found, with ``build/`` empty, ``env -i`` with
+only ``PATH``, an empty ``HOME`` and ``TERM``::
+
+   make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+built the design again (final DEF ``c0b393008b064498``, the recorded
+layout) and gave, in 49 min 30 s for the whole target::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1400 s
+   PASS  drc          3 of 3 items passed, 2506 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 76 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS buea_crx6sp: 31 passed; not applicable: frozen, rebuilt, levels
+
+Own checks on the same layout, all passed:
+
+================================= ===================================================
+check                             result
+================================= ===================================================
+four-state reset check            ``RESETX PASS``
+floorplan, scan and spares        0 failed placed (50.2%) and final (55.1%), 230
+                                  clusters, largest distance 89.6 um
+staging occupancy                 ``STAGING PASS`` on ``workload`` and ``holdoff``,
+                                  the damaged run failed at a bound of 38 as it must
+proof, placed netlist to the RTL  equivalent, 37 s, 2,358 spare cells left out
+proof, routed to placed netlist   equivalent register by register, 3 s
+proof against release 2.0         both jobs equivalent (16 s and 18 s)
+scan flush                        17 passed: all 23,967 flops on 16 chains, 58 spare
+                                  flops off the chains
+hold buffers                      0.25% of 1.347 mm2 (713 cells), limit 2%
+clocks at ss, tt, ff              0 failed; insertion 3.907 / 2.134 / 1.417 ns,
+                                  skew 0.438 / 0.237 / 0.161 ns, every SRAM pin
+                                  within 0.130 ns of the mean, 58 spare flops and
+                                  no other register without a clock
+hand-off views read back          netlist and abstract, 0 failed at each corner
+================================= ===================================================
+
+``make integration-figures`` on that build wrote
+``doc/integration_figures.rst`` (218.9 mW, 121.6 mA a rail, drop 0.90% on
+``VDD`` and 0.86% on ``VSS``). ``make pin-table`` and ``make picture`` on
+the record run's build left ``doc/pins.rst`` unchanged and wrote
+``doc/layout.png``.
