@@ -69,25 +69,53 @@ verdict [expr {[llength $missing] == 0}] "registers without a clk_smp arrival" [
 if {[dict size $free] == 0} { error "check_clocks: no clk_smp register found" }
 
 # UNCLOCKED REGISTERS
-# Spare flops have their clock pin tied low until a metal-only change joins
-# one to a clock, so they are the only registers that no clock reaches. They
-# are known by their names alone, by the rule of scripts/spares.py.
-set spare_prefix spare_
+# An unused spare flop has its clock pin tied low, so it is the only register
+# that no clock reaches. It counts as unused while every input sits on its
+# own cluster's tie net (spare_NNN_lo, RESET_B on spare_NNN_hi) and its output
+# reaches no other pin, the rule of scripts/spares.py. A spare flop in use is
+# an ordinary sink.
+proc unused_spare {name} {
+  if {![regexp {^(spare_[0-9]+)_} $name -> cluster]} { return 0 }
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} { continue }
+    set net [$iterm getNet]
+    switch [$mterm getIoType] {
+      INPUT {
+        set tie [expr {[$mterm getName] eq "RESET_B" ? "${cluster}_hi" : "${cluster}_lo"}]
+        if {$net eq "NULL" || [$net getName] ne $tie} { return 0 }
+      }
+      OUTPUT {
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { return 0 }
+      }
+      default { return 0 }
+    }
+  }
+  return 1
+}
+
 set clocked [dict create]
-foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] { dict set clocked [get_full_name $pin] 1 }
+set clocked_spares 0
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  dict set clocked $name 1
+  if {[string match spare_* $name]} { incr clocked_spares }
+}
 set spare_flops 0
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   if {[dict exists $clocked $name]} { continue }
-  if {[string first $spare_prefix [string map {\\ {}} $name]] == 0} {
+  if {[unused_spare [get_full_name [$pin instance]]]} {
     incr spare_flops
   } else {
     lappend unclocked $name
   }
 }
-note "$spare_flops spare flops without a clock, by the name $spare_prefix*"
-verdict [expr {[llength $unclocked] == 0}] "registers without a clock, not spares" [llength $unclocked] [lrange $unclocked 0 2]
+note "$spare_flops unused spare flops without a clock, $clocked_spares spare flops in use on a clock"
+verdict [expr {[llength $unclocked] == 0}] "registers without a clock, not unused spares" [llength $unclocked] [lrange $unclocked 0 2]
 
 # MACRO CLOCK PINS
 # Every macro pin that clk_smp reaches must be in the schedule, and every

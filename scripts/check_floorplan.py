@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import spares
 from spares import is_spare
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -581,6 +582,23 @@ def main():
     report.item("net pins", not unknown, "every net pin on a component" if not unknown
                 else f"nets name {len(unknown)} missing components, such as {sorted(unknown)[0]}")
 
+    # Spare states, from the pins of the DEF's nets
+    spare_pins = defaultdict(dict)
+    for (owner, pin), net in net_of.items():
+        if owner != "PIN" and is_spare(owner):
+            spare_pins[owner][pin] = net
+    directions = {master: {pin: entry["direction"] for pin, entry in info["pins"].items()}
+                  for master, info in masters.items()}
+    try:
+        spare_states = spares.classify({n: (c["master"], spare_pins[n]) for n, c in components.items() if is_spare(n)},
+                                       design["nets"], directions)
+        spare_error = None
+    except spares.SpareError as error:
+        spare_states, spare_error = {}, str(error)
+    unused_spares = {n for n, (state, _) in spare_states.items() if state == spares.UNUSED}
+    used_spares = spares.used_spares(spare_states)
+    odd_spares = spares.odd_spares(spare_states)
+
     # Walk back from a pin through cells that pass the signal, to a port or
     # to the first other cell; an odd number of inverters on the way counts
     # as a separate source.
@@ -617,8 +635,9 @@ def main():
 
     chains = {}
     chain_error = []
-    # Spare flops take no chain and have their scan enable tied low.
-    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"]) and not is_spare(n)}
+    # Unused spare flops take no chain and have their scan enable tied low.
+    # A spare flop in use is a chain flop like any other.
+    scan_flops = {n for n, c in components.items() if SCAN_FLOP.match(c["master"]) and n not in unused_spares}
     for index in range(int(settings["scan_chains"])):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
         members = []
@@ -642,6 +661,8 @@ def main():
         chains[index] = members
 
     def stitched():
+        if spare_error:
+            raise Failure(spare_error)
         seen = [f for members in chains.values() for f in members]
         plain = [n for n, c in components.items() if PLAIN_FLOP.match(c["master"])]
         problems = list(chain_error)
@@ -651,7 +672,9 @@ def main():
             problems.append(f"{len(scan_flops - set(seen))} scan flops outside the chains")
         if plain:
             problems.append(f"{len(plain)} flops without scan, such as {plain[0]}")
-        return not problems, (f"{len(chains)} chains hold all {len(scan_flops)} scan flops" if not problems
+        used_flops = sum(1 for f in scan_flops if is_spare(f))
+        return not problems, (f"{len(chains)} chains hold all {len(scan_flops)} scan flops "
+                              f"(spare flops in use {used_flops})" if not problems
                               else "; ".join(problems[:5]))
     check(report, "scan chains", stitched)
 
@@ -776,9 +799,23 @@ def main():
         low, high = SPARE_CLUSTERS
         ok = low <= len(cluster_cells) <= high and share <= SPARE_AREA_SHARE and not wrong
         return ok, (f"{len(cluster_cells)} clusters (bounds {low}..{high}) with {flops} flops, "
-                    f"{sum(len(v) for v in cluster_cells.values())} cells, {area:.0f} um2, {share:.2f}% of the "
+                    f"{sum(len(v) for v in cluster_cells.values())} cells ({len(used_spares)} in use), "
+                    f"{area:.0f} um2, {share:.2f}% of the "
                     f"standard cells (at most {SPARE_AREA_SHARE}%)" + (f"; {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
     check(report, "spare cells", spare_cells)
+
+    # A spare is unused, with every input on its cluster's tie net and its
+    # output open, or used, with its output on logic. Anything between is a
+    # change left half made.
+    def spare_use():
+        if spare_error:
+            raise Failure(spare_error)
+        flops = sum(1 for n in used_spares if SCAN_FLOP.match(components[n]["master"]))
+        detail = f"spare cells in use {len(used_spares)} (flops {flops}), unused {len(unused_spares)}"
+        if odd_spares:
+            detail += f", neither {len(odd_spares)}: " + "; ".join(f"{n} ({reason})" for n, reason in odd_spares[:5])
+        return not odd_spares, detail
+    check(report, "spare use", spare_use)
 
     # Each unit's cells, and the port registers along the west and east
     # edges, are served by the clusters nearest to them.

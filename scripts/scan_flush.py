@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-from spares import is_spare
+import spares
 
 CHAINS = 16
 MARGIN = 8
@@ -24,20 +24,27 @@ def net_name(text):
 class Netlist:
     def __init__(self, path):
         text = Path(path).read_text()
+        cells, _, connections = spares.read_netlist(text)
+        self.spare_states = spares.netlist_states(cells, connections)
         self.alias = {}
         self.loads = {}
         self.scan_flops = 0
         self.spare_flops = 0
+        self.used_spare_flops = []
         self.plain_flops = []
         for kind, name, body in INSTANCE.findall(text):
             if kind in ("module", "input", "output", "wire", "assign"):
                 continue
             pins = {pin: net_name(net) for pin, net in PIN.findall(body) if net.strip()}
-            # Spare flops take no chain until a metal-only change uses them.
-            if "SCD" in pins and is_spare(name):
+            # Only an unused spare flop stays off the chains. A used one, or
+            # one that is neither, is a chain flop like any other.
+            state = self.spare_states.get(net_name(name), (None,))[0]
+            if "SCD" in pins and state == spares.UNUSED:
                 self.spare_flops += 1
             elif "SCD" in pins:
                 self.scan_flops += 1
+                if state == spares.USED:
+                    self.used_spare_flops.append(net_name(name))
             elif "CLK" in pins and ("Q" in pins or "Q_N" in pins):
                 self.plain_flops.append(net_name(name))
             for pin, net in pins.items():
@@ -108,7 +115,10 @@ def trace_chain(netlist, chain, classes):
 
 
 def prepare(arguments):
-    netlist = Netlist(arguments.netlist)
+    try:
+        netlist = Netlist(arguments.netlist)
+    except spares.SpareError as error:
+        sys.exit(f"scan flush: {error}")
     if netlist.scan_flops == 0:
         sys.exit(f"scan flush: {arguments.netlist} holds no scan flop")
 
@@ -131,8 +141,10 @@ def prepare(arguments):
         longest = max(longest, len(flops))
         rows.append(f"{chain}\t{len(flops)}\t{inversions}\t{flops[0]} .. {flops[-1]}")
     (folder / "chains.tsv").write_text("chain\tlength\tinversions\tflops\n" + "\n".join(rows) + "\n")
+    for name, reason in spares.odd_spares(netlist.spare_states):
+        print(f"scan flush: {name} is neither a used nor an unused spare: {reason}")
     print(f"scan flush: {on_chains} of {netlist.scan_flops} scan flops on traced chains, longest {longest}, "
-          f"{netlist.spare_flops} spare flops off the chains")
+          f"spare flops in use {len(netlist.used_spare_flops)}, unused spare flops off the chains {netlist.spare_flops}")
 
     # A chain that could not be traced may be up to every flop long.
     if on_chains < netlist.scan_flops:
