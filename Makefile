@@ -21,6 +21,7 @@ FLOW_SETTINGS := flow/settings.tcl
 RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_LIST)))
 
 include tools/tools.mk
+include eco/eco.mk
 
 .PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x reset-x-damaged early ci signoff clean FORCE
 .DELETE_ON_ERROR:
