@@ -18,7 +18,8 @@ rst_smp_n                    in   async                sample-domain reset, acti
 adc_data[13:0]               in   clk_smp   6.35 ns    ADC sample, two's complement
 adc_ovr                      in   clk_smp   6.35 ns    ADC overrange
 adc_atten[4:0]               out  clk_smp   6.35 ns    attenuator step
-adc_blank                    out  clk_smp   6.35 ns    high in the cycle the attenuation changes
+adc_blank                    out  clk_smp   6.35 ns    high in the cycle the attenuation changes,
+                                                       and in the next with ``GAIN.settle``
 pps_in                       in   async                GPS pulse per second
 clk_fab                      in             16 ns      host fabric clock
 rst_fab_n                    in   async                fabric-domain reset, active low
@@ -60,6 +61,13 @@ the decay count, and a step down that was due at the edge after it does not
 come. It never steps the attenuation up and is not counted in ``ADC_OVR``.
 The exact cycles are in the specification, sections Decay count and
 Headroom.
+
+From release 2.3, ``GAIN.settle`` at 1 keeps ``adc_blank`` high for one more
+cycle after each change of ``adc_atten``, so steps in consecutive cycles
+give one unbroken strobe. At 0, its default, the ADC port behaves exactly as
+in release 2.2. ``rst_smp_n`` clears the working copy of the field until the
+settings are reloaded, and no step from before the reset is blanked after
+it. The exact rule is in the specification, section Settle.
 
 Range output
 ------------

@@ -70,7 +70,7 @@ address        name             acc  default      content
 0x0103         PPS_TOL          RW   256          bits 15:0 accepted deviation in cycles
 0x0104         EXCISION         RW   0x00000144   bits 3:0 ASHIFT, 7:4 TH, 8 BLANK_EN
 0x0105         GAIN             RW   0x00011410   bits 7:0 hold, 12:8 decay, 16 enable,
-                                                  21:20 headroom
+                                                  21:20 headroom, 24 settle
 0x0180         STATUS           R    0            bit 0 time valid, bit 1 settings loaded,
                                                   bit 8 + s lane ``s`` busy (sweeping, or holding
                                                   samples that the channelizer has not taken),
@@ -97,7 +97,11 @@ slot registers lie in 0x0200 to 0x0253. Slot addresses of absent lanes
 ``GAIN.enable`` at 0 the attenuation stays at 0. ``GAIN.headroom`` holds the
 attenuation while samples are near full scale, as the specification
 defines in its section Headroom. At 0, its default, the loop behaves as it
-did before the field was added in release 1.2.
+did before the field was added in release 1.2. ``GAIN.settle`` keeps
+``adc_blank`` high for one more cycle after each change of the attenuation,
+as the specification defines in its section Settle. It is added in release
+2.3, and releases up to 2.2 read bit 24 as 0. At 0, its default, the block
+behaves at every port as release 2.2.
 
 Status registers 0x0180 to 0x0184 and 0x0186 are kept in ``clk_smp`` and
 copied to the ring side continuously through a second handshake, so a read

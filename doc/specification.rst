@@ -554,7 +554,8 @@ Gain loop and blanking strobe
 near-full sample (see Headroom) it steps down by one, down to 0. A change
 of ``adc_atten`` leaves the block two edges after the edge that samples
 ``adc_ovr`` high, within the requirement of four cycles.
-``adc_blank`` is high in the cycle in which ``adc_atten`` changes. During
+``adc_blank`` is high in the cycle in which ``adc_atten`` changes, and with
+``GAIN.settle`` in the cycle after it as well (see Settle). During
 ``rst_smp_n`` both outputs are 0.
 
 The two edges come from the port registers at both ends of the loop. Every
@@ -631,6 +632,49 @@ across the write. ``rst_ring_n`` sets the ring-side field to 0 and leaves
 the working copy. ``rst_smp_n`` sets the working copy to 0, and the reload
 that follows copies the ring-side field again.
 
+Settle
+~~~~~~
+
+From release 2.3, ``GAIN.settle`` (``s``, bit 24) stretches the blanking
+strobe by one cycle after every change of the attenuation. Releases up to
+2.2 have no such field and read bit 24 as 0.
+
+We write ``c(n)`` for "``adc_atten`` after edge ``n`` differs from
+``adc_atten`` after edge ``n - 1``" and ``s(n)`` for the working ``s`` at
+edge ``n``, which is the value the ``clk_smp`` copy holds in the cycle
+before ``n``. After every edge ``n`` out of reset::
+
+    adc_blank = c(n) or (s(n) and c(n - 1))
+
+A step that leaves at ``E2`` in the gain loop table therefore keeps
+``adc_blank`` high after ``E2 + 1`` as well when ``s`` is 1 at that edge.
+Steps in consecutive cycles, or two cycles apart, give one unbroken strobe
+that ends one cycle after the last change. With ``s = 0`` the block behaves
+at every port as release 2.2, cycle for cycle, and only the read-back of
+bit 24 differs.
+
+====== ==============================================================
+edge   event
+====== ==============================================================
+E1     the attenuation register steps
+E2     ``adc_atten`` changes and ``adc_blank`` rises
+E2 + 1 ``adc_blank`` stays high if ``s`` is 1 at this edge, and falls
+       otherwise unless ``adc_atten`` changes again
+====== ==============================================================
+
+The field follows ``h`` in every rule. The working ``s`` sits in the
+``clk_smp`` copy of ``GAIN`` behind the settings clock gate, and a write
+applies from the cycle in which the working copy changes. The working value
+at the edge that loads the ``adc_blank`` port register decides the extra
+cycle, whatever it was when the step left.
+
+* ``rst_ring_n`` sets the ring-side field to 0 and leaves the working copy.
+* ``rst_smp_n`` sets the working copy to 0, and the reload that follows
+  copies the ring-side field again. ``adc_blank`` is 0 during the reset and
+  at the first edges after it, and no step from before the reset gives an
+  extra cycle after it. A step that leaves before the reload has copied
+  ``GAIN`` is blanked for one cycle only.
+
 Clock gating and scan
 ---------------------
 
@@ -647,7 +691,7 @@ staging word of a lane          48      32      the lane's write of that word
 CIC comb value of a lane        1       92      comb load or comb step
 CIC comb delays of a lane       1       368     comb step outside the load cycle
 output FIFO word                32      36      the accepted write of that word
-global and slot settings        1       668     any global or slot settings write
+global and slot settings        1       669     any global or slot settings write
 =============================== ======= ======= =====================================
 
 Each of these gates takes the ungated ``clk_smp``. A gate inside a lane
