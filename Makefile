@@ -23,7 +23,7 @@ RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_L
 include tools/tools.mk
 include eco/eco.mk
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x reset-x-damaged early ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x reset-x-damaged early ci signoff signoff-2.2 signoff-2.3 clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -145,23 +145,36 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# CI runs the bench, mutants and coverage, the four-state reset check, the
-# staging occupancy check, the flow to the GDS, the early sign-off on the placed DEF, the floorplan and
-# scan check, the proof of the routed netlist, the scan flush, the hold and
-# clock checks, and the sign-off's layout checks.
-ci: bench reset-x synth gds early check-floorplan
-	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
-	$(MAKE) staging-bound staging-bound-damaged
+# CI builds release 2.2 to the GDS and runs its early sign-off, floorplan
+# check and netlist proofs, then makes the GAIN.settle ECO on it: the
+# patched bench, mutants and coverage, both ECO proofs, the own checks of
+# the ECO layout and the sign-off's layout checks on it.
+ci: synth gds early check-floorplan
 	$(MAKE) equivalence
-	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
-	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
-	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
-	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,slack,electrical,clocks --out $(BUILD)/signoff_layout
+	$(MAKE) settle-bench
+	$(MAKE) settle-gds settle-placed
+	$(MAKE) settle-equivalence
+	$(MAKE) settle-checks
+	signoff run $(SETTLE_CONFIG) --only routing,antenna,slack,electrical,clocks,frozen --out $(SETTLE_DIR)/signoff_layout
 
-# The whole sign-off, then the project's own checks of what it does not
-# measure. A miss of an own check passes only while tb/pending lists it.
-# SIGNOFF_FLAGS can add --record or --release.
-signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
+# The whole sign-off of a release, then the project's own checks of what it
+# does not measure. A miss of an own check passes only while tb/pending
+# lists it. SIGNOFF_FLAGS can add --record or --release. Release 2.3 is
+# the GAIN.settle ECO on release 2.2's layout; signoff-2.2 signs off
+# release 2.2 itself.
+SIGNOFF_RELEASE ?= 2.3
+
+signoff: signoff-$(SIGNOFF_RELEASE)
+
+signoff-2.3: $(NETLIST) $(PNR_DIR)/$(TOP).def settle-gds settle-placed settle-synth
+	signoff run $(SETTLE_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) check-floorplan
+	$(MAKE) staging-bound staging-bound-damaged FILE_LIST=$(SETTLE_FILE_LIST)
+	$(MAKE) settle-equivalence
+	$(MAKE) settle-checks
+	$(MAKE) settle-views
+
+signoff-2.2: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-x check-floorplan
 	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)

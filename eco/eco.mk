@@ -166,13 +166,14 @@ settle-views: $(SETTLE_ODB) $(SETTLE_GDS)
 	$(MAKE) --no-print-directory $(SETTLE_MADE) check-views $(SETTLE_CHECK_VARS)
 
 # PICTURE, PIN TABLE AND INTEGRATION FIGURES OF THE ECO LAYOUT
+# The picture shows the rerouted nets and the spares in use.
 SETTLE_PICTURE := $(SETTLE_DIR)/$(TOP).png
 
 .PHONY: settle-picture settle-pin-table settle-integration-figures
 
 settle-picture: $(SETTLE_DEF)
-	BUILD_DIR=$(PNR_DIR) DEF_IN=$(SETTLE_DEF) PICTURE=$(SETTLE_PICTURE) QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(SETTLE_PNR)/picture.log 2>&1 \
+	BUILD_DIR=$(PNR_DIR) DEF_IN=$(SETTLE_DEF) ROUTE_NETS=$(SETTLE_ROUTE_NETS) PICTURE=$(SETTLE_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit eco/picture.tcl > $(SETTLE_PNR)/picture.log 2>&1 \
 	  || { tail -n 20 $(SETTLE_PNR)/picture.log; exit 1; }
 
 settle-pin-table:
@@ -181,3 +182,10 @@ settle-pin-table:
 settle-integration-figures:
 	$(MAKE) --no-print-directory $(SETTLE_MADE) integration-figures $(SETTLE_CHECK_VARS) \
 	  SIGNOFF_RUN="$(SIGNOFF_RUN)"
+
+# The -o options that keep every ECO file as it stands, for the sign-off's
+# faults.
+.PHONY: settle-made
+
+settle-made:
+	@echo $(SETTLE_MADE) -o $(SETTLE_CONNECTIONS) -o $(SETTLE_PATCHED) -o $(SETTLE_SCRATCH)

@@ -121,6 +121,105 @@ max = 0
 figure = "nets_rerouted"
 max = 94
 
+# FAULTS
+# One fault for each own check of the ECO layout. The build is over 3 GB,
+# so every large built file that a check reads is listed under needs.
+# Commands that take a thread count are given one, because the faults run
+# four at a time. make settle-made names every ECO file, so that a check
+# takes it as it stands.
+[[fault]]
+name = "upsized_nand"
+build = "sed -i 's/ sky130_fd_sc_hd__nand2_1 / sky130_fd_sc_hd__nand2_8 /' build/eco/pnr/buea_crx.def"
+command = "python3 scripts/check_floorplan.py --stage final build/eco/pnr/buea_crx.def"
+says = "FAIL utilization"
+needs = ["build/eco/pnr/buea_crx.def"]
+
+# A spare that reads logic but drives nothing is neither used nor unused.
+[[fault]]
+name = "half_joined_spare"
+build = "perl -pi -e 's/ \\( spare_114_nand2_2 Y \\)//' build/eco/pnr/buea_crx.def"
+command = "python3 scripts/check_floorplan.py --stage final build/eco/pnr/buea_crx.def"
+says = "FAIL spare use"
+needs = ["build/eco/pnr/buea_crx.def"]
+
+# A delay in front of one SRAM clock pin moves that pin off its plan.
+[[fault]]
+name = "late_coefficient_clock"
+build = "make fault-sram-clock-delay FINAL_ODB=build/eco/pnr/9_settle.odb THREADS=1"
+command = "make -o build/eco/pnr/9_settle.odb check-clocks FINAL_ODB=build/eco/pnr/9_settle.odb CLOCKS_DIR=build/eco/clocks VIEW_CORNERS=ff_n40C_1v95 THREADS=1"
+says = "FAIL  ff_n40C_1v95  u_chan.u_mac.u_coef clk0"
+needs = ["build/eco/pnr/9_settle.odb"]
+
+[[fault]]
+name = "renamed_hold_buffers"
+build = "sed -i 's/^    - hold/    - hold_buffer_/' build/eco/pnr/buea_crx.def"
+command = "make -o build/eco/pnr/buea_crx.def check-hold FINAL_DEF=build/eco/pnr/buea_crx.def"
+says = "FAIL  hold buffers by name 0,"
+needs = ["build/eco/pnr/buea_crx.def", "build/pnr/5_cts.log", "build/pnr/8_eco.log"]
+
+# The routed ECO netlist is proved against the placed one by register
+# names. A swapped gate leaves a register whose data differs.
+[[fault]]
+name = "swapped_routed_gate"
+build = "sed -i '0,/ sky130_fd_sc_hd__nand2_1 /s// sky130_fd_sc_hd__nor2_1 /' build/eco/pnr/buea_crx.v"
+command = "make $(make -s settle-made) settle-equivalence-routed THREADS=1"
+says = "FAIL  equivalence in build/eco/eq/routed: not proved"
+needs = ["build/eco/pnr/buea_crx.v", "build/eco/placed.v"]
+
+# A used spare left out of the routed netlist, as a rule by name alone
+# would leave it, must fail the proof.
+[[fault]]
+name = "used_spare_left_out"
+build = '''perl -ni -e '$skip = 1 if /^ *sky130_fd_sc_hd__sdfrtp_1 spare_108_sdfrtp_1 /; print unless $skip; $skip = 0 if $skip && /\);\s*$/' build/eco/pnr/buea_crx.v'''
+command = "make $(make -s settle-made) settle-equivalence-routed THREADS=1"
+says = "FAIL  equivalence in build/eco/eq/routed: not proved"
+needs = ["build/eco/pnr/buea_crx.v", "build/eco/placed.v"]
+
+# The same spare flop left out breaks its chain in the scan flush.
+[[fault]]
+name = "used_spare_off_chain"
+build = '''perl -ni -e '$skip = 1 if /^ *sky130_fd_sc_hd__sdfrtp_1 spare_108_sdfrtp_1 /; print unless $skip; $skip = 0 if $skip && /\);\s*$/' build/eco/pnr/buea_crx.v'''
+command = "make $(make -s settle-made) scan-flush SCAN_FLUSH_NETLIST=build/eco/pnr/buea_crx.v SCAN_FLUSH_DIR=build/eco/scan_flush THREADS=1"
+says = "FAIL"
+needs = ["build/eco/pnr/buea_crx.v"]
+
+# The placed ECO netlist with the working copy's mux inputs swapped no
+# longer equals the patched RTL.
+[[fault]]
+name = "swapped_settle_mux"
+build = '''perl -0pi -e 's/(spare_134_mux2_2 \(\.A0\()([^)]*)(\),\s*\.A1\()([^)]*)(\))/$1$4$3$2$5/' build/eco/placed.v'''
+command = "make $(make -s settle-made) settle-equivalence-placed THREADS=1"
+says = "FAIL  equivalence in build/eco/eq: not proved"
+needs = ["build/eco/placed.v", "build/eco/synth/buea_crx.v"]
+
+[[fault]]
+name = "open_scan_enable"
+build = "sed -i '0,/[.]SCE([^)]*)/s//.SCE()/' build/eco/pnr/buea_crx.v"
+command = "make $(make -s settle-made) scan-flush SCAN_FLUSH_NETLIST=build/eco/pnr/buea_crx.v SCAN_FLUSH_DIR=build/eco/scan_flush THREADS=1"
+says = "no match FAIL"
+needs = ["build/eco/pnr/buea_crx.v"]
+
+# A violation of the scratch session that touches a rerouted net stops
+# the splice.
+[[fault]]
+name = "rerouted_net_violation"
+build = "printf 'violation type: Metal Spacing\\n\\tsrcs: net:settle_adc_nor net:u_adc.blank_settle\\n\\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer met2\\n' >> build/eco/pnr/reports/scratch_drc.rpt"
+command = "python3 eco/splice.py build/eco/pnr/9_patched.def build/eco/pnr/9_scratch.def build/eco/pnr/route_nets.txt build/eco/pnr/reports/scratch_drc.rpt build/eco/fault.def"
+says = "splice: Metal Spacing of the rerouted wiring"
+needs = ["build/eco/pnr/9_patched.def", "build/eco/pnr/9_scratch.def"]
+
+[[fault]]
+name = "antenna_left"
+build = "sed -i 's/Found 0 net violations/Found 2 net violations/' build/eco/pnr/9_scratch.log"
+command = "python3 eco/antennas.py build/eco/pnr/9_scratch.log build/eco/pnr/reports/scratch_antenna.rpt"
+says = "antennas: FAIL 2 nets"
+
+[[fault]]
+name = "unreset_attenuator"
+patch = "tests/faults/unreset_attenuator.patch"
+command = "make settle-src && make reset-x FILE_LIST=build/eco/files.f RESET_X_DIR=build/eco/reset_x"
+says = "adc_atten=xxxxx"
+
 # BENCHES
 # The main bench keeps to the ports, so that it also runs on the netlists. This
 # one adds a check bound into every clock gate cell. A gated clock must stay
