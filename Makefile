@@ -161,12 +161,13 @@ ci: synth gds early check-floorplan
 # does not measure. A miss of an own check passes only while tb/pending
 # lists it. SIGNOFF_FLAGS can add --record or --release. Release 2.3 is
 # the GAIN.settle ECO on release 2.2's layout; signoff-2.2 signs off
-# release 2.2 itself.
+# release 2.2 itself. The ECO's final database and routed netlist are built
+# ahead of the sign-off, whose faults copy them.
 SIGNOFF_RELEASE ?= 2.3
 
 signoff: signoff-$(SIGNOFF_RELEASE)
 
-signoff-2.3: $(NETLIST) $(PNR_DIR)/$(TOP).def settle-gds settle-placed settle-synth
+signoff-2.3: $(NETLIST) $(PNR_DIR)/$(TOP).def settle-layout settle-gds settle-placed settle-synth
 	signoff run $(SETTLE_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan
 	$(MAKE) staging-bound staging-bound-damaged FILE_LIST=$(SETTLE_FILE_LIST)
