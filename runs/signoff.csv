@@ -96,3 +96,24 @@ buea_crx6sp,setup_slack_ns,0.387592
 buea_crx6sp,synth_cells,94201
 buea_crx6sp,timed_endpoints,105006
 buea_crx6sp,wire_length_um,5.36851e+06
+buea_crx6sp-settle,bench_block_cycles,406
+buea_crx6sp-settle,bench_drain_cycles,9363
+buea_crx6sp-settle,bench_holdoff_dropped,5232
+buea_crx6sp-settle,bench_hunt_blanks_h0,28
+buea_crx6sp-settle,bench_hunt_blanks_h1,0
+buea_crx6sp-settle,bench_hunt_blanks_h2,0
+buea_crx6sp-settle,bench_hunt_blanks_h3,0
+buea_crx6sp-settle,cell_area_um2,1.34736e+06
+buea_crx6sp-settle,core_area_um2,5.75478e+06
+buea_crx6sp-settle,die_area_um2,5.88855e+06
+buea_crx6sp-settle,die_aspect_ratio,1.4
+buea_crx6sp-settle,excepted_endpoints,898
+buea_crx6sp-settle,exceptions,25
+buea_crx6sp-settle,hold_slack_ns,0.120467
+buea_crx6sp-settle,max_delays_ns,9.76562
+buea_crx6sp-settle,period_ns,9.76562
+buea_crx6sp-settle,power_mw,218.905
+buea_crx6sp-settle,setup_slack_ns,0.386911
+buea_crx6sp-settle,synth_cells,93004
+buea_crx6sp-settle,timed_endpoints,105021
+buea_crx6sp-settle,wire_length_um,5.37293e+06
