@@ -8,7 +8,8 @@ check that covers it now. Rows 1 to 16 were worked on the plan with six
 lanes, and their failing cases keep the six-lane figures. Rows 10 to 14 come
 from a second reading of the plan. Row 17 comes from the lane count that the
 first synthesis set, which changed the memories and the floorplan. Rows 18
-to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
+to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2, and
+rows 31 to 36 from the review of the ``GAIN.settle`` ECO of release 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -379,3 +380,78 @@ to 21 come from the review of the ``GAIN.headroom`` ECO of release 1.2.
        the placed and final layouts of release 2.2, so the ECO round kept
        them fixed. The scan flush of the final netlist traces all 23,967 scan
        flops on the chains and leaves the 58 spare flops off them.
+   * - 31
+     - Used spare flops fail the scan checks and the chain balance. The scan
+       flush and the floorplan check dropped every ``spare_*`` flop from the
+       expected set but traced any ``SCD``, so 23,970 traced flops against
+       23,967 expected would fail both. The ``clk_smp`` chains hold 1,637
+       or 1,638 flops, and a flop added to a 1,638 chain, or both to one
+       chain, breaks the spread of one.
+     - high
+     - Both checks leave out only unused spares. The two ``clk_smp`` flops
+       join chains 8 and 10, both of 1,637, and the ``clk_ring`` flop chain
+       15.
+     - The scan flush of the routed ECO netlist (17 passed, 23,970 flops)
+       and the floorplan check's scan items (``clk_smp`` chains of 1,637 to
+       1,638). The faults used_spare_off_chain and open_scan_enable.
+   * - 32
+     - The proofs have no netlist with the change in it. Release 2.3 places
+       nothing, so the placed netlist is release 2.2's, which differs from
+       the patched RTL at the ``adc_blank`` port register once ``settle`` is
+       1, and the by-name proof of placed against routed finds three
+       unmatched registers.
+     - high
+     - The connection list is also applied, unrouted, to release 2.2's
+       placed database. The patched RTL is proved against that netlist, and
+       it against the routed ECO netlist by register names.
+     - ``make settle-equivalence``: both EQUIVALENT. The faults
+       used_spare_left_out (a used spare left out of the routed netlist),
+       swapped_settle_mux and swapped_routed_gate.
+   * - 33
+     - Holding every other net blocks the spares' pins and drops the
+       trunks' spacing. Logic was routed over the open spare outputs, so a
+       held met1 wire can shut a pin in, and held trunk copies lose the
+       ``clock_top`` rule's double spacing. Release 2.2 has 20 ps left at
+       ``u_range.g_buffer[5]``.
+     - high
+     - 39 held nets with met1 within 1 um of a used spare pin are freed and
+       routed again. The held ``clock_top`` copies are widened by the rule's
+       extra 0.3 um on met3 and met4. The ``nets_rerouted`` goal is 94, the
+       changed and freed nets of the first ECO layout.
+     - The clock check on the ECO layout (SRAM offsets within 0.129 ns of
+       plan, ``clk_smp`` insertion 3.907 ns and skew 0.439 ns at ss against
+       3.907 and 0.438 ns), the sign-off's ``frozen`` check (88 nets
+       rerouted) and its routing check.
+   * - 34
+     - Antennas cannot be repaired with diodes in a metal-only change. The
+       flow's ECO round calls diode repair, which adds cells and fails
+       ``cells_added`` and ``base_layers``.
+     - medium
+     - No diode repair. Repeaters (three ``buf_4`` spares) keep the long
+       runs short, the router's layer jumpers mend the rest, and the scratch
+       session's antenna check must find nothing before the splice.
+     - ``eco/antennas.py`` on the scratch session (0 nets, 0 pins, 6
+       jumpers) with its fault antenna_left, and the sign-off's antenna and
+       DRC checks on the ECO layout.
+   * - 35
+     - A leaf near the new flop may be a gated one. Near the ADC interface
+       most ``clk_smp`` leaves are behind lane, word or comb gates, and
+       ``u_adc.blank_settle`` on lane 0's gated leaf would never give the
+       extra cycle with lane 0 idle.
+     - medium
+     - Each new flop takes the clock leaf, reset net and scan enable of its
+       functional neighbour (``u_adc.atten_changed``,
+       ``u_cfg.gain_headroom[0]``, ``u_map.gain_headroom[0]``).
+     - The sign-off's gate-level runs of the bench on the final ECO netlist
+       (the gain run among them, from four start states), the proof of the
+       patched RTL against the placed ECO netlist, in which the flop's
+       clock is the neighbour's, and the clock check.
+   * - 36
+     - An existing run writes bit 24. The register-map run writes all ones
+       to ``GAIN`` and expects the writable mask ``0x00311FFF``, so with bit
+       24 writable it fails, and it leaves ``settle`` at 1.
+     - low
+     - The bench patch sets the mask to ``0x01311FFF``, and the run writes
+       ``settle`` back to 0.
+     - The register-map run on the patched RTL, in the sign-off's bench and
+       gate-level runs.

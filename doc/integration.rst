@@ -282,28 +282,36 @@ lists the grid point of every cluster, and the database gives each spare's
 place (``[$block findInst spare_042_nand2_2]`` and its ``getBBox``). A change
 of about 20 gates and two flops finds its three clusters within 167 um and its
 two flops within 296 um for 99% of the cells (Buea-CRX floorplan, section
-Reach of a change). The change is made as follows:
+Reach of a change).
 
-* Pick the clusters nearest the change and lift dont_touch on each spare that
-  is used. Unused spares keep it.
+Release 2.3 is the first such change (GAIN.settle ECO), with 17 spare gates
+and 3 spare flops of eight clusters. It is made as follows, by the scripts in
+``eco/``:
+
+* Map the change onto the spare mix and name every signal it reads by the
+  cell pin that drives it, or by the register input that reads it.
+* For each new cell, take the free spare of its type nearest the cells it
+  joins. A spare is free while every input is on its cluster's tie net and
+  its output drives nothing. dont_touch is lifted for each connection and
+  set again.
 * Disconnect every used input from the tie net and connect it to its logic
-  net. Outputs are open until the change connects them.
-* A spare flop takes ``CLK`` from a leaf net near it of the clock that the
-  change needs (``clk_smp``, ``clk_fab`` or ``clk_ring``), and ``RESET_B``
-  from that domain's synchronized reset (the output of ``u_rst_smp``,
-  ``u_rst_fab`` or ``u_rst_ring``, or a buffer of it). ``SCE`` stays on the
-  low tie net, so the flop stays off the scan chains.
+  net.
+* A spare flop takes ``CLK``, ``RESET_B`` and ``SCE`` from the register
+  beside it in function. A leaf behind a lane, word or comb gate would
+  clock it only while that gate opens. It joins a scan chain of its domain
+  ahead of the nearest chain flop, in a chain of the domain's shorter
+  length.
+* Route again only the nets whose pins changed and the held nets with met1
+  within 1 um of a used spare pin, in a scratch session from the DEF with
+  every other net held as special wiring, and splice their wiring into the
+  patched DEF. The held ``clock_top`` trunks keep the rule's extra spacing.
+* Mend antennas in metal alone, with repeaters and the router's layer
+  jumpers, and check them before the splice. Diode repair adds cells.
 
-The edits are routed in one incremental round:
-
-1. ``global_route -start_incremental``
-2. the edits above
-3. ``odb::dbWire_destroy`` on the wire of every net that was touched
-4. ``global_route -end_incremental``
-5. ``detailed_route``, then fill
-
-No cell moves, and the ECO round of the flow keeps every fixed cell, the
-spares among them, where it stands.
+The same connection list on the placed database gives the netlist that the
+patched RTL is proved against, and the routed netlist is proved against it
+by register names. Every own check leaves out only unused spares, so a used
+spare is logic to all of them.
 
 Open items
 ----------
@@ -313,9 +321,6 @@ Open items
 * The IR drop was measured with every strap end ideal. A drop with the chip's
   ring, or with one edge fed, has not been run.
 * The views were read back only by the router's timer, which wrote them.
-* The netlist proofs leave out every cell named ``spare_`` and stop when one
-  shares a net with other logic, which every used spare does. How the proofs
-  of a metal-only change treat the used spares is not settled.
 * Global routing of the final layout leaves 1 track of overflow on one gcell
   edge, at (511, 1504) um in the west strip beside slot N1, which detailed
   routing clears.

@@ -310,3 +310,13 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 1.347
      - spares_2_2.rst
+   * - release 2.3, first ECO layout (``GAIN.settle``)
+     - ``ed399ef``
+     - ECO layout, proofs, own checks, sign-off subsets
+     - +0.387 (ss)
+     - 0
+     - +0.120 (ff)
+     - ``-``
+     - 0
+     - 1.347
+     - release_2_3.rst
