@@ -121,5 +121,5 @@ setup slack          +0.388 ns      +0.387 ns
 hold slack           +0.120 ns      +0.120 ns
 power, workload, tt  218.89 mW      218.91 mW
 cell area            1.347 mm2      1.347 mm2
-wire length          5.373 m        5.373 m
+wire length          5.369 m        5.373 m
 ==================== ============== ==============
