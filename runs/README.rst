@@ -320,3 +320,23 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 1.347
      - release_2_3.rst
+   * - release 2.3, ``--record``
+     - ``ed399ef``
+     - GDS, sign-off (5 faults without the ECO's final database)
+     - +0.387 (ss)
+     - 0
+     - +0.120 (ff)
+     - ``-``
+     - 0
+     - 1.347
+     - release_2_3.rst
+   * - release 2.3, ``--release``
+     - ``9e35a5e``
+     - GDS, sign-off, own checks, views
+     - +0.387 (ss)
+     - 0
+     - +0.120 (ff)
+     - ``-``
+     - 0
+     - 1.347
+     - release_2_3.rst

@@ -123,3 +123,33 @@ power, workload, tt  218.89 mW      218.91 mW
 cell area            1.347 mm2      1.347 mm2
 wire length          5.369 m        5.373 m
 ==================== ============== ==============
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in a clean clone of
+``9e35a5e``, with ``build/`` empty and an empty environment and ``HOME``,
+rebuilt release 2.2 and the ECO to the same two final DEFs and gave, in
+52 min::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2469 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 152 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS buea_crx6sp-settle: 32 passed; not applicable: rebuilt, levels
+
+Every own check that follows it passed: the floorplan check of release
+2.2's placed layout, the staging occupancy check on the patched RTL (at
+most 39 of 42 words) and its damaged run, both ECO proofs (EQUIVALENT in
+159 s and 2 s, 2,338 unused spares left out and 20 used ones kept),
+``RESETX PASS``, the floorplan check of the ECO layout (0 failed, 20 spares
+in use), the scan flush (17 passed, 23,970 flops), the hold-buffer share
+(0.25%), the clock check (0 failed at ss, tt and ff, insertion 3.907 ns and
+skew 0.439 ns at ss), and the hand-off views, written at three corners and
+read back with 0 failed. ``make settle-integration-figures`` on that build
+wrote the integration notes' figures, and ``make settle-pin-table`` left
+the pin table as it was.
+
+``.ci/run`` passed in clean clones of ``ed399ef`` (1976 s, beside the record
+run) and ``a01644a`` (1758 s, beside the release run).
