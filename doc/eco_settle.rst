@@ -49,22 +49,22 @@ same list applies to the placed and to the routed database. The functions of
 those taps were read off the netlist and are proved by the equivalence checks
 below.
 
-=============== ===================== ==========================================
-tap             pin                   signal
-=============== ===================== ==========================================
-write_gain      ``_108731_/X``        a ring write to ``GAIN`` (0x0105)
-write_data_24   ``u_ring.hold[8]/Q``  ``write_data[24]``
-read_gain       ``_074027_/Y``        the ring address is 0x0105
-read_byte_3     ``_073840_/Y``        the read word's top byte goes out this edge
-read_old        ``ring_out_data[0]/D`` release 2.2's next ``ring_out_data[0]``
-reload_gain     ``_080086_/Y``        the reload is at group 0, item 3 (``GAIN``)
-reload_idle     ``rebuffer15359/X``   low when a reload word is launched
-reload_old      ``settings_data[24]/D`` release 2.2's next ``settings_data[24]``
-held_data_24    ``u_cfg.held_data[24]/Q`` the held settings word, bit 24
-load_gain_n     ``_117342_/Y``        low when ``clk_smp`` applies ``GAIN``
-atten_changed   ``u_adc.atten_changed/Q`` the attenuator stepped
-adc_old         ``adc_blank/D``       release 2.2's next ``adc_blank``
-=============== ===================== ==========================================
+============= ========================= ===========================================
+tap           pin                       signal
+============= ========================= ===========================================
+write_gain    ``_108731_/X``            a ring write to ``GAIN`` (0x0105)
+write_data_24 ``u_ring.hold[8]/Q``      ``write_data[24]``
+read_gain     ``_074027_/Y``            the ring address is 0x0105
+read_byte_3   ``_073840_/Y``            the read word's top byte goes out this edge
+read_old      ``ring_out_data[0]/D``    release 2.2's next ``ring_out_data[0]``
+reload_gain   ``_080086_/Y``            the reload is at group 0, item 3 (``GAIN``)
+reload_idle   ``rebuffer15359/X``       low when a reload word is launched
+reload_old    ``settings_data[24]/D``   release 2.2's next ``settings_data[24]``
+held_data_24  ``u_cfg.held_data[24]/Q`` the held settings word, bit 24
+load_gain_n   ``_117342_/Y``            low when ``clk_smp`` applies ``GAIN``
+atten_changed ``u_adc.atten_changed/Q`` the attenuator stepped
+adc_old       ``adc_blank/D``           release 2.2's next ``adc_blank``
+============= ========================= ===========================================
 
 Each OR into an existing register input is exact, because the term added is
 zero whenever release 2.2's logic chose another source. At a reload of
