@@ -152,4 +152,4 @@ wrote the integration notes' figures, and ``make settle-pin-table`` left
 the pin table as it was.
 
 ``.ci/run`` passed in clean clones of ``ed399ef`` (1976 s, beside the record
-run) and ``a01644a`` (1758 s, beside the release run).
+run), ``a01644a`` (1758 s, beside the release run) and ``f43a1f8`` (1306 s).
