@@ -10,6 +10,7 @@ module adc_if #(
   input  logic [4:0]              gain_decay,
   input  logic                    gain_enable,
   input  logic [1:0]              gain_headroom,
+  input  logic                    gain_settle,
   output logic [4:0]              adc_atten,
   output logic                    adc_blank,
   output logic [LANES-1:0][13:0]  lane_sample,
@@ -64,6 +65,7 @@ module adc_if #(
   logic [4:0]  atten_state;
   logic [4:0]  atten_next;
   logic        atten_changed;
+  logic        blank_settle;
   logic [7:0]  hold_count;
   logic [30:0] quiet_count;
   logic [30:0] quiet_limit;
@@ -101,11 +103,13 @@ module adc_if #(
     if (!rst_n) begin
       atten_state <= 5'd0;
       atten_changed <= 1'b0;
+      blank_settle <= 1'b0;
       hold_count <= 8'd0;
       quiet_count <= 31'd0;
     end else begin
       atten_state <= atten_next;
       atten_changed <= atten_next != atten_state;
+      blank_settle <= atten_changed;
 
       // step up at most once in gain_hold cycles
       if (!gain_enable) begin
@@ -133,7 +137,7 @@ module adc_if #(
       adc_blank <= 1'b0;
     end else begin
       adc_atten <= atten_state;
-      adc_blank <= atten_changed;
+      adc_blank <= atten_changed || (gain_settle && blank_settle);
     end
   end
 

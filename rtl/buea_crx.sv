@@ -78,6 +78,7 @@ module buea_crx #(
   logic [4:0]             gain_decay;
   logic                   gain_enable;
   logic [1:0]             gain_headroom;
+  logic                   gain_settle;
   logic                   coef_write;
   logic [7:0]             coef_address;
   logic [17:0]            coef_data;
@@ -100,6 +101,7 @@ module buea_crx #(
     .gain_decay     (gain_decay),
     .gain_enable    (gain_enable),
     .gain_headroom  (gain_headroom),
+    .gain_settle    (gain_settle),
     .adc_atten      (adc_atten),
     .adc_blank      (adc_blank),
     .lane_sample    (lane_sample),
@@ -333,6 +335,7 @@ module buea_crx #(
     .gain_decay           (gain_decay),
     .gain_enable          (gain_enable),
     .gain_headroom        (gain_headroom),
+    .gain_settle          (gain_settle),
     .coef_write           (coef_write),
     .coef_address         (coef_address),
     .coef_data            (coef_data),

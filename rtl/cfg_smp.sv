@@ -30,6 +30,7 @@ module cfg_smp #(
   output logic [4:0]             gain_decay,
   output logic                   gain_enable,
   output logic [1:0]             gain_headroom,
+  output logic                   gain_settle,
   output logic                   coef_write,
   output logic [7:0]             coef_address,
   output logic [17:0]            coef_data,
@@ -161,6 +162,7 @@ module cfg_smp #(
       gain_decay <= 5'h14;
       gain_enable <= 1'b1;
       gain_headroom <= 2'd0;
+      gain_settle <= 1'b0;
     end else begin
       if (apply_global && held_address[2:0] == 3'd2) begin
         pps_period <= held_data[26:0];
@@ -178,6 +180,7 @@ module cfg_smp #(
         gain_decay <= held_data[12:8];
         gain_enable <= held_data[16];
         gain_headroom <= held_data[21:20];
+        gain_settle <= held_data[24];
       end
     end
   end

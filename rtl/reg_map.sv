@@ -96,6 +96,7 @@ module reg_map #(
   logic [4:0]             gain_decay;
   logic                   gain_enable;
   logic [1:0]             gain_headroom;
+  logic                   gain_settle;
   logic [LANES-1:0]       slot_armed;
   logic [LANES-1:0][7:0]  slot_length;
   logic [LANES-1:0][26:0] slot_start;
@@ -113,6 +114,7 @@ module reg_map #(
       gain_decay <= 5'h14;
       gain_enable <= 1'b1;
       gain_headroom <= 2'd0;
+      gain_settle <= 1'b0;
     end else begin
       if (write_pps_period) begin
         pps_period <= write_data[26:0];
@@ -130,6 +132,7 @@ module reg_map #(
         gain_decay <= write_data[12:8];
         gain_enable <= write_data[16];
         gain_headroom <= write_data[21:20];
+        gain_settle <= write_data[24];
       end
     end
   end
@@ -167,7 +170,7 @@ module reg_map #(
   assign global_word[0] = {5'd0, pps_period};
   assign global_word[1] = {16'd0, pps_tolerance};
   assign global_word[2] = {23'd0, blank_enable, threshold, ashift};
-  assign global_word[3] = {10'd0, gain_headroom, 3'd0, gain_enable, 3'd0, gain_decay, gain_hold};
+  assign global_word[3] = {7'd0, gain_settle, 2'd0, gain_headroom, 3'd0, gain_enable, 3'd0, gain_decay, gain_hold};
 
   for (genvar s = 0; s < LANES; s++) begin : g_slot_word
     assign slot_word[s][0] = {16'd0, slot_length[s], 7'd0, slot_armed[s]};

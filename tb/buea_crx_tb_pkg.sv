@@ -51,9 +51,10 @@ package buea_crx_tb_pkg;
   localparam logic [31:0] GAIN_FAST = 32'h00010201;   // enabled, decay 2, hold 1
   localparam logic [31:0] GAIN_OFF = 32'h00000201;    // disabled
 
-  // GAIN fields: bits 7:0 hold, 12:8 decay, 16 enable, 21:20 headroom
-  function automatic logic [31:0] gain_word(bit enable, int decay, int hold, int headroom);
-    return (32'(enable) << 16) | (32'(headroom & 3) << 20) | (32'(decay & 31) << 8) | 32'(hold & 255);
+  // GAIN fields: bits 7:0 hold, 12:8 decay, 16 enable, 21:20 headroom, 24 settle
+  function automatic logic [31:0] gain_word(bit enable, int decay, int hold, int headroom, bit settle = 1'b0);
+    return (32'(settle) << 24) | (32'(enable) << 16) | (32'(headroom & 3) << 20) | (32'(decay & 31) << 8)
+           | 32'(hold & 255);
   endfunction
 
   // A sample that does not fit in 14 - h signed bits, never with h = 0.
@@ -87,7 +88,7 @@ package buea_crx_tb_pkg;
       ADDR_PPS_PERIOD: return 32'h07FFFFFF;
       ADDR_PPS_TOL: return 32'h0000FFFF;
       ADDR_EXCISION: return 32'h000001FF;
-      ADDR_GAIN: return 32'h00311FFF;
+      ADDR_GAIN: return 32'h01311FFF;
       default: return 32'h0;
     endcase
   endfunction
