@@ -252,9 +252,22 @@ module cfg_smp #(
   // STATUS SENDER
   // A new snapshot is taken only when both request and acknowledge are low,
   // so the words never change while the ring side may still capture them.
+  // None is taken while this side is in reset: the ring side learns of the
+  // reset only through its synchroniser, and may copy the words until then.
+  // out_of_reset is cleared by the reset and set at the first edge after
+  // the release.
+  logic out_of_reset;
   logic send_start;
 
-  assign send_start = !status_request && !acknowledge_seen && !ring_in_reset && !overrange_carry;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_of_reset <= 1'b0;
+    end else begin
+      out_of_reset <= 1'b1;
+    end
+  end
+
+  assign send_start = out_of_reset && !status_request && !acknowledge_seen && !ring_in_reset && !overrange_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -62,7 +62,10 @@ module sweep_sched #(
   assign ignore = pps_rise && !accept;
 
   // A pulse accepted in the last cycle of the window wins over the missing rule.
-  assign missed = time_valid && !accepted && !accept && edges == window_high;
+  // The window end is compared "at or beyond", so that a write that lowers
+  // PPS_PERIOD or PPS_TOL below the count already reached ends the window at
+  // the next edge.
+  assign missed = time_valid && !accepted && !accept && edges >= window_high;
   assign valid_now = time_valid && !missed;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1632,6 +1632,202 @@ module buea_crx_tb;
     pps_pulse_at(pulse);
     expect_pps_counts(0, 0, 1'b1, "pulse one period after rst_smp_n");
     report_first_block(accepted + COUNT_DELAY + 2500);
+
+    pps_shortened_window();
+  endtask
+
+  // A write that lowers PPS_PERIOD + PPS_TOL below the count already reached
+  // ends the window at once: time-valid clears, PPS_MISSED counts one and the
+  // next pulse is a first pulse.
+  task automatic pps_shortened_window();
+    localparam longint SHORT_PERIOD = 400;
+    localparam longint SLOT_COUNT = 3500;
+    longint accepted;
+    longint pulse;
+
+    power_up();
+
+    // first form: PPS_PERIOD then PPS_TOL lowered about 2,500 edges after a pulse
+    host.write_accepted(ADDR_PPS_PERIOD, 32'd200000);
+    host.write_accepted(ADDR_PPS_TOL, 32'd16);
+    host.write_accepted(slot_address(0, SLOT_START), 32'(SLOT_COUNT));
+    host.write_accepted(slot_address(0, SLOT_CTRL), 32'h0000_0101);
+    #1us;
+    accepted = this_edge() + 20;
+    pps_pulse_at(accepted);
+    expect_pps_counts(0, 0, 1'b1, "first pulse, window of 200,016 edges");
+    wait_until_edge(accepted + 2500);
+    host.write_accepted(ADDR_PPS_PERIOD, 32'(SHORT_PERIOD));
+    host.write_accepted(ADDR_PPS_TOL, 32'd0);
+    if (this_edge() > accepted + COUNT_DELAY + SLOT_COUNT - 200) begin
+      fail($sformatf("PPS writes ended at edge %0d, too late for the slot check", this_edge() - accepted));
+    end
+    expect_pps_counts(0, 1, 1'b0, "PPS_PERIOD lowered below the count");
+    wait_until_edge(accepted + COUNT_DELAY + SLOT_COUNT + 200);
+    settle_status();
+    check_lanes_sweeping(8'h00, "start count reached after the window was shortened");
+
+    pulse = this_edge() + 50;
+    for (int index = 0; index < 8; index++) begin
+      pps_pulse_at(pulse);
+      accepted = pulse;
+      pulse = accepted + SHORT_PERIOD;
+    end
+    expect_pps_counts(0, 1, 1'b1, "eight pulses 400 edges apart after the shortened window");
+    host.write_accepted(slot_address(0, SLOT_CTRL), 32'h0000_0000);
+
+    // no pulse within the new window: one more miss
+    wait_until_edge(accepted + 2 * SHORT_PERIOD);
+    expect_pps_counts(0, 2, 1'b0, "pulses stopped");
+
+    // second form: PPS_TOL alone lowered from 5,000 to 0 about 2,500 edges after a pulse
+    host.write_accepted(ADDR_PPS_PERIOD, 32'd1000);
+    host.write_accepted(ADDR_PPS_TOL, 32'd5000);
+    accepted = this_edge() + 20;
+    pps_pulse_at(accepted);
+    expect_pps_counts(0, 2, 1'b1, "first pulse, window of 6,000 edges");
+    wait_until_edge(accepted + 2500);
+    host.write_accepted(ADDR_PPS_TOL, 32'd0);
+    expect_pps_counts(0, 3, 1'b0, "PPS_TOL lowered below the count");
+    pulse = this_edge() + 50;
+    pps_pulse_at(pulse);
+    accepted = pulse;
+    expect_pps_counts(0, 3, 1'b1, "pulse after the shortened window");
+    pulse = accepted + 1000;
+    pps_pulse_at(pulse);
+    expect_pps_counts(0, 3, 1'b1, "pulse one period later");
+  endtask
+
+  // Coefficient write A, one idle cycle, write B and then write C, with
+  // rst_smp_n asserted between the two clk_ring edges after A's last byte.
+  // The ring side learns of the reset only through its synchroniser, so B,
+  // whose byte 0 is taken at the first edge after the assertion, must be
+  // accepted and completed after the release. C comes after the ring side
+  // has seen the reset and is rejected. The status handshake runs freely, so
+  // its phase against the reset differs from case to case.
+  localparam int SNAPSHOT_CASES = 64;
+
+  task automatic reset_between_writes();
+    logic [31:0] gain_value;
+    logic [31:0] map_value;
+    int          rejected_expected;
+    bit          enabled;
+    int          latency;
+
+    power_up();
+    host.write_accepted(ADDR_GAIN, GAIN_FAST);
+    gain_value = GAIN_FAST;
+    rejected_expected = 0;
+    for (int index = 0; index < SNAPSHOT_CASES; index++) begin
+      logic [15:0] addresses [3];
+      logic [31:0] values [3];
+      logic [7:0]  packets [3][7];
+      bit          rejected [3];
+      bit          answered [3];
+      bit          gain_case;
+      realtime     offset;
+      realtime     length;
+      event        a_taken;
+
+      gain_case = index >= SNAPSHOT_CASES / 2;
+      offset = 52ns + (index * 7 % 12) * 4.1ns;
+      length = 200ns + (index * 5 % 24) * 4.3ns;
+      addresses[0] = 16'(4 * index);
+      values[0] = 32'(index * 977);
+      addresses[1] = gain_case ? ADDR_GAIN : 16'(4 * index + 1);
+      values[1] = gain_case ? ((gain_value == GAIN_FAST) ? GAIN_OFF : GAIN_FAST) : 32'(index * 1531);
+      addresses[2] = 16'(4 * index + 2);
+      values[2] = 32'(index * 211);
+      for (int packet = 0; packet < 3; packet++) begin
+        packet_of(packets[packet], ring_header(1, 0, 0, 0), addresses[packet], values[packet]);
+        answered[packet] = 1'b0;
+        rejected[packet] = 1'b0;
+      end
+
+      host.wait_node_ready();
+      host.wait_edges(index % 7);
+      host.flush_runs();
+      fork
+        begin
+          for (int packet = 0; packet < 3; packet++) begin
+            logic [7:0] bytes [$];
+
+            bytes = {};
+            for (int position = 0; position < 7; position++) begin
+              bytes.push_back(packets[packet][position]);
+            end
+            host.drive_run(bytes);
+            if (packet == 0) begin
+              -> a_taken;
+            end
+            @(posedge clk_ring);
+          end
+        end
+        begin
+          @(a_taken);
+          #(offset - 1ns);
+          pulse_smp_reset(length);
+        end
+        begin
+          for (int packet = 0; packet < 3; packet++) begin
+            ring_run_t  run;
+            logic [7:0] answer [7];
+            int         waited;
+
+            waited = 0;
+            while (host.out_runs.size() == 0 && waited < 40) begin
+              @(posedge clk_ring);
+              waited++;
+            end
+            if (host.out_runs.size() == 0) begin
+              break;
+            end
+            run = host.out_runs.pop_front();
+            if (run.length != 7) begin
+              fail($sformatf("reset case %0d: write %0d answered with %0d bytes", index, packet, run.length));
+              continue;
+            end
+            for (int position = 0; position < 7; position++) begin
+              answer[position] = run.bytes[position];
+            end
+            host.check_write_answer(packets[packet], answer, rejected[packet]);
+            answered[packet] = 1'b1;
+          end
+        end
+      join
+
+      for (int packet = 0; packet < 3; packet++) begin
+        if (!answered[packet]) begin
+          fail($sformatf("reset case %0d: write %s not answered", index, packet == 0 ? "A" : packet == 1 ? "B" : "C"));
+        end
+      end
+      if (rejected[0]) begin
+        fail($sformatf("reset case %0d: write A, taken before the reset, rejected", index));
+      end
+      if (rejected[1]) begin
+        fail($sformatf("reset case %0d: write B, byte 0 at the first clk_ring edge after the assertion %.1f ns after A, rejected",
+                       index, offset / 1ns));
+      end
+      if (!rejected[2]) begin
+        fail($sformatf("reset case %0d: write C, after the ring side saw the reset, accepted", index));
+      end
+      rejected_expected += int'(rejected[2]);
+      wait_loaded("after a reset between writes");
+      if (gain_case) begin
+        host.read_register(ADDR_GAIN, map_value);
+        if (map_value !== values[1]) begin
+          fail($sformatf("reset case %0d: GAIN map %08h after write B of %08h", index, map_value, values[1]));
+        end
+        probe_gain(enabled, latency);
+        if (enabled != (values[1] == GAIN_FAST)) begin
+          fail($sformatf("reset case %0d: working GAIN %s after write B of %08h", index,
+                         enabled ? "enabled" : "disabled", values[1]));
+        end
+        gain_value = map_value;
+      end
+    end
+    host.expect_register(ADDR_WRITES_REJECTED, rejected_expected, "WRITES_REJECTED after the reset cases");
+    note($sformatf("rst_smp_n between two writes in %0d cases", SNAPSHOT_CASES));
   endtask
 
   task automatic run_gain();
@@ -2689,6 +2885,8 @@ module buea_crx_tb;
     #200ns;
     host.expect_register(ADDR_PPS_TOL, 32'd55, "PPS_TOL after test mode");
     time_first_block();
+
+    reset_between_writes();
   endtask
 
   task automatic random_inputs(realtime duration);
