@@ -21,9 +21,8 @@ FLOW_SETTINGS := flow/settings.tcl
 RTL_FILES := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILE_LIST)))
 
 include tools/tools.mk
-include eco/eco.mk
 
-.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x reset-x-damaged early ci signoff signoff-2.2 signoff-2.3 clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco gds picture check-floorplan bench reset-x reset-x-damaged early ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -145,43 +144,29 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# CI builds release 2.2 to the GDS and runs its early sign-off, floorplan
-# check and netlist proofs, then makes the GAIN.settle ECO on it: the
-# patched bench, mutants and coverage, both ECO proofs, the own checks of
-# the ECO layout and the sign-off's layout checks on it.
-ci: synth gds early check-floorplan
+# CI runs the bench, mutants and coverage through the sign-off, the
+# four-state reset check, the staging occupancy check, the flow to the GDS,
+# the early sign-off on the placed DEF, the floorplan and scan check, the
+# proof of the routed netlist, the scan flush, the hold and clock checks, and
+# the sign-off's layout checks.
+ci: bench reset-x synth gds early check-floorplan
+	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
+	$(MAKE) staging-bound staging-bound-damaged
 	$(MAKE) equivalence
-	$(MAKE) settle-bench
-	$(MAKE) settle-gds settle-placed
-	$(MAKE) settle-equivalence
-	$(MAKE) settle-checks
-	signoff run $(SETTLE_CONFIG) --only routing,antenna,slack,electrical,clocks,frozen --out $(SETTLE_DIR)/signoff_layout
+	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
+	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
+	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
+	signoff run $(SIGNOFF_CONFIG) --only routing,antenna,slack,electrical,clocks --out $(BUILD)/signoff_layout
 
-# The whole sign-off of a release, then the project's own checks of what it
-# does not measure. A miss of an own check passes only while tb/pending
-# lists it. SIGNOFF_FLAGS can add --record or --release. Release 2.3 is
-# the GAIN.settle ECO on release 2.2's layout; signoff-2.2 signs off
-# release 2.2 itself. The ECO's final database and routed netlist are built
-# ahead of the sign-off, whose faults copy them.
-SIGNOFF_RELEASE ?= 2.3
-
-signoff: signoff-$(SIGNOFF_RELEASE)
-
-signoff-2.3: $(NETLIST) $(PNR_DIR)/$(TOP).def settle-layout settle-gds settle-placed settle-synth
-	signoff run $(SETTLE_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan
-	$(MAKE) staging-bound staging-bound-damaged FILE_LIST=$(SETTLE_FILE_LIST)
-	$(MAKE) settle-equivalence
-	$(MAKE) settle-checks
-	$(MAKE) settle-views
-
-signoff-2.2: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
+# The whole sign-off, then the project's own checks of what it does not
+# measure. A miss of an own check passes only while tb/pending lists it.
+# SIGNOFF_FLAGS can add --record or --release.
+signoff: $(NETLIST) $(PNR_DIR)/$(TOP).def $(PNR_DIR)/$(TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) reset-x check-floorplan
 	python3 scripts/check_floorplan.py --stage final $(FINAL_DEF)
 	$(MAKE) staging-bound staging-bound-damaged
 	$(MAKE) equivalence
-	$(MAKE) equivalence-release
 	$(MAKE) scan-flush SCAN_FLUSH_NETLIST=$(FINAL_NETLIST)
 	scripts/pending_gate.sh check_hold -- $(MAKE) check-hold
 	scripts/pending_gate.sh check_clocks -- $(MAKE) check-clocks
@@ -219,32 +204,6 @@ equivalence-routed: $(PLACED_NETLIST) $(ROUTED_NETLIST)
 equivalence:
 	$(MAKE) equivalence-placed EQ_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) equivalence-routed
-
-# RELEASE 2.1 AGAINST RELEASE 2.0
-# equivalence-release proves the RTL equal to release 2.0's with each clock
-# gate as an enable. The three boxed units hold none of the gates that
-# release 2.1 added, and their files must equal release 2.0's. The damaged
-# run opens the comb delays' gate on a comb load too, and has to fail.
-RELEASE_EQ_BASE := f681b8b
-RELEASE_EQ_ROOT ?= .
-RELEASE_EQ_DIR ?= $(BUILD)/equivalence_release/proof
-RELEASE_EQ_BOXES := channelizer excision range_compress
-RELEASE_EQ_BOXED_FILES := $(addprefix rtl/,channelizer.sv chan_queue.sv chan_mac.sv fft32.sv excision.sv noise_floor.sv \
-  range_compress.sv fft16.sv range_sdf_stage.sv sram_512x32.sv sram_256x32.sv clock_gate.sv)
-RELEASE_EQ_DAMAGED := $(BUILD)/equivalence_release/damaged
-
-.PHONY: equivalence-release equivalence-release-damaged
-
-equivalence-release: EQ_BUDGET = 1200
-equivalence-release:
-	$(call run_equivalence_release,$(RELEASE_EQ_ROOT),$(RELEASE_EQ_DIR))
-
-equivalence-release-damaged:
-	@rm -rf $(RELEASE_EQ_DAMAGED) && mkdir -p $(RELEASE_EQ_DAMAGED)/root
-	cp -r rtl $(RELEASE_EQ_DAMAGED)/root/
-	sed -i 's/(lane_enable && comb_run && !comb_load)/(lane_enable \&\& (comb_load || comb_run))/' $(RELEASE_EQ_DAMAGED)/root/rtl/cic_decimator.sv
-	@! cmp -s rtl/cic_decimator.sv $(RELEASE_EQ_DAMAGED)/root/rtl/cic_decimator.sv || { echo "FAIL  the damage did not apply"; exit 1; }
-	$(call expect_equivalence_release_failure,$(RELEASE_EQ_DAMAGED))
 
 scan-flush: $(SCAN_FLUSH_NETLIST)
 	@rm -rf $(SCAN_FLUSH_DIR)
