@@ -85,10 +85,10 @@ the end of its readout, so that word can follow words of other lanes. The
 host sorts words by ``rng_lane``.
 
 Nothing is lost while the host takes at least one word in every 16
-``clk_fab`` cycles on average. Below that, a lane whose next dwell reaches
-unread words loses the rest of its readout. Its last delivered word then
-carries ``rng_last``, and ``BINS_DROPPED`` counts the bins that were not
-delivered.
+consecutive ``clk_fab`` cycles in which ``rng_valid`` is high. Below that, a
+lane whose next dwell reaches unread words loses the rest of its readout.
+Its last delivered word then carries ``rng_last``, and ``BINS_DROPPED``
+counts the bins that were not delivered.
 
 Register ring
 -------------

@@ -29,30 +29,35 @@ A node takes a packet whose served bit is 0 and whose hop count is 0. It
 sets the served bit, and for a read it replaces bytes 3 to 6 with the
 register's value. A packet with served 0 and a hop count above 0 is
 forwarded with the hop count less one. A served packet is forwarded
-unchanged. Every byte leaves on ``ring_out_data`` and ``ring_out_valid``
-exactly 2 ``clk_ring`` cycles after it arrived.
+unchanged. A byte taken at ``clk_ring`` edge ``j`` is on ``ring_out_data``,
+with ``ring_out_valid`` high, from edge ``j + 1``, so the next node takes it
+at edge ``j + 2``.
 
 A write takes effect when its seventh byte arrives. A valid run of fewer
 than 7 bytes performs nothing. Bytes after the seventh of a run are
 forwarded unchanged and start no packet.
 
-The decision to reject is taken when byte 0 arrives. A write is rejected,
-with bit 5 set and nothing changed, while the ``clk_smp`` side is in reset
-(as seen through the ring side's synchroniser) or is reloading the working
-settings, or while an earlier write still waits in the one-word queue. An
-accepted write that finds the previous write's handshake still open at its
-seventh byte waits in that queue. At legal packet spacing the handshake is
-always closed by then, so the queue is used only when ``rst_smp_n`` asserts
-within about three ``clk_ring`` cycles of a packet, and the queued write is
-completed after the release. The host can repeat a rejected write, and
-``WRITES_REJECTED`` counts them. Writes to read-only or unmapped addresses
-are served and do nothing. Reads of unmapped addresses and of ``COEF``
-return 0.
+Whether a write is rejected is decided on the state just after the
+``clk_ring`` edge that takes its byte 0. A write is rejected, with bit 5 set
+and nothing changed, while the ``clk_smp`` side is in reset (as seen through
+the ring side's synchroniser, from the edges given in the specification,
+section Resets) or is reloading the working settings, or while an earlier
+write still waits in the one-word queue. An accepted write that finds the
+previous write's handshake still open at its seventh byte waits in that
+queue. At legal packet spacing the handshake is always closed by then, so
+the queue is used only when ``rst_smp_n`` asserts within about three
+``clk_ring`` cycles of a packet, and the queued write is completed after
+the release. The host can repeat a rejected write. ``WRITES_REJECTED``
+counts only whole 7-byte packets, and a run of fewer than 7 bytes whose
+byte 0 was rejected leaves with bit 5 set but is not counted. Writes to
+read-only or unmapped addresses are served and do nothing. Reads of
+unmapped addresses and of ``COEF`` return 0.
 
 While ``rst_ring_n`` is low, and in the first 2 ``clk_ring`` cycles after it
 rises, the node takes no byte and ``ring_out_valid`` is 0. A packet whose
 first byte comes in the third cycle after the release or later is handled
-normally.
+normally. The rest of a run that began earlier is forwarded unchanged and
+starts no packet.
 
 Registers
 ---------
@@ -91,17 +96,19 @@ address        name             acc  default      content
 0x0203+16*s    RATE[s]          RW   0            bits 31:0 signed, frequency step (2**-48 cycles)
 ============== ================ ==== ============ =================================================
 
-``s`` runs from 0 to ``LANES - 1``, that is 0 to 5 in releases 2.0 and 2.1, so the
-slot registers lie in 0x0200 to 0x0253. Slot addresses of absent lanes
-(``s`` of 6 and 7) and words 4 to 15 of each slot are unmapped. With
-``GAIN.enable`` at 0 the attenuation stays at 0. ``GAIN.headroom`` holds the
-attenuation while samples are near full scale, as the specification
-defines in its section Headroom. At 0, its default, the loop behaves as it
-did before the field was added in release 1.2. ``GAIN.settle`` keeps
-``adc_blank`` high for one more cycle after each change of the attenuation,
-as the specification defines in its section Settle. It is added in release
-2.3, and releases up to 2.2 read bit 24 as 0. At 0, its default, the block
-behaves at every port as release 2.2.
+``s`` runs from 0 to ``LANES - 1``, that is 0 to 5 from release 2.0 on,
+so the slot registers lie in 0x0200 to 0x0253. Slot addresses of absent
+lanes (``s`` of 6 and 7) and words 4 to 15 of each slot are unmapped.
+Writing 0 to ``GAIN.enable`` returns the attenuation register to 0 at the
+first edge after the working copy changes, and it stays at 0 while the bit
+is 0. ``adc_atten`` and ``adc_blank`` follow as for any change of the
+attenuation. ``GAIN.headroom`` holds the attenuation while samples are near
+full scale, as the specification defines in its section Headroom. At 0, its
+default, the loop behaves as it did before the field was added in release
+1.2. ``GAIN.settle`` keeps ``adc_blank`` high for one more cycle after each
+change of the attenuation, as the specification defines in its section
+Settle. It is added in release 2.3, and releases up to 2.2 read bit 24 as 0.
+At 0, its default, the block behaves at every port as release 2.2.
 
 Status registers 0x0180 to 0x0184 and 0x0186 are kept in ``clk_smp`` and
 copied to the ring side continuously through a second handshake, so a read

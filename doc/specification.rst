@@ -106,8 +106,13 @@ and the count rises by one at every edge after that. If no pulse is
 accepted with ``n`` up to ``PPS_PERIOD + PPS_TOL``, no slot starts from edge
 ``E_p + PPS_PERIOD + PPS_TOL + 1`` until a pulse is accepted again. The
 time-valid flag (``STATUS`` bit 0) is cleared and ``PPS_MISSED`` counts one
-at the next edge, ``E_p + PPS_PERIOD + PPS_TOL + 2``. The count keeps
-running and wraps at 2**27. A ``clk_smp`` reset clears the flag.
+at the next edge, ``E_p + PPS_PERIOD + PPS_TOL + 2``. If a write lowers
+``PPS_PERIOD + PPS_TOL`` to ``W - E_p - 2`` or less, where ``W`` is the edge
+at which the working copy changes, that edge has already passed. No slot
+then starts from ``W``, the flag is cleared and ``PPS_MISSED`` counts one at
+``W + 1``, and a pulse first sampled high at ``W`` or later is accepted as a
+first pulse. The count keeps running and wraps at 2**27. A ``clk_smp``
+reset clears the flag.
 
 ``PPS_PERIOD`` defaults to 102,400,000 and ``PPS_TOL`` to 256 cycles. With
 these values the window is 2.5 us either side of one second, so pulses are
@@ -130,6 +135,9 @@ missing     no accepted pulse with         no start from edge ``E_p + P + T + 1`
                                            next edge, count and running sweeps go on
 late        ``n > P + T``                  the missing rule has already cleared the flag,
                                            so the pulse is accepted as a first pulse
+shortened   a write lowers ``P + T`` to    no start from ``W``, flag cleared and
+            ``W - E_p - 2`` or less        ``PPS_MISSED`` counting one at ``W + 1``, a pulse
+                                           from ``W`` on is a first pulse
 reset       ``rst_smp_n``                  flag clear, count and counters 0, the next
                                            pulse is a first pulse
 =========== ============================== ==================================================
@@ -373,11 +381,11 @@ where both are high.
 Lowest output rate
 ~~~~~~~~~~~~~~~~~~
 
-The interface states that nothing is lost while the host takes at least
-one word in every 16 ``clk_fab`` cycles. We derive it from the one deadline
-that the readout has. Columns ``2f`` and ``2f + 1`` of a lane must be issued
-before the first write of frame ``f`` of its next dwell (see Abandoned
-readout).
+The interface gives the lowest rate at which the host can take words
+without loss (section Range output). We derive it from the one deadline
+that the readout has, with the host taking one word in every 16 ``clk_fab``
+cycles. Columns ``2f`` and ``2f + 1`` of a lane must be issued before the
+first write of frame ``f`` of its next dwell (see Abandoned readout).
 
 The tightest case is frame 0. A lane's blocks finish every 8192 cycles, and
 the back end may take any one of them up to ``5 * 512 = 2560`` cycles late,
@@ -549,14 +557,18 @@ Gain loop and blanking strobe
 -----------------------------
 
 ``adc_atten`` starts at 0. When the registered ``adc_ovr`` is 1 and
-``adc_atten`` is below 31, the attenuation steps up by one, at most once in
-``GAIN.hold`` cycles. After ``2**GAIN.decay`` cycles without overrange or
-near-full sample (see Headroom) it steps down by one, down to 0. A change
-of ``adc_atten`` leaves the block two edges after the edge that samples
-``adc_ovr`` high, within the requirement of four cycles.
-``adc_blank`` is high in the cycle in which ``adc_atten`` changes, and with
-``GAIN.settle`` in the cycle after it as well (see Settle). During
-``rst_smp_n`` both outputs are 0.
+``adc_atten`` is below 31, the attenuation steps up by one. A step up at
+edge ``X`` starts a count of ``GAIN.hold`` edges, and the next step up can
+come at ``X + GAIN.hold`` at the earliest (a hold of 0 acts as 1). A step
+down does not restart the count. The count is clear after ``rst_smp_n`` and
+while ``GAIN.enable`` is 0, and a new ``GAIN.hold`` applies from the next
+step up. After ``2**GAIN.decay`` cycles without overrange or near-full
+sample (see Headroom) it steps down by one, down to 0. A change of
+``adc_atten`` leaves the block two edges after the edge that samples
+``adc_ovr`` high, within the requirement of four cycles. ``adc_blank`` is
+high in the cycle in which ``adc_atten`` changes, and with ``GAIN.settle``
+in the cycle after it as well (see Settle). During ``rst_smp_n`` both
+outputs are 0.
 
 The two edges come from the port registers at both ends of the loop. Every
 west-edge port keeps 6.35 ns of its 9.77 ns period outside the block, which
@@ -591,6 +603,12 @@ cycle in which the count reaches its limit. If it is near full, nothing
 steps at ``E + 2**d``, the count restarts there, and the next step down can
 come at ``E + 2 * 2**d`` at the earliest. With the attenuation at 0 the
 count still restarts at ``E + 2**d``, with nothing to step.
+
+If a write shortens ``GAIN.decay`` so that ``E + 2**d`` is not later than
+the edge ``W`` at which the working copy changes, the attenuation register
+steps down at ``W + 1`` instead, provided the samples taken at edges ``E``
+to ``W`` are free of overrange and near-full values. The count restarts at
+``W + 1`` whether or not anything steps.
 
 Headroom
 ~~~~~~~~
@@ -628,9 +646,9 @@ The working ``h`` is taken from the ``clk_smp`` copy of ``GAIN``, as ``hold``
 and ``decay`` are. A write that changes it applies from the cycle in which
 the working copy changes. The sample taken at the edge that loads the new
 copy is the first judged with the new ``h``, and the decay count carries on
-across the write. ``rst_ring_n`` sets the ring-side field to 0 and leaves
-the working copy. ``rst_smp_n`` sets the working copy to 0, and the reload
-that follows copies the ring-side field again.
+across the write. The resets act on the field as on every other setting
+(see Resets), so the working ``h`` is 0 from ``rst_smp_n`` until the reload
+copies the ring-side field.
 
 Settle
 ~~~~~~
@@ -668,12 +686,9 @@ applies from the cycle in which the working copy changes. The working value
 at the edge that loads the ``adc_blank`` port register decides the extra
 cycle, whatever it was when the step left.
 
-* ``rst_ring_n`` sets the ring-side field to 0 and leaves the working copy.
-* ``rst_smp_n`` sets the working copy to 0, and the reload that follows
-  copies the ring-side field again. ``adc_blank`` is 0 during the reset and
-  at the first edges after it, and no step from before the reset gives an
-  extra cycle after it. A step that leaves before the reload has copied
-  ``GAIN`` is blanked for one cycle only.
+``adc_blank`` is 0 during ``rst_smp_n`` and at the first edges after it, and
+no step from before the reset gives an extra cycle after it. A step that
+leaves before the reload has copied ``GAIN`` is blanked for one cycle only.
 
 Clock gating and scan
 ---------------------
@@ -715,17 +730,24 @@ the synchronisers are bypassed.
 ========== =========== =====================================================
 reset      minimum     what it does alone
 ========== =========== =====================================================
-rst_smp_n  200 ns      Clears all ``clk_smp`` state. Lanes stop, time-valid
-                       clears, readouts and counts are cleared, and ``rot``
-                       is 0. Both sides of the output FIFO are cleared and
-                       ``rng_valid`` is low until both sides are out of
-                       reset. The ring rejects writes from the third
-                       ``clk_ring`` edge after the assertion until the
-                       working settings are reloaded from the ring-side
-                       map (register map, section Settings path). A write
-                       accepted just before is completed after the
-                       release. No slot starts until a new PPS is
-                       accepted.
+rst_smp_n  200 ns      Clears all ``clk_smp`` state and sets every working
+                       setting to its register default (``GAIN``
+                       0x00011410) until the reload copies the ring-side
+                       map (register map, section Settings path). Lanes
+                       stop, time-valid clears, readouts and counts are
+                       cleared, and ``rot`` is 0. Both sides of the output
+                       FIFO are cleared. ``rng_valid`` falls at the third
+                       ``clk_fab`` edge after the assertion, or the fourth
+                       when the assertion falls in the first stage's
+                       window at the first edge, and stays low until both
+                       sides are out of reset. A ring write whose byte 0
+                       is taken at the first ``clk_ring`` edge after the
+                       assertion is accepted and completed after the
+                       release. One taken at the second edge is rejected,
+                       or accepted when the assertion falls in the first
+                       stage's window at the first edge. From the third
+                       edge on, every write is rejected until the reload
+                       ends. No slot starts until a new PPS is accepted.
 rst_fab_n  64 ns       Clears both sides of the output FIFO. Every pending
                        or running readout is abandoned, and no word marks
                        its end with ``rng_last``. Bins not yet written into
