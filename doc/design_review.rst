@@ -55,7 +55,7 @@ rows 31 to 36 from the review of the ``GAIN.settle`` ECO of release 2.3.
        corner).
      - ``make check-clocks`` on the final database at ss, tt and ff (Clock
        skew schedule, section Measurement). On the final layout every
-       offset lies within 0.115 ns of its plan at every corner (Clock skew
+       offset lies within 0.133 ns of its plan at every corner (Clock skew
        schedule, section Schedule as delivered).
    * - 4
      - Rotated macros' met4 supply stripes run east to west, parallel to
@@ -286,9 +286,10 @@ rows 31 to 36 from the review of the ``GAIN.settle`` ECO of release 2.3.
      - Two gates per lane: the comb value's on load or a comb step, the comb
        delays' on a comb step outside the load cycle.
      - The locked bench's workload passes on the gated RTL, and ``make
-       equivalence-release`` proves the RTL equal to release 2.0's register
-       by register; its damaged run, with the delays' gate opened on load
-       too, differs at ``comb_delay[3]``.
+       equivalence-release`` (up to release 2.2, at ``deadf92``) proves the
+       RTL equal to release 2.0's register by register; its damaged run,
+       with the delays' gate opened on load too, differs at
+       ``comb_delay[3]``.
    * - 25
      - Of 27.5 mW in ``clkinv_16`` and ``inv_16``, 21.1 mW is switching of
        flop clock pins and wire; a ``clkinv_4`` leaf is 0.08 to 0.11 ns
@@ -378,8 +379,9 @@ rows 31 to 36 from the review of the ``GAIN.settle`` ECO of release 2.3.
      - The first placement of release 2.2, whose picture shows the grid.
        ``make check-floorplan`` counts 230 clusters with every cell FIXED on
        the placed and final layouts of release 2.2, so the ECO round kept
-       them fixed. The scan flush of the final netlist traces all 23,967 scan
-       flops on the chains and leaves the 58 spare flops off them.
+       them fixed. The scan flush of release 2.2's final netlist traces all
+       23,967 scan flops on the chains and leaves the 58 spare flops off
+       them.
    * - 31
      - Used spare flops fail the scan checks and the chain balance. The scan
        flush and the floorplan check dropped every ``spare_*`` flop from the

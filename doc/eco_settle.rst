@@ -1,12 +1,14 @@
 GAIN.settle ECO
 ===============
 
+This is the note of release 2.3, which was built at commit ``9e35a5e``.
+Release 2.4 carries the same function in its sources, on a new layout.
 Release 2.3 adds the ``GAIN.settle`` field (specification, section Gain loop
 and blanking strobe) to the signed-off release 2.2 layout with release 2.2's
 spare cells and metal alone. No cell is added, removed, moved or resized, so
-the base layers of release 2.2 serve unchanged. The RTL, scripts and
-database of release 2.2 stay as they are, and ``make`` still rebuilds them.
-The change lives in ``eco/``: patches to the RTL, the model and the
+the base layers of release 2.2 serve unchanged. At that commit the RTL,
+scripts and database of release 2.2 stay as they are, and ``make`` rebuilds
+them. The change lives in ``eco/``: patches to the RTL, the model and the
 testbench, scripts that make the change on the routed release 2.2 database,
 and the sign-off configuration ``signoff/buea_crx6sp-settle.toml``.
 

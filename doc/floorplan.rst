@@ -416,7 +416,10 @@ Release 2.2 spare cells
 Release 2.2 (sign-off name ``buea_crx6sp``) places release 2.1's frozen RTL
 (``2a85def``) on release 2.1's outline of 744 rows and adds a fabric of spare
 cells, so that a later functional change can be made with spares and metal
-alone. That change follows as release 2.3.
+alone. Release 2.3 added the ``GAIN.settle`` field to release 2.2's layout
+in this way. Release 2.4 holds that field in its RTL and is placed anew on
+the same outline with the same fabric and sign-off name, so every spare of
+its layout is free.
 
 Cluster
 ~~~~~~~
@@ -527,17 +530,17 @@ DEF. A cluster's centre is the mean of its cells' centres, and a distance runs
 in a straight line from a cell's centre to the nearest cluster centre.
 
 ================ ================================================================= ====================================
-item             rule                                                              final layout of release 2.2
+item             rule                                                              final layout of release 2.4
 ================ ================================================================= ====================================
 spare cells      200 to 260 clusters, the exact mix, every cell FIXED, at most     230 clusters, 58 flops, 2,358 cells,
-                 1.5% of the standard-cell area                                    17,642 um2, 1.31%
+                 1.5% of the standard-cell area                                    17,642 um2, 1.30%
 spare regions    largest distance from each unit's cells and from the port         59 to 89 um, by region below
                  registers (scan flops within 20 um of the west or east core
                  edge), at most 95 um
 spare channels   at least one cluster for each 119.16 um of a channel's length     6 in each 683 um channel (5 needed),
                                                                                    4 in each beside the coefficient
                                                                                    memory (4 needed)
-spare distance   largest distance over every standard cell, at most 95 um          89.6 um (placed 89.5 um)
+spare distance   largest distance over every standard cell, at most 95 um          91.0 um (placed 91.5 um)
 ================ ================================================================= ====================================
 
 The bound leaves 5 um over the 90 um that the grid gives for placement.
@@ -545,23 +548,24 @@ The bound leaves 5 um over the 90 um that the grid gives for placement.
 =================== ======== ================
 region              clusters largest (um)
 =================== ======== ================
-lanes 0 to 5        33 to 46 84 to 89
-channelizer         68       86
-excision            25       83
-range compression   64       87
-output FIFO         12       87
-ring                15       83
-settings            24       85
-ADC front end       18       79
-scheduler           8        73
-west port registers 14       59
-east port registers 4        61
+lanes 0 to 5        36 to 51 83 to 87
+channelizer         63       85
+excision            25       81
+range compression   64       89
+output FIFO         12       76
+ring                12       81
+settings            29       81
+ADC front end       15       71
+scheduler           9        83
+west port registers 15       59
+east port registers 4        59
 =================== ======== ================
 
-The spares take 1.44% of the standard-cell area on the placed layout and
-1.31% on the final one. Release 2.2 places at 50.2% and its final layout reads
-55.1% (1.347 mm2 of cells, spares included), against 49.5% and 54.3% for
-release 2.1 on the same outline.
+On release 2.4 the spares take 1.44% of the standard-cell area on the placed
+layout and 1.30% on the final one. Release 2.4 places at 50.2% and its final
+layout reads 55.7% (1.362 mm2 of cells, spares included), against 50.2% and
+55.1% for release 2.2 and 49.5% and 54.3% for release 2.1 on the same
+outline.
 
 The sign-off's fault ``lanes_without_spares`` removes the clusters west of
 x = 500 um from the placed DEF, and the check then fails with

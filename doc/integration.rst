@@ -270,23 +270,24 @@ and buffer delay inside the block to one ``clk_smp`` period instead.
 Metal-only changes
 ------------------
 
-Release 2.2 carries 230 clusters of spare gates on a 119.16 um grid, with a
-spare scan flop in every fourth (Buea-CRX floorplan, section Release 2.2
-spare cells). A later change can be made with these spares and metal alone,
-so the base layers, the pins and the outline stay as they are. The change's
-own sign-off configuration freezes them.
+Release 2.4 carries 230 clusters of spare gates on a 119.16 um grid, with a
+spare scan flop in every fourth, the fabric of release 2.2 (Buea-CRX
+floorplan, section Release 2.2 spare cells). Release 2.4 is a new layout,
+so all of its spares are free. A later change can be made with these spares
+and metal alone, so the base layers, the pins and the outline stay as they
+are. The change's own sign-off configuration freezes them.
 
 A spare is found by its name, ``spare_NNN_<cell>``, and its cluster's tie
 nets are ``spare_NNN_lo`` and ``spare_NNN_hi``. ``build/pnr/reports/spares.rpt``
 lists the grid point of every cluster, and the database gives each spare's
 place (``[$block findInst spare_042_nand2_2]`` and its ``getBBox``). A change
-of about 20 gates and two flops finds its three clusters within 167 um and its
-two flops within 296 um for 99% of the cells (Buea-CRX floorplan, section
-Reach of a change).
+of about 20 gates and two flops found its three clusters within 167 um and
+its two flops within 296 um for 99% of the cells of release 2.2's layout
+(Buea-CRX floorplan, section Reach of a change).
 
-Release 2.3 is the first such change (GAIN.settle ECO), with 17 spare gates
-and 3 spare flops of eight clusters. It is made as follows, by the scripts in
-``eco/``:
+Release 2.3 was such a change on release 2.2's layout (GAIN.settle ECO),
+with 17 spare gates and 3 spare flops of eight clusters. It was made as
+follows, by the scripts in ``eco/``, which run at its commit ``9e35a5e``:
 
 * Map the change onto the spare mix and name every signal it reads by the
   cell pin that drives it, or by the register input that reads it.
@@ -321,9 +322,10 @@ Open items
 * The IR drop was measured with every strap end ideal. A drop with the chip's
   ring, or with one edge fed, has not been run.
 * The views were read back only by the router's timer, which wrote them.
-* Global routing of the final layout leaves 1 track of overflow on one gcell
-  edge, at (511, 1504) um in the west strip beside slot N1, which detailed
-  routing clears.
+* Global routing of the final layout leaves 12 tracks of overflow, in nine
+  places at x = 531 to 545 um and y = 1,207 to 1,352 um, by the south-west
+  corner of slot N1 where the west strip meets the band, and in two near the
+  power memory. Detailed routing clears them.
 
 Layout figures
 --------------

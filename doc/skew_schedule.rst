@@ -24,13 +24,13 @@ every memory      ``clk0`` of the six range buffers, the three     0.00      0.0
                   their capture registers
 ================= =============================================== ========= ========= =========
 
-Release 2.2 plans every memory at the mean. Releases 2.0 and 2.1 clocked the
-power memory 1.0 ns early at ss (section Reasons from the paths). An early
-branch moves slack from the paths into the macro to the paths out of its
-capture registers. The macro's inputs lose the offset from their full cycle,
-and hold at them becomes as much easier. The paths from the capture
-registers into the logic gain the same setup and lose as much hold margin,
-which hold repair makes up.
+Since release 2.2 every memory is planned at the mean. Releases 2.0 and
+2.1 clocked the power memory 1.0 ns early at ss (section Reasons from the
+paths). An early branch moves slack from the paths into the macro to the
+paths out of its capture registers. The macro's inputs lose the offset
+from their full cycle, and hold at them becomes as much easier. The paths
+from the capture registers into the logic gain the same setup and lose as
+much hold margin, which hold repair makes up.
 
 The capture registers take the macro's own branch because the kit's SRAM
 model makes ``dout`` unknown 1.0 ns after the rising clock, while timing
@@ -54,23 +54,23 @@ arithmetic, not a separate run.
 wrapper                          into the SRAM  out of capture into, other    out, other
                                                                offset         offset
 ================================ ============== ============== ============== ==============
-``u_range.g_buffer[0]``          +2.180         +4.603         +1.180         +5.603
-``u_range.g_buffer[1]``          +3.028         +3.821         +2.028         +4.821
-``u_range.g_buffer[2]``          +2.274         +4.154         +1.274         +5.154
-``u_range.g_buffer[3]``          +3.333         +5.710         +2.333         +6.710
-``u_range.g_buffer[4]``          +3.337         +4.276         +2.337         +5.276
-``u_range.g_buffer[5]``          +3.174         +4.931         +2.174         +5.931
-``u_chan.u_mac.g_line[0]``       +4.268         +6.487         +3.268         +7.487
-``u_chan.u_mac.g_line[1]``       +4.366         +5.993         +3.366         +6.993
-``u_chan.u_mac.g_line[2]``       +4.883         +5.847         +3.883         +6.847
-``u_chan.u_mac.u_coef``          +5.022         +7.207         +4.022         +8.207
-``u_exc.u_power``                +6.527         +0.948         +5.527         +1.948
+``u_range.g_buffer[0]``          +2.280         +3.988         +1.280         +4.988
+``u_range.g_buffer[1]``          +2.919         +4.338         +1.919         +5.338
+``u_range.g_buffer[2]``          +2.034         +3.835         +1.034         +4.835
+``u_range.g_buffer[3]``          +3.043         +5.587         +2.043         +6.587
+``u_range.g_buffer[4]``          +3.011         +4.407         +2.011         +5.407
+``u_range.g_buffer[5]``          +4.601         +4.823         +3.601         +5.823
+``u_chan.u_mac.g_line[0]``       +4.729         +6.294         +3.729         +7.294
+``u_chan.u_mac.g_line[1]``       +3.649         +6.461         +2.649         +7.461
+``u_chan.u_mac.g_line[2]``       +4.682         +5.500         +3.682         +6.500
+``u_chan.u_mac.u_coef``          +5.248         +7.103         +4.248         +8.103
+``u_exc.u_power``                +6.550         +0.651         +5.550         +1.651
 ================================ ============== ============== ============== ==============
 
-Slacks in ns, ss_100C_1v60, on the final layout of release 2.2 (section
+Slacks in ns, ss_100C_1v60, on the final layout of release 2.4 (section
 Schedule as delivered). The other offset is -1.0 ns for every memory. The
-ten memories other than the power memory have at least 2.18 ns on both
-sides, and still 1.18 ns at -1.0 ns, so none of them needs an offset.
+ten memories other than the power memory have at least 2.03 ns on both
+sides, and still 1.03 ns at -1.0 ns, so none of them needs an offset.
 
 The power memory's capture registers start the noise-floor estimate, whose
 compare, clip, subtract and add run in one cycle. On release 2.0's final
@@ -78,7 +78,8 @@ layout that path had +0.142 ns at -1.0 ns and would have missed by 0.86 ns
 at the mean. On release 2.1's it had +1.550 ns at -1.0 ns, which the
 arithmetic above puts at +0.550 ns at the mean, and a trial layout with the
 memory at the mean gave +1.114 ns. On the final layout of release 2.2 it
-keeps +0.948 ns at the mean, so the power memory needs no offset either.
+kept +0.948 ns at the mean, and on that of release 2.4 it keeps +0.651 ns,
+so the power memory needs no offset either.
 
 Release 2.1 nevertheless kept the offset, because its trial at the mean
 missed the tolerance by 7 ps at the memory's capture registers (-0.157 ns at
@@ -197,12 +198,16 @@ that gains 20 ps. The round routes and extracts the changed nets again. The
 smallest cells add 0.2 ns or more at ss, so a branch up to about 0.13 ns
 ahead of its plan may keep its offset.
 
-In the final layout of release 2.2 the tree left the power memory's branch
-0.049 ns short of its plan, within the tree's 50 ps tolerance and well under
-its smallest delay cell (``clkbuf_4``, 0.21 ns). Routing made the branch
-earlier, and the ECO round found its pins at -0.163 to -0.076 ns. Its first
-pass put one ``clkbuf_4`` in front of the branch root, which brought the
-pins to +0.037 to +0.124 ns, and left every other branch as it was.
+In the final layout of release 2.4 the tree left the power memory's branch
+0.128 ns short of its plan. That is more than the tree's 50 ps tolerance,
+but its smallest delay cell (``clkbuf_4``, 0.21 ns) would have overshot the
+plan by more than the tolerance. Routing made the branch earlier, and the
+ECO round found its pins at -0.243 to -0.109 ns. Its first pass put one
+``clkbuf_4`` in front of the branch root, which brought the pins to -0.007
+to +0.130 ns. The same pass put one ``clkbuf_4`` in front of
+``u_range.g_buffer[5]`` and the delay lines ``u_chan.u_mac.g_line[0]`` and
+``g_line[2]``, whose pins came 0.11 to 0.20 ns early, and left the other
+seven branches as they were. The second pass found nothing to add.
 
 Hold buffers
 ------------
@@ -243,8 +248,8 @@ out exceptions with ``-through`` or ``-to``, so the crossing bounds of
 Schedule as delivered
 ---------------------
 
-Measured by ``make check-clocks`` on the final layout of release 2.2 (final
-DEF with the SHA-256 beginning ``c0b393008b064498``). Each value is the
+Measured by ``make check-clocks`` on the final layout of release 2.4 (final
+DEF with the SHA-256 beginning ``afc422abfed6ddff``). Each value is the
 middle arrival minus the mean of the free registers, in ns. For the capture
 registers it is the register farthest from the plan. The reason of each
 plan is in the section Reasons from the paths.
@@ -252,37 +257,38 @@ plan is in the section Reasons from the paths.
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 wrapper, pins                   ss plan  ss     tt plan  tt     ff plan  ff     reason
 =============================== ======== ====== ======== ====== ======== ====== ========================================
-``u_range.g_buffer[0]`` clk0    0.00     +0.025 0.00     +0.030 0.00     +0.016 at the mean: 2.18 ns or more
-``u_range.g_buffer[0]`` capture 0.00     -0.022 0.00     +0.008 0.00     +0.003
-``u_range.g_buffer[1]`` clk0    0.00     +0.030 0.00     +0.036 0.00     +0.020 at the mean: 2.18 ns or more
-``u_range.g_buffer[1]`` capture 0.00     -0.007 0.00     +0.020 0.00     +0.011
-``u_range.g_buffer[2]`` clk0    0.00     -0.059 0.00     -0.014 0.00     -0.010 at the mean: 2.18 ns or more
-``u_range.g_buffer[2]`` capture 0.00     -0.101 0.00     -0.038 0.00     -0.026
-``u_range.g_buffer[3]`` clk0    0.00     -0.053 0.00     -0.008 0.00     -0.004 at the mean: 2.18 ns or more
-``u_range.g_buffer[3]`` capture 0.00     -0.091 0.00     -0.033 0.00     -0.022
-``u_range.g_buffer[4]`` clk0    0.00     +0.009 0.00     +0.028 0.00     +0.006 at the mean: 2.18 ns or more
-``u_range.g_buffer[4]`` capture 0.00     +0.004 0.00     +0.027 0.00     +0.007
-``u_range.g_buffer[5]`` clk0    0.00     -0.091 0.00     -0.026 0.00     -0.024 at the mean: 2.18 ns or more
-``u_range.g_buffer[5]`` capture 0.00     -0.130 0.00     -0.050 0.00     -0.039
-``g_line[0]`` clk0              0.00     -0.050 0.00     -0.033 0.00     -0.036 at the mean: 2.18 ns or more
-``g_line[0]`` capture           0.00     -0.060 0.00     -0.039 0.00     -0.040
-``g_line[1]`` clk0              0.00     -0.101 0.00     -0.063 0.00     -0.051 at the mean: 2.18 ns or more
-``g_line[1]`` capture           0.00     -0.122 0.00     -0.073 0.00     -0.057
-``g_line[2]`` clk0              0.00     +0.053 0.00     +0.012 0.00     -0.012 at the mean: 2.18 ns or more
-``g_line[2]`` capture           0.00     +0.046 0.00     +0.009 0.00     -0.016
-``u_coef`` clk0                 0.00     +0.000 0.00     -0.011 0.00     -0.019 at the mean: 2.18 ns or more
-``u_coef`` capture              0.00     +0.015 0.00     -0.002 0.00     -0.011
-``u_power`` clk0                0.00     +0.123 0.00     +0.075 0.00     +0.044 at the mean: 0.95 ns or more
-``u_power`` clk1                0.00     +0.114 0.00     +0.067 0.00     +0.038
-``u_power`` capture             0.00     +0.107 0.00     +0.064 0.00     +0.036
+``u_range.g_buffer[0]`` clk0    0.00     -0.081 0.00     -0.023 0.00     -0.018 at the mean: 2.03 ns or more
+``u_range.g_buffer[0]`` capture 0.00     -0.133 0.00     -0.053 0.00     -0.037
+``u_range.g_buffer[1]`` clk0    0.00     -0.051 0.00     -0.005 0.00     -0.005 at the mean: 2.03 ns or more
+``u_range.g_buffer[1]`` capture 0.00     -0.086 0.00     -0.025 0.00     -0.019
+``u_range.g_buffer[2]`` clk0    0.00     -0.073 0.00     -0.012 0.00     -0.008 at the mean: 2.03 ns or more
+``u_range.g_buffer[2]`` capture 0.00     -0.113 0.00     -0.040 0.00     -0.027
+``u_range.g_buffer[3]`` clk0    0.00     -0.093 0.00     -0.026 0.00     -0.018 at the mean: 2.03 ns or more
+``u_range.g_buffer[3]`` capture 0.00     -0.128 0.00     -0.046 0.00     -0.031
+``u_range.g_buffer[4]`` clk0    0.00     -0.060 0.00     +0.000 0.00     -0.008 at the mean: 2.03 ns or more
+``u_range.g_buffer[4]`` capture 0.00     -0.076 0.00     -0.012 0.00     -0.018
+``u_range.g_buffer[5]`` clk0    0.00     +0.031 0.00     +0.037 0.00     +0.020 at the mean: 2.03 ns or more
+``u_range.g_buffer[5]`` capture 0.00     -0.015 0.00     +0.014 0.00     +0.004
+``g_line[0]`` clk0              0.00     +0.045 0.00     -0.000 0.00     -0.014 at the mean: 2.03 ns or more
+``g_line[0]`` capture           0.00     +0.044 0.00     -0.005 0.00     -0.017
+``g_line[1]`` clk0              0.00     -0.088 0.00     -0.035 0.00     -0.030 at the mean: 2.03 ns or more
+``g_line[1]`` capture           0.00     -0.109 0.00     -0.048 0.00     -0.039
+``g_line[2]`` clk0              0.00     +0.079 0.00     +0.031 0.00     +0.003 at the mean: 2.03 ns or more
+``g_line[2]`` capture           0.00     +0.101 0.00     +0.044 0.00     +0.015
+``u_coef`` clk0                 0.00     -0.040 0.00     -0.032 0.00     -0.032 at the mean: 2.03 ns or more
+``u_coef`` capture              0.00     -0.026 0.00     -0.023 0.00     -0.024
+``u_power`` clk0                0.00     +0.130 0.00     +0.079 0.00     +0.047 at the mean: 0.65 ns or more
+``u_power`` clk1                0.00     +0.095 0.00     +0.057 0.00     +0.032
+``u_power`` capture             0.00     +0.091 0.00     +0.055 0.00     +0.031
 =============================== ======== ====== ======== ====== ======== ====== ========================================
 
 ``g_line[i]`` stands for ``u_chan.u_mac.g_line[i].u_line``, ``u_coef`` for
 ``u_chan.u_mac.u_coef`` and ``u_power`` for ``u_exc.u_power``. Every offset
-lies within 0.130 ns of its plan at every corner, against the 0.15 ns
+lies within 0.133 ns of its plan at every corner, against the 0.15 ns
 allowed. The one nearest the tolerance is the capture registers of
-``u_range.g_buffer[5]`` at ss, and the power memory's ``clk0`` comes next
-(+0.123 ns at ss). The insertion is 3.907, 2.134 and 1.417 ns at ss, tt and
-ff, and the skew of the free registers 0.438, 0.237 and 0.161 ns. Release
-2.1's schedule as delivered, with the power memory at -1.0 ns, is in this
-note at its commit, and those of earlier releases at theirs.
+``u_range.g_buffer[0]`` at ss, and the power memory's ``clk0`` comes next
+(+0.130 ns at ss). The insertion is 3.929, 2.158 and 1.435 ns at ss, tt and
+ff, and the skew of the free registers 0.459, 0.256 and 0.186 ns. Release
+2.2's schedule as delivered is in this note at its commit, release 2.1's,
+with the power memory at -1.0 ns, at its own, and those of earlier releases
+at theirs.
