@@ -295,14 +295,15 @@ after the floorplan (``dfxtp`` to ``sdfxtp``, ``dfrtp`` to ``sdfrtp``,
 without a twin. After the first global placement ``flow/place.tcl`` finds each
 flop's domain by walking back from its clock pin through buffers and clock
 gates to a clock port, orders each domain's flops along a serpentine of 50 um
-strips, and cuts the order into chains of equal length.
+strips, and cuts the order into chains of equal length. The chains of
+release 2.4's layout:
 
 ======== ========== ====== ==========================================
 chains   clock      flops  per chain
 ======== ========== ====== ==========================================
-0 to 13  clk_smp    22,924 1637 or 1638
+0 to 13  clk_smp    22,927 1637 or 1638
 14       clk_fab    68     68
-15       clk_ring   975    975
+15       clk_ring   976    976
 ======== ========== ====== ==========================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and starts at its end
@@ -310,8 +311,8 @@ nearer ``scan_in[i]``. A chain whose last flop would be the first stage of a
 ``sync_2ff`` or ``reset_sync`` has that flop moved one place earlier, since
 shift would otherwise hand a metastable value to the tester. The capture
 registers of the SRAM wrappers are in the chains like every other flop, but
-never at either end. Their clock is 1.0 ns early, and a scan port's register
-must stay within 0.5 ns of the mean arrival.
+never at either end, and a scan port's register must stay within 0.5 ns of
+the mean arrival.
 
 Clock trunk
 -----------
