@@ -82,20 +82,20 @@ buea_crx6sp,bench_hunt_blanks_h0,28
 buea_crx6sp,bench_hunt_blanks_h1,0
 buea_crx6sp,bench_hunt_blanks_h2,0
 buea_crx6sp,bench_hunt_blanks_h3,0
-buea_crx6sp,cell_area_um2,1.34736e+06
+buea_crx6sp,cell_area_um2,1.36203e+06
 buea_crx6sp,core_area_um2,5.75478e+06
 buea_crx6sp,die_area_um2,5.88855e+06
 buea_crx6sp,die_aspect_ratio,1.4
 buea_crx6sp,excepted_endpoints,898
 buea_crx6sp,exceptions,25
-buea_crx6sp,hold_slack_ns,0.120467
+buea_crx6sp,hold_slack_ns,0.055816
 buea_crx6sp,max_delays_ns,9.76562
 buea_crx6sp,period_ns,9.76562
-buea_crx6sp,power_mw,218.886
-buea_crx6sp,setup_slack_ns,0.387592
-buea_crx6sp,synth_cells,94201
-buea_crx6sp,timed_endpoints,105006
-buea_crx6sp,wire_length_um,5.36851e+06
+buea_crx6sp,power_mw,217.619
+buea_crx6sp,setup_slack_ns,0.156959
+buea_crx6sp,synth_cells,93233
+buea_crx6sp,timed_endpoints,104570
+buea_crx6sp,wire_length_um,5.3662e+06
 buea_crx6sp-settle,bench_block_cycles,406
 buea_crx6sp-settle,bench_drain_cycles,9363
 buea_crx6sp-settle,bench_holdoff_dropped,5232
