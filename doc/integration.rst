@@ -75,9 +75,9 @@ pin edge, while the block's output registers only see that edge L later:
 
 The table ADC front end clocked from the pin works this out at each corner and
 sets the block's own ADC output arrival against both limits, before the 0.293 ns
-clock uncertainty of ``func.sdc``. On the layout of release 2.2 the outputs
-arrive 4.952 ns after the pin edge at ss and miss the limit from the pin by
-1.536 ns, while they meet the balanced limit by 2.004 ns. At tt and ff they meet
+clock uncertainty of ``func.sdc``. On the layout of release 2.4 the outputs
+arrive 5.103 ns after the pin edge at ss and miss the limit from the pin by
+1.687 ns, while they meet the balanced limit by 1.886 ns. At tt and ff they meet
 both. At the slow corner the ADC port therefore only works with a balanced front
 end. The same holds for the host and the ring, whose budgets leave more room but
 whose registers see the same shift by their clock's mean.
