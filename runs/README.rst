@@ -340,3 +340,43 @@ clock tree unless the stage says otherwise. Area is standard-cell area.
      - 0
      - 1.347
      - release_2_3.rst
+   * - release 2.4, tests of the repairs on release 2.3's RTL
+     - ``672f147`` bench, release 2.3's RTL
+     - RTL
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - release_2_4.rst
+   * - release 2.4, first layout and sign-off subsets
+     - ``672f147``
+     - GDS, own checks, sign-off subsets
+     - +0.157 (ss)
+     - 0
+     - +0.056 (ff)
+     - 12 tracks (cleared by the router)
+     - 0
+     - 1.362
+     - release_2_4.rst
+   * - release 2.4, ``--record``
+     - ``46bc584``
+     - GDS, sign-off, own checks, views
+     - +0.157 (ss)
+     - 0
+     - +0.056 (ff)
+     - 12 tracks (cleared by the router)
+     - 0
+     - 1.362
+     - release_2_4.rst
+   * - release 2.4, ``--release``
+     - ``4faff70``
+     - GDS, sign-off, own checks, views
+     - +0.157 (ss)
+     - 0
+     - +0.056 (ff)
+     - 12 tracks (cleared by the router)
+     - 0
+     - 1.362
+     - release_2_4.rst
