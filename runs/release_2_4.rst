@@ -182,3 +182,6 @@ the staging occupancy check and its damaged run (failing on the bound of
 38 as it must), both netlist proofs EQUIVALENT, the scan flush (17 passed),
 the hold-buffer share (0.21%), the clock check (0 failed at ss, tt and ff),
 and the hand-off views, read back with 0 failed at each corner.
+
+``.ci/run`` passed in a clean clone of ``0024b8a``, the commit that
+records the release run, in 1354 s with the same final DEF.
